@@ -1,0 +1,78 @@
+tubuai-lim verification plan
+============================
+
+The top-level testbench (``tb/lim_tb.sv``) is self-checking against the
+reference model (``model/``). It drives the PHY's behavioural model with
+link words, pulses ``step_trigger`` and compares every probe word and status
+with what the model predicts. The tile is tested where it stands, inside the
+top's bench, at instance ``dut.u_tile_nw``.
+
+Reference model
+---------------
+
+``model/lim_model.py`` is a bit-exact model of a step: branch phase, node
+phase with the held close, gate selection, rounding, saturation, crossbar
+conflicts and probes. ``model/lim_sched.py`` is the host schedule compiler
+(bank-conflict-free gathers, packed node gathers with interleaved closes and
+the fit rule of the block plan). ``model/lim_frames.py`` turns memory images,
+control values and gate vectors into link frames with their CRC.
+
+Test circuits are in ``tests/cases/*.json``:
+
+* ``lc_tank``: one node and one branch, amplitude held to a closed-form bound;
+* ``half_bridge``: a half-bridge with switch branches;
+* ``full_capacity``: 1,024 nodes and 1,024 branches with nodes of one, two and
+  three branches, filling 128 + 128 slots in every lane.
+
+Bench scripts
+-------------
+
+Each bench run reads one script, ``tests/cases/vectors/NAME.hex``, written by
+``tests/gen_vectors.py`` from the model. A script is read with ``$readmemh``
+into 144-bit entries: bits [143:136] are the command, [135:128] a small
+argument and [127:0] the data. Commands run in order.
+
+=======  ==================  =========================================================
+code     command             action
+=======  ==================  =========================================================
+8'h00    end                 the run passes if nothing failed
+8'h01    link                send data [127:0] as one link word (one ``rx_clk`` cycle)
+8'h02    link idle           data [31:0] ``rx_clk`` cycles with ``rx_valid`` low
+8'h03    wait                data [31:0] ``clk`` cycles
+8'h04    trigger             one-edge ``step_trigger`` pulse
+8'h05    wait idle           wait until ``status_busy`` is 0 (watchdog-bounded)
+8'h06    expect probe        the next probe word received equals data [63:0]
+8'h07    expect status       {dropped_write, fifo_overflow, frame_error, overrun,
+                             sched_error, conflict} equals data [5:0] now
+8'h08    PHY register        set the PHY model's register data [23:16] to data [15:0]
+8'h09    reset               argument 1 core, 2 link, 3 lock loss: assert after data [63:32]
+                             cycles and hold for data [31:0] cycles, both counted in the
+                             reset's own domain clock (``clk`` for the core, ``rx_clk``
+                             otherwise), while later commands go on
+8'h0a    expect no probe     no probe word may arrive until the next expect probe
+=======  ==================  =========================================================
+
+Runs
+----
+
+At most twelve runs, under 40 s together, each with a watchdog.
+
+==================  ==========================================================================
+run                 what it shows
+==================  ==========================================================================
+workload            full-capacity circuit, several steps back to back with the gate vector
+                    changing every step; prints ``FIGURE step_cycles``,
+                    ``FIGURE capture_to_probe_cycles`` and ``FIGURE capture_to_probe_spread``
+lc_tank             bounded oscillation, probes equal to the model's
+half_bridge         switch branches changing every step
+saturation          full-scale state and coefficients, sums that saturate
+reset_core          core reset mid-step and mid-frame, access in the first cycle after
+reset_link          link reset and lock loss mid-frame, access in the first cycle after
+conflict            a bank conflict and a second held close: statuses set, no stall
+bad_frame           bad CRC, bad mark, wrong count, unknown kind, header mid-frame
+busy_access         memory write, control packet and PHY access during a step; trigger while
+                    busy and before enable
+sched_reload        a schedule word reloaded between steps
+overflow            core clock slowed below the link rate: the FIFO overflows
+phy_access          PHY register reads and writes with late acknowledges
+==================  ==========================================================================
