@@ -94,7 +94,7 @@ bad CRC, bad mark, wrong count or unknown kind      frame dropped, ``status_fram
 header while a frame is collected                   partial frame dropped, ``status_frame_error`` set
 FIFO full                                           rest of the frame dropped, ``status_fifo_overflow`` and
                                                     ``status_frame_error`` set
-core reset, link reset or lock loss mid-frame       the frame dropped whole (block plan, Resets)
+core reset, link reset or lock loss mid-frame       the frame dropped whole, no status (block plan, Resets)
 first link word after a reset ends                  taken if the front end already sees the reset ended,
                                                     else its whole frame is dropped
 first trigger after the core reset ends             ignored, the solver is disabled

@@ -230,13 +230,15 @@ branch drain                                                             16
 node slots and flush           4+NB+16 to 4+NB+16+NN                     NN + 1
 node drain                                                               16
 probe reads                                                              16
-probe tail                                                               2
+probe tail                                                               4
 =============================  ========================================  ====================
 
-At full capacity the step is 4 + 128 + 16 + 129 + 16 + 16 + 2 = 311 cycles,
-against 320. The first probe word leaves at about cycle 300, against 360, and
-at exactly the same cycle in every step, because every phase length is fixed
-by configuration, not by data.
+At full capacity the step is 4 + 128 + 16 + 129 + 16 + 16 + 4 = 313 cycles,
+against 320. The tail is 4 cycles because a probe read passes the tile's port
+register and the bank before its data reaches the top. The first probe word
+leaves at cycle NB + NN + 49 (305 at full capacity), against 360, and at
+exactly the same cycle in every step, because every phase length is fixed by
+configuration, not by data.
 
 At capture the staged gate vector is copied into the active gate registers
 of all tiles, and the staged control values (phase lengths and probe slots)
@@ -452,7 +454,7 @@ core (``rst_n``)       Solver disabled, phase lengths and probe slots cleared, s
                        front end drops link words while it sees the core reset and restarts at
                        the next header after it ends. FIFO words are discarded.
 link (``link_rst_n``)  PHY and front end in reset, ``status_link_up`` low. The core side
-                       discards FIFO words and drops a partial frame at the next header. A
+                       discards FIFO words and drops a partial frame without a status. A
                        running step, the configuration and the statuses are unchanged. An open
                        PHY access completes once the PHY answers.
 lock loss              As a link reset, except that the PHY itself is not reset.

@@ -1,0 +1,157 @@
+tubuai-lim design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan and the requirements found five more cases (S1 to S5).
+Each finding below was checked against the plan, and the plan was fixed.
+The last column names the test or run that covers the finding and its state
+at the commit that last changed this table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One node op held one node, so a lane with junction nodes needed up to
+       192 node slots and a 374-cycle step.
+     - serious
+     - Gathers packed across node boundaries, each with its own ``last``
+       bit, port j serving node bank 2h+j in word order.
+     - Bench run ``workload`` on the full-capacity circuit compiled by the
+       model's scheduler (``FIGURE step_cycles`` against 320); run
+       ``conflict`` forces a dropped close and sees the schedule error.
+   * - R2
+     - +I for ``to`` and -I for ``from`` made an LC tank grow 1.64 times a
+       step.
+     - serious
+     - SumI is the net current leaving the node.
+     - ``tests/test_model.py`` holds the LC tank to its closed-form bound and
+       shows the flipped sign growing; bench run ``lc_tank`` compares every
+       probe with the model.
+   * - R3
+     - A reset of one domain alone could clear one FIFO pointer, make a Gray
+       pointer jump and replay a word.
+     - serious
+     - Pointers never cleared and never reset, moved only by synchronously
+       reset logic of their own clock; the read side discards while either
+       reset is seen (block plan, Resets).
+     - Bench runs ``reset_core`` and ``reset_link`` (link reset and lock loss
+       mid-frame, core reset mid-step and mid-frame, access in the first
+       cycle after each).
+   * - R4
+     - A memory write or control packet landed in a running step.
+     - serious
+     - Memory writes and PHY accesses only while disabled and idle, else
+       dropped and flagged; control values staged and copied at capture.
+     - Bench run ``busy_access``; ``FIGURE capture_to_probe_spread`` in
+       ``workload``.
+   * - R5
+     - The FIFO overflowed while the core side waited for idle.
+     - serious
+     - The core side never waits; on a full FIFO the front end drops the
+       rest of the frame and marks its trailer bad with the overflow tag.
+     - Bench run ``overflow`` with the core clock below the link rate.
+   * - R6
+     - The PHY abstract's obstruction covered all its pins.
+     - serious
+     - Obstruction cut back around each pin on its layer; supply pins on M8.
+     - ``flow/phy/check_phy_views.py``; top global and detailed route with
+       every PHY pin connected (not run yet).
+   * - R7
+     - PHY views split the launch window by corner and hid 40 ps of hold at
+       SS.
+     - serious
+     - 40 ps clock-to-output in every view, 80 ps added to the setup
+       uncertainty of paths from ``rx_clk``.
+     - ``flow/phy/check_phy_views.py`` (seen to fail on a 120 ps view);
+       sign-off hold at SS and FF on the PHY input paths (not run yet).
+   * - R8
+     - LANES = 1 reached half the banks or needed a 33-bit op.
+     - minor
+     - Memories in two halves, one lane runs both schedules in turn.
+     - Elaboration of ``lim_tile`` at LANES = 1 in the tile unit test.
+   * - R9
+     - The kit's 256x32 model ORs writes into the old word.
+     - minor
+     - Own models of all three memories with a plain overwrite.
+     - Bench run ``sched_reload``.
+   * - R10
+     - A probe slot changed during the probe phase mixed two probe sets.
+     - minor
+     - Staged control copied at capture.
+     - Bench run ``busy_access``.
+   * - R11
+     - The crossbar stations did not fit at the port groups, and late tile
+       clocks would fill the spine with hold buffers.
+     - minor
+     - Stations spread along each tile's half of the spine; the top's tree
+       clocks each tile pin early by the tile's insertion delay.
+     - Top placement with spine utilization, sign-off clocks check and flat
+       timing (not run yet).
+   * - R12
+     - Four banks of 28 um filled the whole height of a 112 um tile.
+     - minor
+     - Tile outline derived from the first synthesis.
+     - Block plan, Sizes; ``flow/check_floorplan.py``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A ring of 1,024 nodes puts 128 branch ends in every node bank, so both
+       ports of a lane close in the last slot and a second close is
+       dropped.
+     - serious
+     - One-entry held-close register per lane and a flush cycle after the
+       last node slot. The step becomes 311 cycles.
+     - ``tests/test_model.py`` compiles a 1,024-node ring within the fit
+       rule; bench run ``workload`` (full capacity) and ``conflict``.
+   * - S2
+     - An asynchronous reset assertion changed a FIFO pointer's enable in its
+       setup window and corrupted the pointer.
+     - serious
+     - Every domain is reset synchronously through two-flop synchronizers,
+       and no asynchronously reset flop feeds a pointer enable.
+     - Crossings check of the sign-off run (not run yet); bench runs
+       ``reset_core`` and ``reset_link``. RTL simulation cannot show the race
+       itself.
+   * - S3
+     - The two FIFO sides could disagree that both domains were in reset and
+       clear only one pointer.
+     - serious
+     - Pointers are never cleared. The read side catches up by discarding,
+       one Gray step at a time.
+     - Bench runs ``reset_core`` and ``reset_link``; the FIFO unit test resets
+       each side alone mid-frame.
+   * - S4
+     - A PHY register access could outlast the idle check and collide with
+       the probe stream or a second access.
+     - serious
+     - One open access; later ones dropped with the dropped-write status;
+       the read word is buffered and sent in a cycle without a probe word.
+     - Bench run ``phy_access``.
+   * - S5
+     - A 28-bit SumI saturated midway at a high-degree node and made the
+       result depend on the gather order.
+     - serious
+     - SumI at 32 bits, which holds 128 full-scale currents without
+       saturation.
+     - Bench run ``saturation``; model test of a 40-branch node.
