@@ -1,0 +1,101 @@
+set block [ord::get_db_block]
+set edge $::env(TOP_EDGE)
+set keepout $::env(PHY_KEEPOUT)
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc instances_of {master_name} {
+  upvar block block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "Placed %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# TILES
+# North tiles R0 with the spine edge facing south, south tiles mirrored about
+# the x axis. West and east columns stand on the 0.432 um grid, where the M5
+# tracks (0.048) and the placement sites (0.054) meet, so the tile pins stay
+# on the top's tracks.
+set tiles [instances_of lim_tile]
+set phys [instances_of serdes_rx_phy]
+if {[llength $tiles] != 4 || [llength $phys] != 1} {
+  utl::error FLW 910 "expected four lim_tile and one serdes_rx_phy, found [llength $tiles] and [llength $phys]"
+}
+set phy [lindex $phys 0]
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set phy_width [microns [[$phy getMaster] getWidth]]
+set phy_height [microns [[$phy getMaster] getHeight]]
+
+set column_grid 0.432
+set west_x [snap_up [expr {$edge + $phy_width + $keepout}] $column_grid]
+set east_x [snap_down [expr {$west_x + $tile_width + $::env(TILE_CHANNEL)}] $column_grid]
+set south_y $edge
+set north_y [expr {$south_y + $tile_height + $::env(TILE_SPINE)}]
+if {$east_x + $tile_width > $die_width - 1.08 || $north_y + $tile_height > $die_height - 1.08} {
+  utl::error FLW 911 "the tiles do not fit in the die of $die_width x $die_height um"
+}
+
+foreach {name x y orient} [list \
+    u_tile_nw $west_x $north_y R0 \
+    u_tile_ne $east_x $north_y R0 \
+    u_tile_sw $west_x $south_y MX \
+    u_tile_se $east_x $south_y MX] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getMaster] ne $tile_master} {
+    utl::error FLW 912 "no tile instance $name"
+  }
+  place_macro $inst $x $y $orient
+}
+
+set spine_bottom [expr {$south_y + $tile_height}]
+set spine_top $north_y
+set spine_centre [expr {($spine_bottom + $spine_top) / 2.0}]
+set channel_left [expr {$west_x + $tile_width}]
+set channel_right $east_x
+
+# PHY
+# Against the west edge and centred on the spine. Its y stays on the M4 track
+# grid, so its pins line up with the top's tracks.
+set phy_x $edge
+set phy_y [snap_down [expr {$spine_centre - $phy_height / 2.0}] 0.048]
+place_macro $phy $phy_x $phy_y R0
+
+# Cells keep out of the band around the PHY. The band runs out to the die's
+# west edge, where only the serial input wires cross it.
+set keepout_box [list 0 [expr {$phy_y - $keepout}] [expr {$phy_x + $phy_width + $keepout}] \
+                      [expr {$phy_y + $phy_height + $keepout}]]
+set blockage [odb::dbBlockage_create $block {*}[lmap value $keepout_box {dbu $value}]]
+puts "PHY keep-out [join $keepout_box { }]"
+
+source [file join [file dirname [info script]] pins.tcl]
