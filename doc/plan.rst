@@ -527,12 +527,40 @@ The sizes are derived from the first synthesis in the section on sizes.
 Sizes
 ~~~~~
 
-Tile: macros 8 x 8.36 x 28 + 2 x 16.72 x 21.6 + 2 x 8.36 x 42 = 2,875 um2.
-The cell area comes from the first synthesis, plus 15% for scan, tree and
-repair. At 53% utilization the core is (cells + macros) / 0.53.
+The first synthesis (hierarchical, LVT first, flow run of the tile and top
+configurations) gave these counts, before scan, the clock tree and repair:
 
-Die: 58 um for the PHY with its keep-out, two tiles and a 10 um channel
-across, and two tiles and a 10 um spine up.
+=========  ==========  =========  ===========  ================
+level      planned     ceiling    synthesized  cell area (um2)
+=========  ==========  =========  ===========  ================
+tile       22,000      44,000     23,522       3,191
+top        17,000      34,000     23,245       about 3,300
+=========  ==========  =========  ===========  ================
+
+LANES stays at 2, the only value that meets the 320-cycle step. The tile is
+7% over its estimate and the top 37% over, almost all of it in the crossbar
+(11,516 cells), whose two 16:1 selects of 16 ports were underestimated. We
+take 24,000 a tile and 24,000 at the top as the planned sizes from here,
+both well inside the ceilings. Nothing was padded or cut to reach them.
+
+Tile macros are 8 x 8.36 x 28 + 2 x 16.72 x 21.6 + 2 x 8.36 x 42 = 3,297 um2.
+The tile is sized from its first synthesis:
+
+* cells 3,360 um2 plus 15% for scan, tree and repair, 3,864 um2 (scan alone
+  is 3,422 x (0.3645 - 0.2916) = 250 um2);
+* taps and end caps 68 um2;
+* core at 53%: (3,864 + 68 + 3,297) / 0.53 = 13,640 um2;
+* height set by a column of four banks, 4 x 28 um with each bank on the M4
+  pitch and a band of rows above, 115.83 um (429 rows);
+* width 13,640 / 115.83 = 117.6 um, rounded to 117.612 um (2,178 sites).
+
+With 1.08 um around the core the tile is 119.772 x 117.99 um. The placed
+tile measured 50.1% (3,453 um2 of cells, 68 of taps and 3,297 of macros over
+a 13,623 um2 core), and the growth of routing should bring it near 53%.
+
+The die is 58 um for the PHY with its keep-out, two tiles and a 10 um channel
+across, and two tiles and a 10 um spine up, with a margin of 2.16 um at each
+edge. That is about 312 x 250 um, 1.25:1.
 
 IR drop
 ~~~~~~~

@@ -1,0 +1,28 @@
+package lim_phy_pkg;
+
+  // LINK WORDS
+  typedef struct packed {
+    logic         idle;                 // rx_valid low for count cycles
+    logic [31:0]  count;
+    logic [127:0] word;
+  } link_item_t;
+
+  link_item_t      link_queue[$];
+  longint unsigned link_items_done = 0;
+
+  // RECOVERED CLOCK
+  logic            rx_clock = 1'b0;     // copy of rx_clk for the testbench
+  longint unsigned rx_edges = 0;
+
+  // LOCK
+  logic            lock_lost = 1'b0;
+
+  // REGISTERS
+  logic [15:0]     registers [256];
+  longint unsigned register_accesses = 0;
+
+  // HANDSHAKE CHECKS
+  logic            checks_on = 1'b0;    // cleared while the core is in reset
+  string           fault = "";
+
+endpackage

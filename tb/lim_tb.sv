@@ -1,0 +1,581 @@
+module lim_tb;
+
+  import lim_phy_pkg::*;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         link_rst_n = 1'b0;
+  logic         step_trigger = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic         link_rx_p = 1'b0;
+  logic         link_rx_n = 1'b1;
+
+  wire          status_busy;
+  wire          status_link_up;
+  wire          status_conflict;
+  wire          status_sched_error;
+  wire          status_overrun;
+  wire          status_frame_error;
+  wire          status_fifo_overflow;
+  wire          status_dropped_write;
+  wire          probe_valid;
+  wire  [63:0]  probe_data;
+  wire  [15:0]  scan_out;
+
+  lim_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .link_rst_n          (link_rst_n),
+    .step_trigger        (step_trigger),
+    .status_busy         (status_busy),
+    .status_link_up      (status_link_up),
+    .status_conflict     (status_conflict),
+    .status_sched_error  (status_sched_error),
+    .status_overrun      (status_overrun),
+    .status_frame_error  (status_frame_error),
+    .status_fifo_overflow(status_fifo_overflow),
+    .status_dropped_write(status_dropped_write),
+    .probe_valid         (probe_valid),
+    .probe_data          (probe_data),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .link_rx_p           (link_rx_p),
+    .link_rx_n           (link_rx_n)
+  );
+
+  // Bit order of the status clear mask.
+  wire [5:0] sticky = {status_dropped_write, status_fifo_overflow, status_frame_error,
+                       status_overrun, status_sched_error, status_conflict};
+
+  string sticky_names [6] = '{"conflict", "sched_error", "overrun", "frame_error",
+                              "fifo_overflow", "dropped_write"};
+
+  // SCRIPT
+  localparam int SCRIPT_DEPTH = 1 << 17;
+  localparam logic [7:0] PAST_END = 8'hff;  // fills the entries after the file
+
+  logic [143:0] script [SCRIPT_DEPTH];
+  string        test = "";
+  string        script_path = "";
+  real          period_ns = 0.8888;
+  real          budget_ns = 0.0;
+
+  // RUN STATE
+  bit              failed = 1'b0;
+  bit              monitor_on = 1'b0;
+  bit              aligned = 1'b0;            // the command process stands at a falling edge
+  longint unsigned edge_number = 0;           // rising edges of clk so far
+  logic [7:0]      trigger_samples = '0;      // bit 0 at the latest edge
+  longint unsigned trigger_pulse_edge = 0;
+  longint unsigned link_items_sent = 0;
+  longint unsigned words_since_reset = 0;     // link words sent since rst_n was last low
+  int unsigned     command_index = 0;
+
+  // FAILURE
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (edge %0d, %0t, busy %b, link up %b, statuses %06b)", reason,
+               edge_number, $realtime, status_busy, status_link_up, sticky);
+      $finish;
+    end
+  endfunction
+
+  // CLOCK
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "";
+    if ($value$plusargs("core_period_ns=%f", period_ns))
+      $display("core clock %0.4f ns for this run", period_ns);
+    else if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8888;
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_number = edge_number + 1;
+    trigger_samples = {trigger_samples[6:0], step_trigger};
+  end
+
+  // PROBE WORDS RECEIVED
+  typedef struct {
+    logic [63:0]     data;
+    longint unsigned sampled;
+  } probe_word_t;
+
+  probe_word_t     received[$];
+  longint unsigned probe_words_checked = 0;
+  bit              no_probe_window = 1'b0;
+
+  // STEP BOOKKEEPING
+  bit              step_active = 1'b0;
+  bit              step_cut = 1'b0;            // a core reset met the step
+  longint unsigned step_trigger_edge = 0;
+  longint unsigned step_capture_edge = 0;
+  longint unsigned step_last_word = 0;
+  int unsigned     step_words = 0;
+  logic [7:0]      step_number = '0;           // number expected in the probe words
+  logic [7:0]      next_step_number = '0;
+  int unsigned     steps_done = 0;
+  longint unsigned step_cycles_max = 0;
+  longint unsigned probe_cycles_max = 0;
+  longint unsigned probe_cycles_min = 0;
+  bit              probe_cycles_seen = 1'b0;
+
+  // OUTPUT HISTORY
+  logic            busy_before = 1'b0;
+  logic [5:0]      sticky_before = '0;
+  logic [63:0]     probe_data_before = '0;
+  longint unsigned sticky_rise [6];
+  longint unsigned sticky_accounted [6];
+  longint unsigned overrun_due = 0;            // overrun must be seen by this edge
+  longint unsigned core_free_edges = 0;        // edges since rst_n rose
+  longint unsigned link_hold_edges = 0;
+  longint unsigned link_free_edges = 0;
+
+  // MONITOR
+  // Outputs are looked at on the falling edge, and a value seen there is the
+  // one that the next rising edge samples.
+  always @(negedge clk) begin
+    longint unsigned sampled;
+    bit              quiet;
+    logic [3:0]      tag;
+    logic [3:0]      pair;
+    probe_word_t     word;
+
+    sampled = edge_number + 1;
+    core_free_edges = rst_n ? core_free_edges + 1 : 0;
+    if (lock_lost || !link_rst_n) begin
+      link_hold_edges++;
+      link_free_edges = 0;
+    end else begin
+      link_hold_edges = 0;
+      link_free_edges++;
+    end
+    quiet = rst_n && core_free_edges > 4;
+
+    if (monitor_on && !failed) begin
+
+      // unknown outputs
+      if ($isunknown({status_busy, status_link_up, sticky, probe_valid, probe_data, scan_out}))
+        fail("an output is unknown after reset");
+
+      // PHY handshake
+      if (fault != "")
+        fail({"PHY register port: ", fault});
+
+      // core reset cuts a running step
+      if (!quiet) begin
+        if (step_active)
+          step_cut = 1'b1;
+        if (!rst_n) begin
+          next_step_number = '0;
+          words_since_reset = 0;
+        end
+      end
+
+      // busy rises
+      if (status_busy && !busy_before) begin
+        if (!trigger_samples[1])
+          fail($sformatf("status_busy rose at edge %0d with no trigger sampled at edge %0d",
+                         sampled, sampled - 2));
+        if (step_active && !step_cut)
+          fail("status_busy rose while a step was still open");
+        // The solver leaves core reset disabled, so a step needs a control frame first.
+        if (words_since_reset < 4)
+          fail($sformatf("a step started after core reset with %0d link words sent since",
+                         words_since_reset));
+        step_active = 1'b1;
+        step_cut = !quiet;
+        step_trigger_edge = sampled - 2;
+        step_capture_edge = sampled - 1;
+        step_words = 0;
+        step_number = next_step_number;
+        next_step_number = next_step_number + 1;
+      end
+
+      // probe words
+      if (probe_valid) begin
+        word.data = probe_data;
+        word.sampled = sampled;
+        received.push_back(word);
+        if (no_probe_window)
+          fail($sformatf("probe word %016h arrived where the script expects none", probe_data));
+        tag = probe_data[63:60];
+        pair = probe_data[59:56];
+        if (tag == 4'h1) begin
+          if (quiet && !step_cut) begin
+            if (!step_active || !status_busy)
+              fail($sformatf("probe word %016h outside a step", probe_data));
+            if (step_words >= 8)
+              fail($sformatf("probe word %016h after the step's 8 words", probe_data));
+            if (pair != step_words[3:0])
+              fail($sformatf("probe word %016h has pair %0d where pair %0d is due",
+                             probe_data, pair, step_words));
+            if (step_words > 0 && sampled != step_last_word + 1)
+              fail($sformatf("probe word %016h is not on the edge after the last one", probe_data));
+            if (probe_data[55:48] != step_number)
+              fail($sformatf("probe word %016h carries step number %0d, expected %0d",
+                             probe_data, probe_data[55:48], step_number));
+            if (step_words == 0)
+              note_probe_latency(sampled - step_capture_edge);
+          end
+          step_words++;
+          step_last_word = sampled;
+        end else if (tag == 4'h2) begin
+          if (probe_data[51:16] != '0)
+            fail($sformatf("PHY read word %016h has bits [51:16] set", probe_data));
+        end else begin
+          fail($sformatf("probe word %016h has an unknown tag", probe_data));
+        end
+      end else begin
+        if (quiet && step_active && !step_cut && step_words > 0 && step_words < 8)
+          fail($sformatf("probe words stopped after %0d of 8", step_words));
+        if (quiet && core_free_edges > 8 && probe_data != probe_data_before)
+          fail($sformatf("probe_data moved from %016h to %016h with probe_valid low",
+                         probe_data_before, probe_data));
+      end
+
+      // busy falls
+      if (!status_busy && busy_before && step_active) begin
+        if (quiet && !step_cut) begin
+          if (step_words != 8)
+            fail($sformatf("step ended with %0d probe words", step_words));
+          if (sampled != step_last_word + 1)
+            fail($sformatf("status_busy fell %0d edges after the last probe word",
+                           sampled - step_last_word));
+          steps_done++;
+          if (sampled - step_trigger_edge > step_cycles_max)
+            step_cycles_max = sampled - step_trigger_edge;
+        end
+        step_active = 1'b0;
+        step_cut = 1'b0;
+      end
+
+      // trigger while busy
+      if (quiet && trigger_samples[0] && busy_before && status_busy && overrun_due == 0)
+        overrun_due = sampled + 3;
+      if (overrun_due != 0) begin
+        if (status_overrun || !quiet)
+          overrun_due = 0;
+        else if (sampled >= overrun_due)
+          fail("trigger while busy did not set status_overrun");
+      end
+
+      // sticky statuses
+      for (int bit_index = 0; bit_index < 6; bit_index++)
+        if (sticky[bit_index] && !sticky_before[bit_index])
+          sticky_rise[bit_index] = sampled;
+
+      // link up
+      if (link_hold_edges > 24 && status_link_up)
+        fail("status_link_up is high while the link is held in reset");
+      if (link_free_edges > 24 && core_free_edges > 24 && !status_link_up)
+        fail("status_link_up is low with the link out of reset and locked");
+    end
+
+    busy_before = status_busy;
+    sticky_before = sticky;
+    probe_data_before = probe_data;
+  end
+
+  function automatic void note_probe_latency(input longint unsigned cycles);
+    if (!probe_cycles_seen || cycles < probe_cycles_min)
+      probe_cycles_min = cycles;
+    if (!probe_cycles_seen || cycles > probe_cycles_max)
+      probe_cycles_max = cycles;
+    probe_cycles_seen = 1'b1;
+  endfunction
+
+  // COMMANDS
+  task automatic send_word(input logic [127:0] word);
+    link_item_t item;
+    item.idle = 1'b0;
+    item.count = '0;
+    item.word = word;
+    link_items_sent++;
+    words_since_reset++;
+    link_queue.push_back(item);
+    wait (link_items_done >= link_items_sent);
+    aligned = 1'b0;
+  endtask
+
+  task automatic send_idle(input logic [31:0] cycles);
+    link_item_t item;
+    item.idle = 1'b1;
+    item.count = cycles;
+    item.word = '0;
+    link_items_sent++;
+    link_queue.push_back(item);
+    wait (link_items_done >= link_items_sent);
+    aligned = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input logic [31:0] cycles);
+    repeat (cycles) @(negedge clk);
+    if (cycles != 0)
+      aligned = 1'b1;
+  endtask
+
+  task automatic pulse_trigger();
+    if (!aligned)
+      @(negedge clk);
+    step_trigger = 1'b1;
+    trigger_pulse_edge = edge_number + 1;
+    @(negedge clk);
+    step_trigger = 1'b0;
+    aligned = 1'b1;
+  endtask
+
+  // A trigger raises status_busy two edges after the one that samples it.
+  task automatic wait_idle();
+    longint unsigned deadline;
+    if (!aligned)
+      @(negedge clk);
+    while (edge_number < trigger_pulse_edge + 1)
+      @(negedge clk);
+    deadline = edge_number + 4000;
+    while (status_busy !== 1'b0) begin
+      @(negedge clk);
+      if (edge_number > deadline)
+        fail("status_busy stayed high for 4000 cycles");
+    end
+    aligned = 1'b1;
+  endtask
+
+  task automatic expect_probe(input logic [63:0] expected);
+    longint unsigned deadline;
+    probe_word_t     word;
+    no_probe_window = 1'b0;
+    deadline = edge_number + 20000;
+    while (received.size() == 0) begin
+      @(negedge clk);
+      aligned = 1'b1;
+      if (edge_number > deadline)
+        fail($sformatf("probe word %0d (%016h) never arrived", probe_words_checked, expected));
+    end
+    word = received.pop_front();
+    if (word.data !== expected)
+      fail($sformatf("probe word %0d sampled at edge %0d: got %016h, expected %016h (%s)",
+                     probe_words_checked, word.sampled, word.data, expected,
+                     describe_probe(word.data, expected)));
+    probe_words_checked++;
+  endtask
+
+  function automatic string describe_probe(input logic [63:0] got, input logic [63:0] expected);
+    string text = "";
+    if (got[63:60] != expected[63:60])
+      text = {text, $sformatf(" tag %0h not %0h", got[63:60], expected[63:60])};
+    if (got[59:56] != expected[59:56])
+      text = {text, $sformatf(" pair %0d not %0d", got[59:56], expected[59:56])};
+    if (got[55:48] != expected[55:48])
+      text = {text, $sformatf(" step %0d not %0d", got[55:48], expected[55:48])};
+    if (got[47:24] != expected[47:24])
+      text = {text, $sformatf(" odd slot %0d not %0d",
+                              $signed(got[47:24]), $signed(expected[47:24]))};
+    if (got[23:0] != expected[23:0])
+      text = {text, $sformatf(" even slot %0d not %0d",
+                              $signed(got[23:0]), $signed(expected[23:0]))};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  task automatic expect_status(input logic [5:0] expected);
+    string text = "";
+    if (sticky !== expected) begin
+      for (int bit_index = 0; bit_index < 6; bit_index++)
+        if (sticky[bit_index] !== expected[bit_index])
+          text = {text, $sformatf(" %s=%b", sticky_names[bit_index], sticky[bit_index])};
+      fail($sformatf("statuses %06b, expected %06b:%s", sticky, expected, text));
+    end
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (expected[bit_index])
+        sticky_accounted[bit_index] = edge_number + 1;
+  endtask
+
+  task automatic apply_reset(input logic [7:0] kind, input int unsigned delay, input int unsigned hold);
+    if (kind == 8'd1) begin
+      repeat (delay) @(negedge clk);
+      rst_n = 1'b0;
+      checks_on = 1'b0;
+      repeat (hold) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (8) @(negedge clk);
+      checks_on = rst_n;
+    end else if (kind == 8'd2 || kind == 8'd3) begin
+      // Move the pin 0.7 ns after the rx_clk edge so that it never meets the edge.
+      repeat (delay) @(posedge rx_clock);
+      #0.7;
+      if (kind == 8'd2)
+        link_rst_n = 1'b0;
+      else
+        lock_lost = 1'b1;
+      repeat (hold) @(posedge rx_clock);
+      #0.7;
+      if (kind == 8'd2)
+        link_rst_n = 1'b1;
+      else
+        lock_lost = 1'b0;
+    end else begin
+      fail($sformatf("reset command with argument %0d", kind));
+    end
+  endtask
+
+  task automatic finish_run();
+    repeat (64) @(negedge clk);
+    if (received.size() != 0)
+      fail($sformatf("probe word %016h sampled at edge %0d was not expected by the script",
+                     received[0].data, received[0].sampled));
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (sticky_rise[bit_index] > sticky_accounted[bit_index])
+        fail($sformatf("status_%s set at edge %0d without the script expecting it",
+                       sticky_names[bit_index], sticky_rise[bit_index]));
+    if (step_active && !step_cut)
+      fail("the script ended during a step");
+    if (test == "workload") begin
+      if (steps_done == 0)
+        fail("the workload ran no whole step");
+      $display("FIGURE step_cycles %0d", step_cycles_max);
+      $display("FIGURE capture_to_probe_cycles %0d", probe_cycles_max);
+      $display("FIGURE capture_to_probe_spread %0d", probe_cycles_max - probe_cycles_min);
+      if (probe_cycles_max != probe_cycles_min)
+        fail($sformatf("the first probe word came %0d to %0d cycles after capture",
+                       probe_cycles_min, probe_cycles_max));
+    end
+    if (!failed) begin
+      $display("%0d steps, %0d probe words checked, %0d link items, %0d PHY register accesses",
+               steps_done, probe_words_checked, link_items_sent, register_accesses);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // SCRIPT LOADING
+  function automatic void load_script();
+    int file;
+    if (test == "")
+      fail("no +test=NAME given");
+    script_path = {"tests/cases/vectors/", test, ".hex"};
+    file = $fopen(script_path, "r");
+    if (file == 0) begin
+      fail({"cannot read ", script_path});
+      return;
+    end
+    $fclose(file);
+    for (int index = 0; index < SCRIPT_DEPTH; index++)
+      script[index] = {PAST_END, 136'h0};
+    $readmemh(script_path, script);
+  endfunction
+
+  // The watchdog allows twice the time that the script asks for, plus 20 us.
+  function automatic void plan_budget();
+    logic [7:0]   command;
+    logic [127:0] data;
+    budget_ns = 0.0;
+    for (int index = 0; index < SCRIPT_DEPTH; index++) begin
+      command = script[index][143:136];
+      data = script[index][127:0];
+      if (command == 8'h00 || command == PAST_END)
+        break;
+      case (command)
+        8'h01: budget_ns += 3.2;
+        8'h02: budget_ns += 3.2 * data[31:0];
+        8'h03: budget_ns += period_ns * data[31:0];
+        8'h04, 8'h05: budget_ns += period_ns * 400;
+        8'h06: budget_ns += period_ns * 4;
+        default: ;
+      endcase
+    end
+    budget_ns = 2.0 * budget_ns + 20000.0;
+  endfunction
+
+  // MAIN
+  initial begin
+    logic [143:0] entry;
+    logic [7:0]   command;
+    logic [7:0]   argument;
+    logic [127:0] data;
+
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      sticky_rise[bit_index] = 0;
+      sticky_accounted[bit_index] = 0;
+    end
+    load_script();
+    plan_budget();
+
+    fork
+      begin
+        #(budget_ns);
+        fail($sformatf("watchdog: the run took over %0.0f ns (command %0d)", budget_ns, command_index));
+      end
+    join_none
+
+    // power-on reset
+    // Both resets are held while the FIFO's read side discards up to a full
+    // FIFO left by a random start.
+    rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    monitor_on = 1'b1;
+    repeat (24) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge rx_clock);
+    #0.7;
+    link_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    checks_on = 1'b1;
+    for (int count = 0; status_link_up !== 1'b1; count++) begin
+      if (count == 200)
+        fail("status_link_up did not rise after reset");
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    aligned = 1'b1;
+
+    // script
+    for (command_index = 0; command_index < SCRIPT_DEPTH && !failed; command_index++) begin
+      entry = script[command_index];
+      command = entry[143:136];
+      argument = entry[135:128];
+      data = entry[127:0];
+      case (command)
+        8'h00: begin
+          finish_run();
+          break;
+        end
+        8'h01: send_word(data);
+        8'h02: send_idle(data[31:0]);
+        8'h03: wait_cycles(data[31:0]);
+        8'h04: pulse_trigger();
+        8'h05: wait_idle();
+        8'h06: expect_probe(data[63:0]);
+        8'h07: expect_status(data[5:0]);
+        8'h08: registers[data[23:16]] = data[15:0];
+        8'h09: begin
+          automatic logic [7:0]  kind = argument;
+          automatic int unsigned delay = data[63:32];
+          automatic int unsigned hold = data[31:0];
+          fork
+            apply_reset(kind, delay, hold);
+          join_none
+        end
+        8'h0a: no_probe_window = 1'b1;
+        PAST_END: fail($sformatf("%s has no end command", script_path));
+        default: fail($sformatf("unknown command %02h at entry %0d", command, command_index));
+      endcase
+    end
+    if (command_index == SCRIPT_DEPTH)
+      fail($sformatf("%s has no end command", script_path));
+  end
+
+endmodule

@@ -1,0 +1,554 @@
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import make_circuits  # noqa: E402
+from model import lim_frames as lf  # noqa: E402
+from model import lim_host as lh  # noqa: E402
+from model import lim_lattice  # noqa: E402
+from model import lim_model as lm  # noqa: E402
+from model import lim_sched as ls  # noqa: E402
+
+VECTORS = ROOT / "tests" / "cases" / "vectors"
+
+NODE = 0
+BRANCH = 1
+FRAME_ERROR_BIT = 1 << lm.FRAME_ERROR
+
+
+# HELPERS
+def bit(status):
+    return 1 << status
+
+
+def with_schedule(images, branch_slots, node_slots, lanes=range(8)):
+    # Every lane reads its op in every configured slot, so every lane's
+    # schedule words are loaded, with zero (nothing to do) where unused.
+    images = {key: dict(words) for key, words in images.items()}
+    for lane in lanes:
+        words = images.setdefault((lane >> 1, lm.SCHED_MEMORY + (lane & 1)), {})
+        for slot in range(branch_slots):
+            words.setdefault(slot, 0)
+        for slot in range(node_slots):
+            words.setdefault(lm.NODE_OP_BASE + slot, 0)
+    return images
+
+
+def circuit_probes(layout):
+    slots = [lm.probe_slot(NODE, where) for where in layout.node_address]
+    slots += [lm.probe_slot(BRANCH, where) for where in layout.branch_address]
+    return slots[:16]
+
+
+def compiled(spec):
+    return ls.compile_circuit(spec)
+
+
+def prepare(script, layout, probes, branch_slots=None, node_slots=None, gates=0):
+    branch_slots = layout.branch_slots if branch_slots is None else branch_slots
+    node_slots = layout.node_slots if node_slots is None else node_slots
+    script.load(with_schedule(layout.images(), branch_slots, node_slots))
+    script.control(True, branch_slots, node_slots, probes)
+    script.gates(gates)
+    script.settle()
+    return branch_slots, node_slots
+
+
+def state_images(script, layout):
+    """Images of the node and branch words as the model holds them now."""
+    images = {}
+    solver = script.solver
+    for where in layout.node_address:
+        tile, bank, word = where >> 8, where >> 6 & 3, where & 63
+        images.setdefault((tile, bank), {})[word] = solver.node[tile][bank][word]
+    for where in layout.branch_address:
+        tile, bank, word = where >> 8, where >> 6 & 3, where & 63
+        images.setdefault((tile, lm.BRANCH_BANK + bank), {})[word] = solver.branch[tile][bank][word]
+    return images
+
+
+def first_frame(images):
+    (tile, memory), words = sorted(images.items())[0]
+    start = min(words)
+    run = [words[start + offset] for offset in range(8) if start + offset in words]
+    return tile, memory, start, run
+
+
+# RUNS
+def workload():
+    script = lh.Script("workload")
+    layout = lim_lattice.build()
+    generator = random.Random(21)
+
+    def probes_for(step):
+        slots = []
+        for index in range(16):
+            kind = (index + step) & 1
+            word = (5 * step + 3 * index) % 64
+            slots.append(lm.probe_slot(kind, index << 6 | word))
+        return slots
+
+    switches = layout.switches()
+    vectors = [layout.gate_vector(generator.sample(switches, len(switches) // 2)) for _ in range(6)]
+    branch_slots, node_slots = prepare(script, layout, probes_for(0), gates=vectors[0])
+    for step in range(5):
+        def during(step=step):
+            script.gates(vectors[step + 1])
+            script.control(True, branch_slots, node_slots, probes_for(step + 1))
+        script.step(during)
+    script.expect_status(0)
+    return script
+
+
+def lc_tank():
+    script = lh.Script("lc_tank")
+    spec = make_circuits.lc_tank()
+    layout = compiled(spec)
+    probes = [lm.probe_slot(NODE, layout.node_address[0]), lm.probe_slot(BRANCH, layout.branch_address[0])]
+    prepare(script, layout, probes * 8)
+    for _ in range(12):
+        script.step()
+    script.expect_status(0)
+    return script
+
+
+def half_bridge():
+    script = lh.Script("half_bridge")
+    layout = compiled(make_circuits.half_bridge())
+    high, low = 1, 2
+    pattern = [[high], [high], [low], [low], [high], [], [low], [high], [low], [high]]
+    branch_slots, node_slots = prepare(script, layout, circuit_probes(layout), gates=layout.gate_vector(pattern[0]))
+    for step in range(len(pattern)):
+        following = pattern[(step + 1) % len(pattern)]
+        script.step(lambda following=following: script.gates(layout.gate_vector(following)))
+    script.expect_status(0)
+    return script
+
+
+def saturation():
+    script = lh.Script("saturation")
+    full = (1 << 23) - 1
+    nodes = [make_circuits.node(full, 32767, -32768), make_circuits.node(-full - 1, 32767, 32767)]
+    branches = [
+        make_circuits.branch(0, 1, -full - 1, full, -32768, 32767),
+        make_circuits.branch(0, None, full, full, 32767, 32767),
+        make_circuits.branch(None, 1, -full - 1, -full - 1, 32767, -32768),
+        make_circuits.branch(1, None, full, -full - 1, -32768, -32768),
+    ]
+    layout = compiled(make_circuits.circuit("saturation", nodes, branches))
+    prepare(script, layout, circuit_probes(layout))
+    for _ in range(4):
+        script.step()
+    script.expect_status(0)
+    return script
+
+
+def reset_core():
+    script = lh.Script("reset_core")
+    layout = compiled(make_circuits.half_bridge())
+    probes = circuit_probes(layout)
+    branch_slots, node_slots = prepare(script, layout, probes, 16, 16)
+    script.step()
+
+    # core reset in the branch phase of a step
+    script.expect_no_probe()
+    script.reset(lh.CORE_RESET, 24, 40)
+    script.trigger()
+    script.wait(24 + 40 - 1)
+    # first cycle after the reset: the trigger is ignored (solver disabled), the
+    # frame is taken whole or dropped whole, and the reload below repeats it
+    script.trigger()
+    reload = state_images(script, layout)
+    tile, memory, start, run = first_frame(reload)
+    script.write_words(tile, memory, start, run, executed=False)
+    script.solver.core_reset()
+    script.idle(40)
+    script.expect_status(0)
+    script.load(reload)
+    script.control(True, branch_slots, node_slots, probes)
+    script.settle()
+    script.step()
+
+    # core reset in the middle of a memory write frame
+    script.control(False, branch_slots, node_slots, probes)
+    script.settle()
+    where = layout.node_address[0]
+    changed = [lm.node_word(123_456 + offset, 16384, 4096) for offset in range(8)]
+    script.reset(lh.CORE_RESET, 8, 40)
+    script.write_words(where >> 8, where >> 6 & 3, where & 63, changed, executed=False)
+    script.wait(80)
+    script.solver.core_reset()
+    script.expect_status(0)
+    script.control(True, branch_slots, node_slots, probes)
+    script.gates(0)
+    script.settle()
+    script.step()
+    script.step()
+    script.expect_status(0)
+    return script
+
+
+def reset_link():
+    script = lh.Script("reset_link")
+    layout = compiled(make_circuits.half_bridge())
+    probes = circuit_probes(layout)
+    other_probes = list(reversed(probes))
+    branch_slots, node_slots = prepare(script, layout, probes, 16, 16, gates=layout.gate_vector([1]))
+    script.step()
+
+    for kind in (lh.LINK_RESET, lh.LOCK_LOSS):
+        # reset in a step and in a control frame; the step runs on unchanged
+        words = script.solver.step()
+        script.trigger()
+        script.reset(kind, 2, 12)
+        script.send(lf.control_frame(True, branch_slots, node_slots, other_probes))
+        script.idle(12 + 2 - 4)
+        # first link word after the reset ends: this gate frame is taken or
+        # dropped whole, and the next one decides the staged vector
+        script.gates(layout.gate_vector([2]), executed=False)
+        script.idle(40)
+        script.gates(layout.gate_vector([1, 2]))
+        for word in words:
+            script.expect_probe(word)
+        script.wait_idle(lh.step_cycles(branch_slots, node_slots))
+        script.settle()
+        script.expect_status(0)
+        script.step()
+        script.gates(layout.gate_vector([1]))
+        script.settle()
+        script.step()
+    script.expect_status(0)
+    return script
+
+
+def conflict():
+    script = lh.Script("conflict")
+    solver = script.solver
+    full = 1 << 14
+
+    # nodes: tile 0 bank 0 words 0 and 1, bank 1 words 0 and 1
+    node_values = {0x000: 700_000, 0x001: -300_000, 0x040: 250_000, 0x041: 900_000}
+    images = {}
+    for where, voltage in node_values.items():
+        images.setdefault((where >> 8, where >> 6 & 3), {})[where & 63] = lm.node_word(voltage, 16000, 5000)
+
+    # branches: (address, from node, current, source)
+    branches = {0x000: (0x000, 40_000, 10_000), 0x100: (0x001, -20_000, 30_000),
+                0x040: (0x040, 60_000, -5_000), 0x001: (0x041, -70_000, 0)}
+    for where, (_, current, source) in branches.items():
+        tile, bank, word = where >> 8, where >> 6 & 3, where & 63
+        images.setdefault((tile, lm.BRANCH_BANK + bank), {})[word] = lm.branch_word(current, source)
+        images.setdefault((tile, lm.COEF_MEMORY + (bank >> 1)), {})[(bank & 1) << 6 | word] = \
+            lm.coef_word(full - 600, 6000, full - 600, 6000)
+
+    def op(where):
+        index = (where >> 6 & 1) << 6 | where & 63
+        return lm.branch_op(index, branches[where][0], None)
+
+    def schedule(branch_ops, node_ops):
+        words = {}
+        for (lane, slot), value in branch_ops.items():
+            words.setdefault((lane >> 1, lm.SCHED_MEMORY + (lane & 1)), {})[slot] = value
+        for (lane, slot), value in node_ops.items():
+            words.setdefault((lane >> 1, lm.SCHED_MEMORY + (lane & 1)), {})[lm.NODE_OP_BASE + slot] = value
+        return words
+
+    # schedule A: lanes 0 and 2 read node bank 0 of tile 0 in branch slot 0
+    gathers_a = {
+        (0, 0): lm.node_op(lm.gather(0x000, False, True), lm.gather(0x040, False, True)),
+        (0, 1): lm.node_op(lm.gather(0x100, False, True), 0),
+        (0, 2): lm.node_op(0, lm.gather(0x001, False, True)),
+    }
+    schedule_a = schedule({(0, 0): op(0x000), (2, 0): op(0x100), (0, 1): op(0x040), (0, 2): op(0x001)}, gathers_a)
+    # schedule B: no conflict, but both ports close in slots 0 and 1
+    gathers_b = {
+        (0, 0): lm.node_op(lm.gather(0x000, False, True), lm.gather(0x040, False, True)),
+        (0, 1): lm.node_op(lm.gather(0x100, False, True), lm.gather(0x001, False, True)),
+    }
+    schedule_b = schedule({(0, 0): op(0x000), (2, 1): op(0x100), (0, 1): op(0x040), (0, 2): op(0x001)}, gathers_b)
+
+    probes = [lm.probe_slot(NODE, where) for where in node_values]
+    probes += [lm.probe_slot(BRANCH, where) for where in branches]
+    branch_slots, node_slots = 3, 4
+    images.update({key: value for key, value in schedule_a.items()})
+    script.load(with_schedule(images, branch_slots, node_slots))
+    script.control(True, branch_slots, node_slots, probes)
+    script.gates(0)
+    script.settle()
+    script.step()
+    assert solver.status == bit(lm.CONFLICT)
+    script.expect_status()
+
+    script.control(False, branch_slots, node_slots, probes, clear=bit(lm.CONFLICT))
+    script.settle()
+    script.expect_status(0)
+    script.load(with_schedule(schedule_b, branch_slots, node_slots))
+    script.control(True, branch_slots, node_slots, probes)
+    script.settle()
+    before = solver.voltage(0x041)
+    script.step()
+    assert solver.status == bit(lm.SCHED_ERROR) and solver.voltage(0x041) == before
+    script.expect_status()
+    script.step()
+    script.expect_status()
+    return script
+
+
+def bad_frame():
+    script = lh.Script("bad_frame")
+    layout = compiled(make_circuits.lc_tank())
+    probes = circuit_probes(layout) * 8
+    other = list(reversed(probes[:2])) * 8
+    branch_slots, node_slots = prepare(script, layout, probes)
+    script.step()
+
+    # the bad frames carry a probe set that no step expects
+    wrong = [lm.probe_slot(BRANCH, layout.branch_address[0])] * 16
+    bad = lf.control_frame(True, branch_slots, node_slots, wrong)
+    header, payload, trailer = bad[0], bad[1:-1], bad[-1]
+    bad_crc = [header] + payload + [trailer ^ 1]
+    bad_mark = [header] + payload + [trailer ^ 1 << 120]
+    short = [header & ~(0x7 << 113) | 1 << 113, payload[0]]
+    short.append(lf.trailer(short))
+    unknown = [header & ~(0xF << 116) | 7 << 116] + payload
+    unknown.append(lf.trailer(unknown))
+    for frame in (bad_crc, bad_mark, short, unknown):
+        script.send(frame)
+        script.settle()
+        script.expect_status(FRAME_ERROR_BIT)
+        script.control(True, branch_slots, node_slots, probes, clear=FRAME_ERROR_BIT)
+        script.settle()
+        script.expect_status(0)
+    script.step()
+
+    # A frame cut short on the link. The front end counts payload words, so
+    # the next header is taken as the cut frame's last payload word and the
+    # next word as its trailer, which is bad. The rest of that frame is skipped
+    # while the front end hunts, so only the frame after it executes.
+    script.send([header, payload[0]])
+    script.control(True, branch_slots, node_slots, other, executed=False)
+    script.solver.set_status(lm.FRAME_ERROR)
+    script.settle()
+    script.expect_status()
+    script.step()
+    script.control(True, branch_slots, node_slots, other, clear=FRAME_ERROR_BIT)
+    script.settle()
+    script.expect_status(0)
+    script.step()
+    script.expect_status()
+    return script
+
+
+def busy_access():
+    script = lh.Script("busy_access")
+    layout = compiled(make_circuits.half_bridge())
+    probes = circuit_probes(layout)
+    branch_slots, node_slots = 16, 16
+    script.phy_register(0x05, 0x0BAD)
+
+    # trigger before enable: nothing happens
+    script.load(with_schedule(layout.images(), branch_slots, node_slots))
+    script.expect_no_probe()
+    script.trigger()
+    script.wait(100)
+    script.expect_status(0)
+    script.control(True, branch_slots, node_slots, probes)
+    script.gates(layout.gate_vector([1]))
+    script.settle()
+    script.step()
+
+    # a control packet, a second trigger, a memory write and a PHY access in a step
+    other = list(reversed(probes))
+    where = layout.node_address[1]
+
+    def during():
+        script.control(True, branch_slots, node_slots, other)
+        script.trigger()
+        script.write_words(where >> 8, where >> 6 & 3, where & 63, [lm.node_word(-555_555, 16384, 0)], executed=False)
+        script.phy_access(True, 0x05, 0x1234)
+        script.solver.set_status(lm.OVERRUN)
+        script.solver.set_status(lm.DROPPED_WRITE)
+
+    script.step(during)
+    script.settle()
+    script.expect_status()
+    script.control(True, branch_slots, node_slots, other, clear=0x3F)
+    script.settle()
+    script.expect_status(0)
+    script.step()
+
+    # memory write and PHY access while enabled and idle are dropped too
+    script.write_words(where >> 8, where >> 6 & 3, where & 63, [lm.node_word(-555_555, 16384, 0)], executed=False)
+    script.phy_access(True, 0x05, 0x4321)
+    script.solver.set_status(lm.DROPPED_WRITE)
+    script.settle()
+    script.expect_status()
+    script.step()
+
+    # disabled: the PHY register still holds its first value
+    script.control(False, branch_slots, node_slots, other, clear=0x3F)
+    script.settle()
+    script.expect_status(0)
+    script.phy_access(False, 0x05)
+    script.expect_probe(lm.phy_read_word(0x05, 0x0BAD))
+    script.wait(200)
+    script.expect_status(0)
+    return script
+
+
+def sched_reload():
+    script = lh.Script("sched_reload")
+    full = 1 << 14
+    images = {
+        (0, 0): {0: lm.node_word(400_000, full, 3000), 1: lm.node_word(-250_000, full, 3000)},
+        (0, 1): {1: lm.node_word(100_000, full, 3000)},
+        (0, lm.BRANCH_BANK): {1: lm.branch_word(20_000, 5_000), 2: lm.branch_word(-30_000, 80_000)},
+        (0, lm.COEF_MEMORY): {1: lm.coef_word(full - 500, 7000, full - 500, 7000),
+                              2: lm.coef_word(full - 900, 5000, full - 900, 5000)},
+    }
+    # ORing B into A would give index 3 with both ends valid
+    op_a = lm.branch_op(1, 0x000, 0x041)
+    op_b = lm.branch_op(2, 0x001, None)
+    assert op_a | op_b not in (op_a, op_b)
+    images[(0, lm.SCHED_MEMORY)] = {0: op_a}
+    probes = [lm.probe_slot(BRANCH, 0x001), lm.probe_slot(BRANCH, 0x002),
+              lm.probe_slot(NODE, 0x000), lm.probe_slot(NODE, 0x001)]
+    branch_slots, node_slots = 1, 0
+    script.load(with_schedule(images, branch_slots, node_slots))
+    script.control(True, branch_slots, node_slots, probes)
+    script.gates(0)
+    script.settle()
+    script.step()
+    script.step()
+
+    script.control(False, branch_slots, node_slots, probes)
+    script.settle()
+    script.write_words(0, lm.SCHED_MEMORY, 0, [op_b])
+    script.control(True, branch_slots, node_slots, probes)
+    script.settle()
+    script.step()
+    script.step()
+    script.expect_status(0)
+    return script
+
+
+def overflow():
+    # The bench runs this one with clk slower than the link word rate (3.2 ns).
+    # Setup frames are spaced so that the FIFO drains between them at any
+    # core period up to 10 ns.
+    script = lh.Script("overflow", core_ns=5.0)
+    layout = compiled(make_circuits.half_bridge())
+    probes = circuit_probes(layout)
+    branch_slots, node_slots = layout.branch_slots, layout.node_slots
+    images = with_schedule(layout.images(), branch_slots, node_slots)
+    script.load(images, pace=48)
+    script.control(True, branch_slots, node_slots, probes)
+    script.idle(48)
+    script.gates(0)
+    script.idle(48)
+    script.settle()
+    script.step()
+
+    # 64 gate frames back to back; the first one always fits the empty FIFO
+    burst = layout.gate_vector([1])
+    for _ in range(64):
+        script.gates(burst)
+    script.idle(200)
+    script.solver.set_status(lm.FIFO_OVERFLOW)
+    script.solver.set_status(lm.FRAME_ERROR)
+    script.settle()
+    script.expect_status()
+
+    other = list(reversed(probes))
+    script.control(True, branch_slots, node_slots, other, clear=bit(lm.FIFO_OVERFLOW) | FRAME_ERROR_BIT)
+    script.idle(48)
+    script.settle()
+    script.expect_status(0)
+    script.step()
+    script.step()
+    script.expect_status(0)
+    return script
+
+
+def phy_access():
+    script = lh.Script("phy_access")
+    layout = compiled(make_circuits.half_bridge())
+    probes = circuit_probes(layout)
+    branch_slots, node_slots = 16, 16
+    script.phy_register(0x10, 0x1234)
+    script.phy_register(0x22, 0x0F0F)
+    script.load(with_schedule(layout.images(), branch_slots, node_slots))
+    script.settle()
+
+    # read while idle and disabled
+    script.phy_access(False, 0x10)
+    script.expect_probe(lm.phy_read_word(0x10, 0x1234))
+    script.wait(400)
+
+    # A read whose acknowledge comes about 230 ns later: the step is started
+    # so that the answer lands after capture and before the probe words.
+    script.phy_access(False, 0x22)
+    script.control(True, branch_slots, node_slots, probes)
+    script.gates(layout.gate_vector([2]))
+    script.wait(205)
+    words = script.solver.step()
+    script.trigger()
+    script.expect_probe(lm.phy_read_word(0x22, 0x0F0F))
+    for word in words:
+        script.expect_probe(word)
+    script.wait_idle(lh.step_cycles(branch_slots, node_slots))
+    script.wait(400)
+
+    # write, then a second access while the first is open
+    script.control(False, branch_slots, node_slots, probes)
+    script.settle()
+    script.phy_access(True, 0x30, 0xBEEF)
+    script.phy_access(True, 0x22, 0xDEAD)
+    script.solver.set_status(lm.DROPPED_WRITE)
+    script.settle()
+    script.expect_status()
+    script.wait(700)
+    script.phy_access(False, 0x30)
+    script.expect_probe(lm.phy_read_word(0x30, 0xBEEF))
+    script.wait(400)
+    script.phy_access(False, 0x22)
+    script.expect_probe(lm.phy_read_word(0x22, 0x0F0F))
+    script.wait(400)
+
+    # an access while enabled is dropped
+    script.control(True, branch_slots, node_slots, probes, clear=0x3F)
+    script.settle()
+    script.expect_status(0)
+    script.phy_access(False, 0x10)
+    script.solver.set_status(lm.DROPPED_WRITE)
+    script.settle()
+    script.expect_no_probe()
+    script.wait(400)
+    script.expect_status()
+    script.step()
+    return script
+
+
+RUNS = [workload, lc_tank, half_bridge, saturation, reset_core, reset_link, conflict, bad_frame,
+        busy_access, sched_reload, overflow, phy_access]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=VECTORS)
+    out = parser.parse_args().out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    for run in RUNS:
+        script = run()
+        script.end()
+        path = script.write(out)
+        print(f"{path}: {len(script.entries)} lines, {script.time_ns / 1000:.1f} us")
+
+
+if __name__ == "__main__":
+    main()
