@@ -3,19 +3,16 @@ TOP_MK_BUILD := $(TOP_MK_ROOT)/build/lim_top
 TOP_MK_CONFIG := $(TOP_MK_ROOT)/flow/lim_top/config.mk
 
 # Yosys maps flops to DFFHQx4, which has no scan twin. The platform sets the
-# list, so the addition goes on the command line.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# list, so the addition goes on the command line. SDF* and ICG* stay usable,
+# so that repair can size the scan flops and the clock gates.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 TOP_THREADS ?= 8
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_MK_CONFIG) WORK_HOME=$(TOP_MK_BUILD) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/base
 
-# Stand-in tile views, until the tile's own LEF and Liberty exist
-TILE_ABSTRACT_WIDTH ?= 108.0
-TILE_ABSTRACT_HEIGHT ?= 118.26
-TOP_TILE_ABSTRACT := $(TOP_MK_BUILD)/tile_abstract/lim_tile.lef
-
-.PHONY: phy-views phy-check top-synth top-floorplan top-place top-picture
+.PHONY: phy-views phy-check tile-abstract top-synth top-floorplan top-place top-grid top-timing top-picture
 
 # PHY VIEWS
 phy-views:
@@ -27,12 +24,37 @@ phy-check:
 	cd $(TOP_MK_ROOT) && ! python3 flow/phy/check_phy_views.py \
 	  --lib-ss tests/cases/phy_late_launch/serdes_rx_phy_ss.lib > /dev/null
 
-# TOP
-$(TOP_TILE_ABSTRACT): $(TOP_MK_ROOT)/rtl/lim_tile.sv $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl
-	TILE_ABSTRACT_DIR=$(dir $@) TILE_WIDTH=$(TILE_ABSTRACT_WIDTH) TILE_HEIGHT=$(TILE_ABSTRACT_HEIGHT) \
-	  tclsh $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl
+# TILE VIEWS
+# Written from a copy of the placed tile, since the tile's own build moves on
+# to the clock tree. Each corner has a session of its own.
+TILE_PLACED := $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base/3_place.odb
+TILE_VIEWS  := $(TOP_MK_BUILD)/tile_abstract
+TILE_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_MK_ROOT)/flow/lim_tile/config.mk WORK_HOME=$(TILE_VIEWS) NUM_CORES=$(TOP_THREADS) \
+  run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl TILE_ABSTRACT_DIR=$(TILE_VIEWS) \
+  TILE_ABSTRACT_ODB=$(TILE_VIEWS)/lim_tile_placed.odb TILE_ABSTRACT_SDC=$(TOP_MK_ROOT)/constraints/lim_tile.sdc
+TILE_VIEW_INPUTS = $(TILE_VIEWS)/lim_tile_placed.odb $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl \
+  $(TOP_MK_ROOT)/constraints/lim_tile.sdc
 
-top-synth: $(TOP_TILE_ABSTRACT)
+$(TILE_VIEWS)/lim_tile_placed.odb: $(TILE_PLACED)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_VIEWS)/lim_tile.lef $(TILE_VIEWS)/lim_tile_slow.lib &: $(TILE_VIEW_INPUTS)
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_slow TILE_CORNER=slow
+
+$(TILE_VIEWS)/lim_tile_fast.lib: $(TILE_VIEW_INPUTS)
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_fast TILE_CORNER=fast
+
+# The tile's flow knows no typical corner, so its cell list is named here.
+$(TILE_VIEWS)/lim_tile_typical.lib: $(TILE_VIEW_INPUTS)
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_typical TILE_CORNER=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+tile-abstract: $(addprefix $(TILE_VIEWS)/,lim_tile.lef lim_tile_slow.lib lim_tile_typical.lib lim_tile_fast.lib)
+
+# TOP
+top-synth: tile-abstract
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -41,5 +63,11 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
-top-picture: top-floorplan
-	cd $(TOP_MK_BUILD) && openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/picture.tcl
+top-grid: top-place
+	cd $(TOP_MK_BUILD) && TOP_GRID_STAGE=3_place openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/grid_check.tcl
+
+top-timing: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/timing.tcl RUN_LOG_NAME_STEM=3_timing_slow TOP_CORNER=slow TOP_TIMING_STAGE=3_place
+
+top-picture: top-place
+	cd $(TOP_MK_BUILD) && TOP_PICTURE_STAGE=3_place openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/picture.tcl

@@ -31,6 +31,7 @@ module lim_seq
   input  logic [5:0] status_clear,
 
   output logic       status_busy,
+  output logic       busy_next,          // next value of status_busy
   output logic       status_link_up,
   output logic [5:0] status_sticky
 );
@@ -176,6 +177,7 @@ module lim_seq
   logic slot_run;
 
   assign slot_run = state_next == BRANCH || state_next == NODE;
+  assign busy_next = state_next != IDLE;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -191,7 +193,7 @@ module lim_seq
       seq_issue <= slot_run;
       seq_flush <= state_next == FLUSH;
       probe_start <= state_next == NODE_DRAIN && left_next == 9'd1;
-      status_busy <= state_next != IDLE;
+      status_busy <= busy_next;
       if (capture) begin
         seq_phase <= 1'b0;
       end else if (state_next == NODE || state_next == FLUSH) begin

@@ -178,6 +178,7 @@ module lim_top (
   logic [3:0] conflict;
   logic [3:0] sched_error;
   logic [5:0] status_sticky;
+  logic       busy_next;
 
   lim_seq u_seq (
     .clk                (clk),
@@ -202,11 +203,22 @@ module lim_top (
     .event_dropped_write(event_dropped_write),
     .status_clear       (status_clear),
     .status_busy        (busy),
+    .busy_next          (busy_next),
     .status_link_up     (status_link_up),
     .status_sticky      (status_sticky)
   );
 
-  assign status_busy = busy;
+  // The port has a busy register of its own beside the pin, apart from the
+  // sequencer's, which also gates the configuration engine. Synthesis would
+  // merge the two if they stood in one module.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      status_busy <= 1'b0;
+    end else begin
+      status_busy <= busy_next;
+    end
+  end
+
   assign status_conflict = status_sticky[lim_pkg::STATUS_CONFLICT];
   assign status_sched_error = status_sticky[lim_pkg::STATUS_SCHED_ERROR];
   assign status_overrun = status_sticky[lim_pkg::STATUS_OVERRUN];
@@ -257,9 +269,19 @@ module lim_top (
     .conflict     (conflict)
   );
 
-  // TILES
+  // TILE SCAN CHAINS
+  // Top chain c enters tile c / 4 at its chain 2 * (c % 4) and leaves it at
+  // chain 2 * (c % 4) + 1, whose output heads the top's own segment c. Those
+  // segments are stitched after synthesis, so scan_out stays tied low here.
+  logic [31:0] tile_scan_in;
   logic [31:0] tile_scan_out;
 
+  for (genvar chain = 0; chain < 16; chain++) begin : g_scan
+    assign tile_scan_in[2 * chain] = scan_in[chain];
+    assign tile_scan_in[2 * chain + 1] = tile_scan_out[2 * chain];
+  end
+
+  // TILES
   lim_tile u_tile_nw (
     .clk            (clk),
     .rst_n          (tile_reset_n[0]),
@@ -286,7 +308,7 @@ module lim_top (
     .sts_sched_error(sched_error[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[7:0]),
     .scan_out       (tile_scan_out[7:0])
   );
 
@@ -316,7 +338,7 @@ module lim_top (
     .sts_sched_error(sched_error[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[15:8]),
     .scan_out       (tile_scan_out[15:8])
   );
 
@@ -346,7 +368,7 @@ module lim_top (
     .sts_sched_error(sched_error[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[23:16]),
     .scan_out       (tile_scan_out[23:16])
   );
 
@@ -376,7 +398,7 @@ module lim_top (
     .sts_sched_error(sched_error[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (8'd0),
+    .scan_in        (tile_scan_in[31:24]),
     .scan_out       (tile_scan_out[31:24])
   );
 

@@ -13,11 +13,11 @@ export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(TOP_ROOT)/rtl/$(unit).sv)
 export SDC_FILE      = $(TOP_ROOT)/constraints/lim_top.sdc
 
 # TILES AND PHY
-# The tiles are one abstract, placed four times. Until the tile's own views
-# exist, top.mk writes a stand-in of the same size and ports.
+# The tiles are one abstract, placed four times, written by top.mk from the
+# placed tile.
 TILE_LEF      ?= $(TOP_BUILD)/tile_abstract/lim_tile.lef
-TILE_LIB_SLOW ?= $(TOP_BUILD)/tile_abstract/lim_tile.lib
-TILE_LIB_FAST ?= $(TOP_BUILD)/tile_abstract/lim_tile.lib
+TILE_LIB_SLOW ?= $(TOP_BUILD)/tile_abstract/lim_tile_slow.lib
+TILE_LIB_FAST ?= $(TOP_BUILD)/tile_abstract/lim_tile_fast.lib
 PHY_VIEWS      = $(TOP_ROOT)/views/serdes_rx_phy
 
 export ADDITIONAL_LEFS = $(TILE_LEF) $(PHY_VIEWS).lef
@@ -41,32 +41,55 @@ export ABC_AREA                = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 888.8
 
 # FLOORPLAN
-# Across: edge, PHY, its keep-out, two tiles with the channel between them,
-# edge. Up: edge, two tiles with the spine between them, edge.
-export TOP_EDGE     = 2.16
+# Across: the PHY against the west edge with its keep-out, the west tiles,
+# the channel and the east tiles. Up: the south tiles, the spine and the
+# north tiles. Tiles stand on the 0.432 um grid, where the M5 tracks (0.048)
+# meet the placement sites (0.054), so that their pins land on the top's
+# tracks. The west column is rounded up and the east column down, so the
+# channel never exceeds its 10 um.
 export PHY_KEEPOUT  = 8.0
 export TILE_CHANNEL = 10.0
 export TILE_SPINE   = 10.0
+TILE_GRID = 0.432
 
 macro_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
 TILE_SIZE := $(call macro_size,$(TILE_LEF))
 PHY_SIZE  := $(call macro_size,$(PHY_VIEWS).lef)
-DIE_WIDTH := $(shell awk 'BEGIN {printf "%.3f", 2 * $(TOP_EDGE) + $(word 1,$(PHY_SIZE)) + $(PHY_KEEPOUT) \
-                                                + 2 * $(word 1,$(TILE_SIZE)) + $(TILE_CHANNEL)}')
-DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(TOP_EDGE) + 2 * $(word 2,$(TILE_SIZE)) + $(TILE_SPINE)}')
+export TILE_WEST_X := $(shell awk 'BEGIN {g = $(TILE_GRID); x = $(word 1,$(PHY_SIZE)) + $(PHY_KEEPOUT); \
+                                          printf "%.3f", g * int(x / g + 0.999999)}')
+export TILE_EAST_X := $(shell awk 'BEGIN {g = $(TILE_GRID); x = $(TILE_WEST_X) + $(word 1,$(TILE_SIZE)) + $(TILE_CHANNEL); \
+                                          printf "%.3f", g * int(x / g + 0.000001)}')
+DIE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", $(TILE_EAST_X) + $(word 1,$(TILE_SIZE))}')
+DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(word 2,$(TILE_SIZE)) + $(TILE_SPINE)}')
 
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
 
-# Top cells may stand next to a tile, whose own core keeps 1.08 um from its edge.
-export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.54
+# Top cells keep two rows from a tile, whose M1 to M4 are blocked to its edge.
+export TOP_TILE_HALO     = 0.54
+export MACRO_ROWS_HALO_X = $(TOP_TILE_HALO)
+export MACRO_ROWS_HALO_Y = $(TOP_TILE_HALO)
 export MAX_ROUTING_LAYER = M7
 
-export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
-export TAPCELL_TCL   = $(TOP_FLOW)/tapcell.tcl
-export PDN_TCL       = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL  = $(TOP_FLOW)/supply_pins.tcl
+export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export TAPCELL_TCL        = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(TOP_FLOW)/supply_pins.tcl
+
+# Synchronizer flops keep their plain cells and stay out of the chains.
+export TOP_SCAN_EXCLUDE = *u_sync*
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# Routability-driven placement inflates the crossbar against the 10 um spine
+# and leaves its stations spread wider, so it is off.
+export PLACE_DENSITY          = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/analog_ports.tcl
+export TOP_SCAN_CHAINS       = 16
+
+# Timing-driven placement drops re-drive buffers on the spine wires over the
+# tiles, which have no rows, up to 60 um from the nearest site. The legalizer
+# may move a cell that far, so the range is given in um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}

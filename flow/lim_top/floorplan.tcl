@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set edge $::env(TOP_EDGE)
 set keepout $::env(PHY_KEEPOUT)
 
 proc microns {value} {
@@ -42,9 +41,8 @@ set die_height [microns [$die yMax]]
 
 # TILES
 # North tiles R0 with the spine edge facing south, south tiles mirrored about
-# the x axis. West and east columns stand on the 0.432 um grid, where the M5
-# tracks (0.048) and the placement sites (0.054) meet, so the tile pins stay
-# on the top's tracks.
+# the x axis. The columns come from config.mk, on the grid where the tile
+# pins meet the M5 tracks.
 set tiles [instances_of lim_tile]
 set phys [instances_of serdes_rx_phy]
 if {[llength $tiles] != 4 || [llength $phys] != 1} {
@@ -57,12 +55,16 @@ set tile_height [microns [$tile_master getHeight]]
 set phy_width [microns [[$phy getMaster] getWidth]]
 set phy_height [microns [[$phy getMaster] getHeight]]
 
-set column_grid 0.432
-set west_x [snap_up [expr {$edge + $phy_width + $keepout}] $column_grid]
-set east_x [snap_down [expr {$west_x + $tile_width + $::env(TILE_CHANNEL)}] $column_grid]
-set south_y $edge
+set west_x $::env(TILE_WEST_X)
+set east_x $::env(TILE_EAST_X)
+set south_y 0.0
 set north_y [expr {$south_y + $tile_height + $::env(TILE_SPINE)}]
-if {$east_x + $tile_width > $die_width - 1.08 || $north_y + $tile_height > $die_height - 1.08} {
+foreach x [list $west_x $east_x] {
+  if {abs($x / 0.048 - round($x / 0.048)) > 1e-6} {
+    utl::error FLW 913 "tile column at $x um is off the M5 track grid"
+  }
+}
+if {$east_x + $tile_width > $die_width + 1e-6 || $north_y + $tile_height > $die_height + 1e-6} {
   utl::error FLW 911 "the tiles do not fit in the die of $die_width x $die_height um"
 }
 
@@ -87,7 +89,7 @@ set channel_right $east_x
 # PHY
 # Against the west edge and centred on the spine. Its y stays on the M4 track
 # grid, so its pins line up with the top's tracks.
-set phy_x $edge
+set phy_x 0.0
 set phy_y [snap_down [expr {$spine_centre - $phy_height / 2.0}] 0.048]
 place_macro $phy $phy_x $phy_y R0
 

@@ -33,9 +33,9 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 
 # PHY
 # pdngen clears the core grid's M9 over the PHY, so its grid puts the VDD and
-# VSS straps back in line with the core's, where they join end to end and
-# land on the PHY's M8 pins. VDDA gets a strap between each pair, fed by its
-# four bumps.
+# VSS straps back in line with the core's and lands them on the PHY's M8
+# pins (supply_pins.tcl closes the gaps at the PHY's edges). VDDA gets a
+# strap between each pair, fed by its four bumps.
 define_pdn_grid -name phy -macro -cells serdes_rx_phy -voltage_domains CORE -grid_over_boundary
 set block [ord::get_db_block]
 set phy_origin [ord::dbu_to_microns [[[$block findInst u_phy] getBBox] xMin]]

@@ -1,12 +1,17 @@
-read_db results/asap7/lim_top/base/2_floorplan.odb
-write_def lim_top_floorplan.def
+read_db results/asap7/lim_top/base/$::env(TOP_PICTURE_STAGE).odb
+write_def lim_top_placed.def
 
 # KLayout draws the picture, since the GUI's image writer is not built here.
-set lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-               $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+# The M8 and M9 mesh would hide the cells, so only M1 to M7 are drawn.
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+set lefs [list $platform/asap7_tech_1x_201209.lef \
+               $platform/asap7sc7p5t_28_L_1x_220121a.lef \
+               $platform/asap7sc7p5t_28_R_1x_220121a.lef \
+               $platform/asap7sc7p5t_28_SL_1x_220121a.lef \
                [file normalize tile_abstract/lim_tile.lef] \
                [file normalize [file join [file dirname [info script]] ../../views/serdes_rx_phy.lef]]]
 set draw {
+import re
 import sys
 import klayout.db as db
 import klayout.lay as lay
@@ -16,9 +21,14 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(sys.argv[1], options, True)
 view.max_hier()
+layer = view.begin_layers()
+while not layer.at_end():
+    if re.match(r"^(M[89]|V[78])\b", layer.current().source_name or ""):
+        layer.current().visible = False
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
-view.save_image(sys.argv[2], 1600, 1400)
+view.save_image(sys.argv[2], 1800, 1440)
 }
-exec $::env(PYTHON_EXE) -c $draw lim_top_floorplan.def [file normalize lim_top_floorplan.png] {*}$lefs
-puts "Picture: [file normalize lim_top_floorplan.png]"
+exec $::env(PYTHON_EXE) -c $draw lim_top_placed.def [file normalize lim_top_placed.png] {*}$lefs
+puts "Picture: [file normalize lim_top_placed.png]"

@@ -36,7 +36,7 @@ proc place_group {names edge from to} {
 set north [list rst_n link_rst_n step_trigger status_busy status_link_up status_conflict status_sched_error \
                 status_overrun status_frame_error status_fifo_overflow status_dropped_write scan_en scan_mode]
 lappend north {*}[bits scan_in 0 15] {*}[bits scan_out 0 15]
-place_group $north north [expr {$edge + 1.0}] [expr {$phy_x + $phy_width + $keepout - 1.0}]
+place_group $north north 1.0 [expr {$phy_x + $phy_width + $keepout - 1.0}]
 
 # The clock enters at the top of the channel between the west and east
 # tiles, which leads straight down to the spine.

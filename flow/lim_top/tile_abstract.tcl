@@ -1,140 +1,124 @@
-# Stand-in views of lim_tile for the top's floorplan until the tile's own LEF
-# and Liberty exist: the tile's size, its RTL ports on the spine edge (south
-# in R0), M1 to M5 blocked and M5 supply straps.
-set root [file normalize [file join [file dirname [info script]] ../..]]
+# One corner a session: with both loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+set view_corner $::env(TILE_CORNER)
 set out $::env(TILE_ABSTRACT_DIR)
-set width $::env(TILE_WIDTH)
-set height $::env(TILE_HEIGHT)
-file mkdir $out
+set ::env(CORNERS) $view_corner
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TILE_ABSTRACT_ODB)
 
-# PORTS FROM THE RTL
-# The header is read as text, since elaborating the tile needs its memories.
-set file [open $root/rtl/lim_tile.sv]
-set text [read $file]
-close $file
-if {![regexp {module\s+lim_tile\s*#\s*\(.*?\)\s*\((.*?)\);} $text -> header]} {
-  error "no port list of lim_tile in rtl/lim_tile.sv"
-}
-set ports {}
-foreach line [split $header "\n"] {
-  if {[regexp {^\s*(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)} $line -> direction msb lsb name]} {
-    set bits [expr {$msb eq "" ? 1 : abs($msb - $lsb) + 1}]
-    lappend ports [list $name $direction $bits]
-  } elseif {[regexp {^\s*(input|output|inout)} $line]} {
-    error "port line not understood: $line"
+# TILE CONSTRAINTS WITHOUT A CLOCK DRIVER
+# write_timing_model adds the clock port's driving cell to every arc (about
+# 25 ps here), which the top's own tree then counts a second time. The tile's
+# SDC is read with clk left out of every set_driving_cell.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lindex $args end]
+  set kept [lsearch -all -inline -exact -not $ports [get_ports clk]]
+  if {[llength $kept] != [llength $ports]} {
+    incr ::clock_drivers_dropped
+  }
+  if {[llength $kept]} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
   }
 }
-
-# PIN ORDER
-# Gather and serve groups in the middle third with the clock at the centre,
-# the other groups split over the outer thirds, as on the tile itself.
-set west {}
-set middle_west {}
-set middle_east {}
-set east {}
-foreach port $ports {
-  lassign $port name direction bits
-  set names [expr {$bits == 1 ? [list $name] : [lmap bit [lsearch -all [lrepeat $bits 0] 0] {string cat $name "\[$bit\]"}]}]
-  switch -glob $name {
-    gth_* { lappend middle_west {*}$names }
-    srv_* { lappend middle_east {*}$names }
-    clk { }
-    gate_* - prb_* - sts_* { lappend east {*}$names }
-    default { lappend west {*}$names }
-  }
-  foreach bit $names {
-    set pin_direction($bit) $direction
-  }
+set clock_drivers_dropped 0
+read_sdc $::env(TILE_ABSTRACT_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+if {$clock_drivers_dropped == 0} {
+  utl::error FLW 950 "the tile's SDC sets no driving cell on clk, so this filter no longer matches it"
 }
 
-set pitch 0.048
-set offset 0.012
-set third [expr {$width / 3.0}]
-set centre [expr {$width / 2.0}]
-set locations {}
-proc spread {names from to} {
-  upvar pitch pitch offset offset locations locations
-  set first [expr {int(ceil(($from - $offset) / $pitch))}]
-  set last [expr {int(floor(($to - $offset) / $pitch))}]
-  set step [expr {($last - $first) / double([llength $names])}]
-  if {$step < 2} {
-    error "[llength $names] pins do not fit between $from and $to um"
-  }
-  set index [expr {$first + $step / 2.0}]
-  foreach name $names {
-    lappend locations $name [expr {$offset + int($index) * $pitch}]
-    set index [expr {$index + $step}]
-  }
-}
-spread $west 1.0 [expr {$third - 0.5}]
-spread $middle_west [expr {$third + 0.5}] [expr {$centre - 1.0}]
-spread clk [expr {$centre - 0.5}] [expr {$centre + 0.5}]
-spread $middle_east [expr {$centre + 1.0}] [expr {2 * $third - 0.5}]
-spread $east [expr {2 * $third + 0.5}] [expr {$width - 1.0}]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING VIEW
+# The clock has no tree yet, and the model counts source latency into its
+# arcs, so the source latency is zero.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name lim_tile_$view_corner $out/lim_tile_$view_corner.lib
 
 # LEF
-set pin_depth 0.24
-set pin_width 0.024
-set strap_width 0.6
-set strap_pitch 5.4
-set lef [open $out/lim_tile.lef w]
-puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-puts $lef "MACRO lim_tile\n  CLASS BLOCK ;\n  FOREIGN lim_tile 0 0 ;\n  ORIGIN 0 0 ;"
-puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" $width $height]
-foreach {name x} $locations {
-  puts $lef "  PIN $name\n    DIRECTION [string toupper $pin_direction($name)] ;\n    USE [expr {$name eq "clk" ? "CLOCK" : "SIGNAL"}] ;"
-  puts $lef [format "    PORT\n      LAYER M5 ;\n        RECT %.3f 0.000 %.3f %.3f ;\n    END\n  END %s" \
-    [expr {$x - $pin_width / 2}] [expr {$x + $pin_width / 2}] $pin_depth $name]
+# Written once, from the slow session.
+if {$view_corner ne "slow"} {
+  exit
 }
+write_abstract_lef -bloat_occupied_layers $out/lim_tile.lef
 
-# Supply straps alternate VDD and VSS from the west edge, above the pin strip.
-set straps {VDD {} VSS {}}
-set index 0
-for {set x 2.7} {$x + $strap_width < $width} {set x [expr {$x + $strap_pitch}]} {
-  dict lappend straps [expr {$index % 2 ? "VSS" : "VDD"}] $x
-  incr index
-}
-foreach {net use} {VDD POWER VSS GROUND} {
-  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M5 ;"
-  foreach x [dict get $straps $net] {
-    puts $lef [format "        RECT %.3f 2.000 %.3f %.3f ;" $x [expr {$x + $strap_width}] [expr {$height - 1.0}]]
+# OBSTRUCTIONS
+# The abstract's own blockages stop at the core's edge and cover the M5 pins,
+# and they leave out whatever layer is still empty before routing. They are
+# replaced by M1 to M4 over the whole tile, and M5 over the whole tile but
+# for a margin of one track around every pin, signal and supply alike.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set margin 0.048
+set holes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        utl::error FLW 951 "tile pin [$bterm getName] is on [[$box getTechLayer] getName], not M5"
+      }
+      lappend holes [list [expr {max(0.0, [ord::dbu_to_microns [$box xMin]] - $margin)}] \
+                          [expr {min($width, [ord::dbu_to_microns [$box xMax]] + $margin)}] \
+                          [expr {max(0.0, [ord::dbu_to_microns [$box yMin]] - $margin)}] \
+                          [expr {min($height, [ord::dbu_to_microns [$box yMax]] + $margin)}]]
+    }
   }
-  puts $lef "    END\n  END $net"
 }
 
-# M1 to M4 whole. M5 clear of the pin strip and of a track either side of each strap.
-puts $lef "  OBS"
-foreach layer {M1 M2 M3 M4} {
-  puts $lef [format "    LAYER %s ;\n      RECT 0.000 0.000 %.3f %.3f ;" $layer $width $height]
-}
-puts $lef "    LAYER M5 ;"
-set left 0.0
-foreach x [lsort -real [concat [dict get $straps VDD] [dict get $straps VSS]]] {
-  puts $lef [format "      RECT %.3f 1.000 %.3f %.3f ;" $left [expr {$x - 0.1}] $height]
-  set left [expr {$x + $strap_width + 0.1}]
-}
-puts $lef [format "      RECT %.3f 1.000 %.3f %.3f ;" $left $width $height]
-puts $lef "  END\nEND lim_tile\n\nEND LIBRARY"
-close $lef
-
-# LIBERTY, PINS ONLY
-set lib [open $out/lim_tile.lib w]
-puts $lib "library (lim_tile_abstract) {\n  delay_model : table_lookup;\n  capacitive_load_unit (1,ff);"
-puts $lib "  time_unit : \"1ps\";\n  voltage_unit : \"1V\";\n  current_unit : \"1mA\";\n  leakage_power_unit : \"1pW\";"
-puts $lib "  pulling_resistance_unit : \"1kohm\";\n  nom_voltage : 0.63;\n  nom_temperature : 100;\n  nom_process : 1;"
-foreach bits [lsort -unique -integer [lmap port $ports {lindex $port 2}]] {
-  puts $lib "  type (bus$bits) { base_type : array; data_type : bit; bit_width : $bits; bit_from : [expr {$bits - 1}]; bit_to : 0; downto : true; }"
-}
-puts $lib [format "  cell (lim_tile) {\n    area : %.3f;\n    is_macro_cell : true;\n    dont_touch : true;\n    dont_use : true;" \
-  [expr {$width * $height}]]
-foreach port $ports {
-  lassign $port name direction bits
-  set electrical [expr {$direction eq "input" ? "capacitance : 1.0;" : "max_capacitance : 46.08;"}]
-  if {$bits == 1} {
-    puts $lib "    pin ($name) { direction : $direction; $electrical }"
+# A VDD strap and its VSS neighbour share one hole.
+set merged {}
+foreach hole [lsort -real -index 0 $holes] {
+  lassign [lindex $merged end] left right bottom top
+  if {[llength $merged] && [lindex $hole 0] < $right} {
+    lset merged end [list $left [expr {max($right, [lindex $hole 1])}] \
+                          [expr {min($bottom, [lindex $hole 2])}] [expr {max($top, [lindex $hole 3])}]]
   } else {
-    puts $lib "    bus ($name) { bus_type : bus$bits; direction : $direction; $electrical }"
+    lappend merged $hole
   }
 }
-puts $lib "  }\n}"
-close $lib
+
+set obstructions {}
+set x 0.0
+foreach hole $merged {
+  lassign $hole left right bottom top
+  if {$left > $x} {
+    lappend obstructions [list $x 0.0 $left $height]
+  }
+  if {$bottom > 0.0} {
+    lappend obstructions [list $left 0.0 $right $bottom]
+  }
+  if {$top < $height} {
+    lappend obstructions [list $left $top $right $height]
+  }
+  set x $right
+}
+if {$x < $width} {
+  lappend obstructions [list $x 0.0 $width $height]
+}
+
+set text "  OBS\n"
+foreach layer {M1 M2 M3 M4} {
+  append text [format "    LAYER %s ;\n      RECT 0.000 0.000 %.3f %.3f ;\n" $layer $width $height]
+}
+append text "    LAYER M5 ;\n"
+foreach rect $obstructions {
+  append text [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+}
+append text "  END\nEND lim_tile"
+
+set file [open $out/lim_tile.lef]
+set lef [read $file]
+close $file
+if {![regsub {  OBS\n.*?\n  END\nEND lim_tile} $lef $text lef]} {
+  utl::error FLW 953 "no obstruction section in the written LEF"
+}
+set file [open $out/lim_tile.lef w]
+puts -nonewline $file $lef
+close $file
+utl::info FLW 954 "tile LEF: [llength $holes] pin shapes, [llength $obstructions] M5 obstructions"

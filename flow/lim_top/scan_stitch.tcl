@@ -1,0 +1,143 @@
+set block [ord::get_db_block]
+set chains $::env(TOP_SCAN_CHAINS)
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# CHAIN HEADS
+# Top chain c has passed through two chains of tile c / 4 when it reaches the
+# top, so its segment starts at that tile's scan_out[2 * (c % 4) + 1].
+set tiles {u_tile_nw u_tile_ne u_tile_sw u_tile_se}
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set tile [$block findInst [lindex $tiles [expr {$chain / 4}]]]
+  set head [$tile findITerm "scan_out\[[expr {2 * ($chain % 4) + 1}]\]"]
+  if {$head eq "NULL"} {
+    utl::error FLW 922 "[$tile getName] has no pin scan_out\[[expr {2 * ($chain % 4) + 1}]\]"
+  }
+  if {[$head getNet] eq "NULL"} {
+    $head connect [odb::dbNet_create $block "scan_head_$chain"]
+  }
+  lappend heads $head
+}
+
+# Every chain ends at its scan_out port on the north edge.
+set ports {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend ports [$block findBTerm "scan_out\[$chain\]"]
+}
+set port_xs [lmap port $ports {lindex [centre [$port getBBox]] 0}]
+set port_ys [lmap port $ports {lindex [centre [$port getBBox]] 1}]
+set corner [list [expr {([tcl::mathfunc::min {*}$port_xs] + [tcl::mathfunc::max {*}$port_xs]) / 2}] \
+                 [tcl::mathfunc::max {*}$port_ys]]
+
+# SCAN FLOPS
+# Synchronizer flops are plain flops and stay out of the chains.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} {
+    utl::error FLW 923 "synchronizer flop [$inst getName] is a scan flop"
+  }
+  set location [centre [$inst getBBox]]
+  lappend flops [list $inst [distance $location $corner] {*}$location]
+}
+set count [llength $flops]
+
+# CHAIN ORDER BY LOCATION
+# Each chain ends with a few flops next to the scan ports, so that no port
+# path spans the die. The rest is cut into bands by distance from the ports,
+# and the farthest band goes to the chain whose head is farthest away. A
+# chain runs its band from the far side towards the ports, then its tail.
+set flops [lsort -integer -index 1 $flops]
+set tail_length 8
+set tails [lrange $flops 0 [expr {$chains * $tail_length - 1}]]
+set rest [lsort -integer -decreasing -index 1 [lrange $flops [expr {$chains * $tail_length}] end]]
+set rest_count [llength $rest]
+
+set by_head {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend by_head [list $chain [distance [centre [[lindex $heads $chain] getBBox]] $corner]]
+}
+set by_head [lsort -integer -decreasing -index 1 $by_head]
+
+set tails [lsort -integer -index 2 $tails]
+for {set rank 0} {$rank < $chains} {incr rank} {
+  set chain [lindex $by_head $rank 0]
+  set band [lrange $rest [expr {$rank * $rest_count / $chains}] [expr {($rank + 1) * $rest_count / $chains - 1}]]
+  set tail [lsort -integer -decreasing -index 1 [lrange $tails [expr {$chain * $tail_length}] \
+                                                      [expr {($chain + 1) * $tail_length - 1}]]]
+  set order($chain) [lmap flop [concat $band $tail] {lindex $flop 0}]
+}
+
+# STITCHING
+# The scan flop has only QN, so the chain inverts at every flop.
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  if {[$pin getNet] eq "NULL"} {
+    $pin connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+  }
+  return [$pin getNet]
+}
+
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set total 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members $order($chain)
+  [[lindex $members 0] findITerm SI] connect [[lindex $heads $chain] getNet]
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    [[lindex $members $index] findITerm SI] connect [output_net [lindex $members [expr {$index - 1}]]]
+  }
+
+  # The RTL ties scan_out low, so the port's driver goes, and later the tie
+  # cells left without a load. A tie net shared by several ports is left to
+  # the others.
+  set port [lindex $ports $chain]
+  set net [$port getNet]
+  if {[llength [$net getBTerms]] > 1} {
+    $port disconnect
+    set net [odb::dbNet_create $block "scan_out_$chain"]
+    $port connect $net
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+  }
+  set last [lindex $members end]
+  set output [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  $output setLocation {*}[$last getLocation]
+  $output setPlacementStatus PLACED
+  [$output findITerm A] connect [output_net $last]
+  [$output findITerm Y] connect $net
+  incr total [llength $members]
+  utl::info FLW 921 [format "chain %d: %s/scan_out\[%d\], %d top flops, last %.0f um from its port" $chain \
+    [[[lindex $heads $chain] getInst] getName] [expr {2 * ($chain % 4) + 1}] [llength $members] \
+    [expr {[distance [centre [$last getBBox]] [centre [$port getBBox]]] / 1000.0}]]
+}
+if {$total != $count} {
+  utl::error FLW 924 "$total of $count scan flops are in a chain"
+}
+
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
