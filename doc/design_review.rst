@@ -41,9 +41,9 @@ First review
      - A reset of one domain alone could clear one FIFO pointer, make a Gray
        pointer jump and replay a word.
      - serious
-     - Pointers never cleared and never reset, moved only by synchronously
-       reset logic of their own clock; the read side discards while either
-       reset is seen (block plan, Resets).
+     - Pointers cleared only by a request and acknowledge that the core side
+       starts while it sees either reset, moved only by synchronously reset
+       logic of their own clock (block plan, Resets).
      - Bench runs ``reset_core`` and ``reset_link`` (link reset and lock loss
        mid-frame, core reset mid-step and mid-frame, access in the first
        cycle after each).
@@ -137,10 +137,12 @@ Second review
      - The two FIFO sides could disagree that both domains were in reset and
        clear only one pointer.
      - serious
-     - Pointers are never cleared. The read side catches up by discarding,
-       one Gray step at a time.
-     - Bench runs ``reset_core`` and ``reset_link``; the FIFO unit test resets
-       each side alone mid-frame.
+     - The core side alone decides a clear and hands it to the write side by
+       request and acknowledge; neither pointer moves until both are clear.
+       A first design that never cleared the pointers left them unknown in a
+       four-state simulation, and was replaced.
+     - Bench runs ``reset_core`` and ``reset_link``; the link unit test resets
+       each side alone mid-frame; ``tests/fourstate/run.sh``.
    * - S4
      - A PHY register access could outlast the idle check and collide with
        the probe stream or a second access.

@@ -35,6 +35,11 @@ port                   dir    width   edge    description
 ``link_rx_n``          in     1       west    serial input, analog, to the PHY
 =====================  =====  ======  ======  ================================================
 
+``rst_n`` must be held low for at least 24 ``clk`` cycles, so that the FIFO's
+read side can discard up to 15 words and the tiles' reset pipeline can act,
+and ``link_rst_n`` for at least 4 ``rx_clk`` cycles. A lock loss counts as a
+link reset only when ``rx_locked`` stays low for 4 ``rx_clk`` cycles.
+
 The sticky statuses are in this bit order for the control packet's clear
 mask: 0 conflict, 1 schedule error, 2 overrun, 3 frame error, 4 FIFO
 overflow, 5 dropped write. Bits 6 and 7 are unused. Supplies are ``VDD``,

@@ -427,19 +427,28 @@ second of its clock edges after a reset port falls until the second edge after
 it rises. Datapath registers have no reset. The tiles receive a pipelined
 copy of the core reset on their ``rst_n`` pin.
 
-The FIFO pointers have no reset at all and are never cleared. Every signal
-that moves a pointer comes from flops of that pointer's clock, reset only
-synchronously, so a reset arriving at any time cannot change a pointer in its
-setup window, and neither side can be cleared without the other.
+The FIFO pointers are cleared by a handshake that only the core side starts,
+so the two sides never disagree on a clear. Every signal that moves a pointer
+comes from flops of that pointer's clock, reset only synchronously, so a reset
+arriving at any time cannot change a pointer in its setup window.
 
-* The write side writes only while it sees neither reset, through two-flop
-  synchronizers of the link reset and of ``rst_n`` clocked by ``rx_clk``.
-* The read side pops whenever the FIFO is not empty. While it sees either
-  reset, through synchronizers clocked by ``clk``, the popped words are
-  discarded.
-* A random start leaves two arbitrary Gray values. The write side sees at
-  most a full FIFO and writes nothing, and the read side discards until the
-  pointers meet, all while the resets are held.
+* While the core side sees either reset (through synchronizers clocked by
+  ``clk``), it raises a clear request and stops reading.
+* The write side sees the request through its own synchronizer, stops
+  writing, clears its pointer and answers a cycle later with an acknowledge.
+* The core side clears its pointer on the acknowledge and drops the request a
+  cycle later, once no reset is seen.
+* The write side writes again only after the request and its own acknowledge
+  have fallen, and the core side reads again only after the acknowledge has
+  fallen.
+* The front end also writes only while it sees neither reset, through
+  two-flop synchronizers of the link reset and of ``rst_n`` clocked by
+  ``rx_clk``.
+
+Words in the FIFO at a reset of either domain are discarded. At power-up both
+resets are held, so the handshake gives both pointers a known value, which a
+four-state simulation also sees. The clear needs ``rx_clk`` to run while a
+reset is held.
 
 Outcome of each reset alone:
 
@@ -452,7 +461,7 @@ core (``rst_n``)       Solver disabled, phase lengths and probe slots cleared, s
                        A step in progress is cut and may leave memories partly updated, as may
                        a memory write in its 8 cycles. SRAM contents are otherwise kept. The
                        front end drops link words while it sees the core reset and restarts at
-                       the next header after it ends. FIFO words are discarded.
+                       the next header after it ends. FIFO words are discarded by the clear.
 link (``link_rst_n``)  PHY and front end in reset, ``status_link_up`` low. The core side
                        discards FIFO words and drops a partial frame without a status. A
                        running step, the configuration and the statuses are unchanged. An open

@@ -8,6 +8,7 @@ module lim_link_rx
   input  logic         rx_valid,
   input  logic [127:0] rx_data,
   input  logic         fifo_full,
+  input  logic         fifo_hold,           // the FIFO is being cleared
   output logic         fifo_write,
   output logic [130:0] fifo_data
 );
@@ -21,7 +22,7 @@ module lim_link_rx
 
   logic reset_seen;
 
-  assign reset_seen = !(link_reset_n && link_core_reset_n);
+  assign reset_seen = !(link_reset_n && link_core_reset_n) || fifo_hold;
 
   // INPUT REGISTER
   logic         word_valid;

@@ -87,6 +87,7 @@ module lim_top (
   logic         fifo_write;
   logic [130:0] fifo_write_data;
   logic         fifo_full;
+  logic         fifo_hold;
   logic         word_valid;
   logic [130:0] word;
 
@@ -97,6 +98,7 @@ module lim_top (
     .rx_valid         (rx_valid),
     .rx_data          (rx_data),
     .fifo_full        (fifo_full),
+    .fifo_hold        (fifo_hold),
     .fifo_write       (fifo_write),
     .fifo_data        (fifo_write_data)
   );
@@ -107,8 +109,9 @@ module lim_top (
     .write_enable(fifo_write),
     .write_data  (fifo_write_data),
     .write_full  (fifo_full),
+    .write_hold  (fifo_hold),
     .read_clk    (clk),
-    .read_discard(!(core_reset_n && core_link_reset_n)),
+    .read_reset  (!(core_reset_n && core_link_reset_n)),
     .read_valid  (word_valid),
     .read_data   (word)
   );
