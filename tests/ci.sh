@@ -38,6 +38,7 @@ signoff_step() {
 # UNIT TESTS AND MODEL
 step unit_tile sh tests/unit/run.sh
 step unit_top sh tests/unit/run_top.sh
+step fourstate sh tests/fourstate/run.sh
 step model python3 -m pytest -q tests/test_model.py
 step vectors make vectors-check
 
@@ -52,7 +53,7 @@ step tile_gate make tile-gate
 step tile_floorplan_check make tile-check
 step tile_early signoff_step "$out/tile_early" signoff/lim_tile.toml --early build/lim_tile/results/asap7/lim_tile/base/3_place.odb --out build/signoff/ci_early_tile
 step top_synth make top-synth
-step top_early signoff_step "$out/top_early" signoff/lim_top.toml --early build/lim_top/results/asap7/lim_top/base/1_synth.v --out build/signoff/ci_early_top
+step top_early signoff_step "$out/top_early" signoff/lim_top.toml --early build/lim_top/results/asap7/lim_top/base/1_2_yosys.v --out build/signoff/ci_early_top
 
 echo "failed steps:${failed_steps:- none}"
 echo "ci: $passed passed, $failed failed"
