@@ -22,13 +22,17 @@ Test circuits are in ``tests/cases/*.json``:
 * ``lc_tank``: one node and one branch, amplitude held to a closed-form bound;
 * ``half_bridge``: a half-bridge with switch branches;
 * ``full_capacity``: 1,024 nodes and 1,024 branches with nodes of one, two and
-  three branches, filling 128 + 128 slots in every lane.
+  three branches, filling 128 + 128 slots in every lane. Every branch of
+  branch banks 0 and 2 is a switch with pair 1 unlike pair 0, so each of the
+  512 gate bits changes a current.
 
 Bench scripts
 -------------
 
 Each bench run reads one script, ``tests/cases/vectors/NAME.hex``, written by
-``tests/gen_vectors.py`` from the model. A script is read with ``$readmemh``
+``tests/gen_vectors.py`` from the model. Scripts load the schedule memories
+before the other memories, so a configuration write that also lands in a
+schedule memory breaks the next step. A script is read with ``$readmemh``
 into 144-bit entries: bits [143:136] are the command, [135:128] a small
 argument and [127:0] the data. Commands run in order.
 
@@ -60,19 +64,31 @@ At most twelve runs, under 40 s together, each with a watchdog.
 ==================  ==========================================================================
 run                 what it shows
 ==================  ==========================================================================
-workload            full-capacity circuit, several steps back to back with the gate vector
-                    changing every step; prints ``FIGURE step_cycles``,
+workload            full-capacity circuit, 130 steps back to back with the gate vector
+                    changing every step. The probe slots walk through every node and branch
+                    address, so the whole state is read back. Prints ``FIGURE step_cycles``,
                     ``FIGURE capture_to_probe_cycles`` and ``FIGURE capture_to_probe_spread``
 lc_tank             bounded oscillation, probes equal to the model's
-half_bridge         switch branches changing every step
-saturation          full-scale state and coefficients, sums that saturate
-reset_core          core reset mid-step and mid-frame, access in the first cycle after
+half_bridge         switch branches changing every step, with invalid probe slots at even and
+                    odd positions
+saturation          full-scale state and coefficients, sums that saturate, invalid probe slots
+reset_core          core reset mid-step and mid-frame, access in the first cycle after. No
+                    gate frame follows either reset, and the idle reset keeps the SRAM words
 reset_link          link reset and lock loss mid-frame, access in the first cycle after
-conflict            a bank conflict and a second held close: statuses set, no stall
+conflict            a bank conflict and a second held close set their statuses without a
+                    stall. Then every pair of request ports meets once on a bank of its own
+                    (a round robin over 15 branch slots) and all 120 branches are read back
 bad_frame           bad CRC, bad mark, wrong count, unknown kind, header mid-frame
-busy_access         memory write, control packet and PHY access during a step; trigger while
+busy_access         memory write, control packet and PHY access during a step, trigger while
                     busy and before enable
-sched_reload        a schedule word reloaded between steps
+sched_reload        a schedule word reloaded between steps. Memory writes of 1 to 8 words at
+                    even and odd starts are read back through probes, and writes past a
+                    memory's depth or to targets 12 to 15 change nothing
 overflow            core clock slowed below the link rate: the FIFO overflows
 phy_access          PHY register reads and writes with late acknowledges
 ==================  ==========================================================================
+
+The testbench drives ``link_rx_p`` and ``link_rx_n`` as a toggling
+differential pair, and the PHY model asserts ``rx_locked`` only while the two
+pins are complementary. A stuck or inverted serial pin therefore keeps the
+link down.

@@ -96,7 +96,10 @@ class Script:
 
     def load(self, images, pace=0):
         """Memory write frames for {(tile, memory): {address: word}}, runs of up to 8 words."""
-        for (tile, memory), words in sorted(images.items()):
+        # Schedules go first, so a configuration write that also lands in a
+        # schedule memory spoils an op that a step then runs.
+        order = sorted(images.items(), key=lambda item: (item[0][1] < lm.SCHED_MEMORY, item[0]))
+        for (tile, memory), words in order:
             addresses = sorted(words)
             runs = []
             for address in addresses:

@@ -97,7 +97,8 @@ def build(seed=3):
                 a = node_of[start, start_slot]
                 b = node_of[stop, stop_slot]
                 forward = generator.random() < 0.5
-                switch = branch_bank % 2 == 0 and generator.random() < 0.3
+                # Every branch with a gate bit is a switch, so each gate bit changes a current.
+                switch = branch_bank % 2 == 0
                 gamma = generator.randint(15500, 16300)
                 delta = generator.randint(600, 1200)
                 branches.append({

@@ -103,6 +103,12 @@ module lim_tb;
     end
   end
 
+  // SERIAL INPUT
+  always begin
+    #0.8;
+    {link_rx_p, link_rx_n} = {link_rx_n, link_rx_p};
+  end
+
   always @(posedge clk) begin
     edge_number = edge_number + 1;
     trigger_samples = {trigger_samples[6:0], step_trigger};

@@ -34,7 +34,9 @@ module serdes_rx_phy (
   end
 
   // LOCK
-  always_comb rx_locked = rst_n && !lock_lost;
+  // Lock needs a differential input, so a pin that is stuck or inverted on
+  // its way to the PHY keeps the link down.
+  always_comb rx_locked = rst_n && !lock_lost && ((rx_p ^ rx_n) === 1'b1);
 
   // WORDS
   int unsigned launches = 0;

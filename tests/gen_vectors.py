@@ -45,6 +45,14 @@ def circuit_probes(layout):
     return slots[:16]
 
 
+def with_gaps(probes):
+    """Up to 8 probes spread over the 16 slots, with invalid slots at even and odd positions."""
+    slots = [0] * 16
+    for position, probe in zip((0, 3, 4, 6, 9, 11, 13, 14), probes):
+        slots[position] = probe
+    return slots
+
+
 def compiled(spec):
     return ls.compile_circuit(spec)
 
@@ -79,24 +87,39 @@ def first_frame(images):
     return tile, memory, start, run
 
 
+def probe_steps(script, probe_sets, branch_slots, node_slots, following):
+    """One step for each probe set, the first already staged; the packet for the next set goes in during the step."""
+    probe_sets = list(probe_sets) + [following]
+    for index in range(len(probe_sets) - 1):
+        def during(probes=probe_sets[index + 1]):
+            script.control(True, branch_slots, node_slots, probes)
+        script.step(during)
+
+
+def chunks(items, size=16):
+    return [items[start:start + size] for start in range(0, len(items), size)]
+
+
 # RUNS
 def workload():
     script = lh.Script("workload")
     layout = lim_lattice.build()
     generator = random.Random(21)
+    steps = 130
 
+    # Slot 2j reads a node and slot 2j + 1 a branch, eight new addresses of
+    # each a step, so 128 steps read back every word of state.
     def probes_for(step):
         slots = []
-        for index in range(16):
-            kind = (index + step) & 1
-            word = (5 * step + 3 * index) % 64
-            slots.append(lm.probe_slot(kind, index << 6 | word))
+        for index in range(8):
+            where = (8 * step + index) % 1024
+            slots += [lm.probe_slot(NODE, where), lm.probe_slot(BRANCH, where)]
         return slots
 
     switches = layout.switches()
-    vectors = [layout.gate_vector(generator.sample(switches, len(switches) // 2)) for _ in range(6)]
+    vectors = [layout.gate_vector(generator.sample(switches, len(switches) // 2)) for _ in range(steps + 1)]
     branch_slots, node_slots = prepare(script, layout, probes_for(0), gates=vectors[0])
-    for step in range(5):
+    for step in range(steps):
         def during(step=step):
             script.gates(vectors[step + 1])
             script.control(True, branch_slots, node_slots, probes_for(step + 1))
@@ -122,7 +145,8 @@ def half_bridge():
     layout = compiled(make_circuits.half_bridge())
     high, low = 1, 2
     pattern = [[high], [high], [low], [low], [high], [], [low], [high], [low], [high]]
-    branch_slots, node_slots = prepare(script, layout, circuit_probes(layout), gates=layout.gate_vector(pattern[0]))
+    branch_slots, node_slots = prepare(script, layout, with_gaps(circuit_probes(layout)),
+                                       gates=layout.gate_vector(pattern[0]))
     for step in range(len(pattern)):
         following = pattern[(step + 1) % len(pattern)]
         script.step(lambda following=following: script.gates(layout.gate_vector(following)))
@@ -141,7 +165,7 @@ def saturation():
         make_circuits.branch(1, None, full, -full - 1, -32768, -32768),
     ]
     layout = compiled(make_circuits.circuit("saturation", nodes, branches))
-    prepare(script, layout, circuit_probes(layout))
+    prepare(script, layout, with_gaps(circuit_probes(layout)))
     for _ in range(4):
         script.step()
     script.expect_status(0)
@@ -152,7 +176,7 @@ def reset_core():
     script = lh.Script("reset_core")
     layout = compiled(make_circuits.half_bridge())
     probes = circuit_probes(layout)
-    branch_slots, node_slots = prepare(script, layout, probes, 16, 16)
+    branch_slots, node_slots = prepare(script, layout, probes, 16, 16, gates=layout.gate_vector([1]))
     script.step()
 
     # core reset in the branch phase of a step
@@ -175,6 +199,11 @@ def reset_core():
     script.step()
 
     # core reset in the middle of a memory write frame
+    # No gate frame follows the reset, so the steps after it show that the
+    # reset cleared the staged gate bits and that the SRAM words were kept.
+    script.gates(layout.gate_vector([1, 2]))
+    script.settle()
+    script.step()
     script.control(False, branch_slots, node_slots, probes)
     script.settle()
     where = layout.node_address[0]
@@ -183,9 +212,9 @@ def reset_core():
     script.write_words(where >> 8, where >> 6 & 3, where & 63, changed, executed=False)
     script.wait(80)
     script.solver.core_reset()
+    assert script.solver.staged_gates == [0] * 4
     script.expect_status(0)
     script.control(True, branch_slots, node_slots, probes)
-    script.gates(0)
     script.settle()
     script.step()
     script.step()
@@ -231,8 +260,10 @@ def conflict():
     solver = script.solver
     full = 1 << 14
 
-    # nodes: tile 0 bank 0 words 0 and 1, bank 1 words 0 and 1
-    node_values = {0x000: 700_000, 0x001: -300_000, 0x040: 250_000, 0x041: 900_000}
+    # nodes: tile 0 bank 0 words 0 and 1, bank 1 words 0 and 1, and the nodes
+    # of lane 1 that close with nothing gathered
+    node_values = {0x000: 700_000, 0x001: -300_000, 0x040: 250_000, 0x041: 900_000,
+                   0x080: -450_000, 0x0C0: 600_000, 0x0C1: -800_000}
     images = {}
     for where, voltage in node_values.items():
         images.setdefault((where >> 8, where >> 6 & 3), {})[where & 63] = lm.node_word(voltage, 16000, 5000)
@@ -265,10 +296,14 @@ def conflict():
         (0, 2): lm.node_op(0, lm.gather(0x001, False, True)),
     }
     schedule_a = schedule({(0, 0): op(0x000), (2, 0): op(0x100), (0, 1): op(0x040), (0, 2): op(0x001)}, gathers_a)
-    # schedule B: no conflict, but both ports close in slots 0 and 1
+    # schedule B: no conflict, but both ports of lane 0 close in slots 0 and 1.
+    # Lane 1 holds a close from slot 0 and then takes a close of port 1 alone,
+    # which must be held in turn and finished in slot 2.
     gathers_b = {
         (0, 0): lm.node_op(lm.gather(0x000, False, True), lm.gather(0x040, False, True)),
         (0, 1): lm.node_op(lm.gather(0x100, False, True), lm.gather(0x001, False, True)),
+        (1, 0): lm.node_op(lm.gather(last=True), lm.gather(last=True)),
+        (1, 1): lm.node_op(0, lm.gather(last=True)),
     }
     schedule_b = schedule({(0, 0): op(0x000), (2, 1): op(0x100), (0, 1): op(0x040), (0, 2): op(0x001)}, gathers_b)
 
@@ -291,10 +326,54 @@ def conflict():
     script.control(True, branch_slots, node_slots, probes)
     script.settle()
     before = solver.voltage(0x041)
+    lane_one = [solver.voltage(where) for where in (0x080, 0x0C0, 0x0C1)]
     script.step()
     assert solver.status == bit(lm.SCHED_ERROR) and solver.voltage(0x041) == before
+    assert all(solver.voltage(where) != old for where, old in zip((0x080, 0x0C0, 0x0C1), lane_one))
     script.expect_status()
     script.step()
+    script.expect_status()
+
+    # Every pair of request ports meets on one bank once: slot s holds round
+    # s of a round robin of the 16 ports, each pair on a bank of its own, so
+    # no port between the two asks for that bank.
+    generator = random.Random(5)
+    script.control(False, 0, 0, clear=0x3F)
+    script.settle()
+    script.expect_status(0)
+    images = {}
+    for bank in range(16):
+        words = images.setdefault((bank >> 2, bank & 3), {})
+        for word in range(64):
+            voltage = generator.choice((-1, 1)) * generator.randint(100_000, 3_000_000)
+            words[word] = lm.node_word(voltage, 16000, 3000)
+    rounds = 15
+    requests = {}
+    for slot in range(rounds):
+        pairs = [(slot, 15)] + [((slot + k) % 15, (slot - k) % 15) for k in range(1, 8)]
+        for (first, second), bank in zip(pairs, generator.sample(range(16), 8)):
+            for port in (first, second):
+                requests[slot, port] = bank << 6 | generator.randrange(64)
+    tournament = {}
+    branch_addresses = []
+    for lane in range(8):
+        tile, half = lane >> 1, lane & 1
+        for slot in range(rounds):
+            where = tile << 8 | 2 * half << 6 | slot
+            branch_addresses.append(where)
+            images.setdefault((tile, lm.BRANCH_BANK + 2 * half), {})[slot] = \
+                lm.branch_word(generator.randint(-500_000, 500_000), generator.randint(-100_000, 100_000))
+            images.setdefault((tile, lm.COEF_MEMORY + half), {})[slot] = \
+                lm.coef_word(generator.randint(15000, 16000), generator.randint(3000, 8000), full, full)
+            tournament[lane, slot] = lm.branch_op(slot, requests[slot, 2 * lane], requests[slot, 2 * lane + 1])
+    images.update(schedule(tournament, {}))
+    script.load(with_schedule(images, rounds, 0))
+    probe_sets = chunks([lm.probe_slot(BRANCH, where) for where in branch_addresses])
+    script.control(True, rounds, 0, probe_sets[0])
+    script.gates(0)
+    script.settle()
+    probe_steps(script, probe_sets, rounds, 0, probe_sets[0])
+    assert solver.status == bit(lm.CONFLICT)
     script.expect_status()
     return script
 
@@ -429,6 +508,45 @@ def sched_reload():
     script.control(False, branch_slots, node_slots, probes)
     script.settle()
     script.write_words(0, lm.SCHED_MEMORY, 0, [op_b])
+    script.control(True, branch_slots, node_slots, probes)
+    script.settle()
+    script.step()
+    script.step()
+    script.expect_status(0)
+
+    # Writes of every length from 1 to 8, even starts in node bank 2 and odd
+    # starts in bank 3, in falling address order over a known fill. Short and
+    # long writes alternate, so one that runs on past its last word, or stops
+    # at its first, leaves a word that the readback sees.
+    generator = random.Random(9)
+
+    def voltages(count):
+        return [lm.node_word(generator.randint(-4_000_000, 4_000_000), 0, 0) for _ in range(count)]
+
+    script.control(False, branch_slots, node_slots, probes)
+    script.settle()
+    script.load({(0, 2): dict(enumerate(voltages(64))), (0, 3): dict(enumerate(voltages(64)))})
+    for bank, lengths, parity in ((2, (8, 1, 7, 2, 6, 3, 5, 4), 0), (3, (1, 8, 2, 7, 3, 6, 4, 5), 1)):
+        top = 64
+        for length in lengths:
+            start = top - length - 1
+            start -= (start - parity) % 2
+            script.write_words(0, bank, start, voltages(length))
+            top = start
+
+    # Writes past a memory's depth and to targets 12 to 15 change nothing.
+    script.write_words(0, 0, 64 + 1, [generator.getrandbits(64)])
+    script.write_words(0, 0, 192 + 0, [generator.getrandbits(64)])
+    script.write_words(0, lm.BRANCH_BANK, 64 + 2, [generator.getrandbits(64)])
+    script.write_words(0, lm.COEF_MEMORY, 128 + 2, [generator.getrandbits(64)])
+    for target in range(lm.MEMORY_COUNT, 16):
+        script.write_words(0, target, 0, [generator.getrandbits(64) for _ in range(3)])
+
+    readback = chunks([lm.probe_slot(NODE, 2 << 6 | word) for word in range(64)]
+                      + [lm.probe_slot(NODE, 3 << 6 | word) for word in range(64)])
+    script.control(True, 0, 0, readback[0])
+    script.settle()
+    probe_steps(script, readback, 0, 0, probes)
     script.control(True, branch_slots, node_slots, probes)
     script.settle()
     script.step()
