@@ -46,7 +46,13 @@ set scan_outputs [get_ports scan_out*]
 # An output sees a station flop or repeater at the top behind up to 25 um of
 # M6 or M7 (about 5 fF). Inputs are driven by a repeater of drive 4.
 set_load 5 [concat $registered_outputs $scan_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat [get_ports clk] $registered_inputs $serve_inputs $scan_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $registered_inputs $serve_inputs $scan_inputs]
+
+# The timing views are written with the clock port undriven, because
+# write_timing_model adds the driver's delay to every arc of the view.
+if {![info exists ::env(TILE_VIEW_CORNER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the tile's registers.

@@ -43,6 +43,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export TILE_UTILIZATION  = 53
 
+export PRE_FLOORPLAN_TCL   = $(TILE_FLOW)/constants.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(TILE_FLOW)/scan_swap.tcl
 export PDN_TCL             = $(TILE_FLOW)/pdn.tcl
@@ -65,3 +66,28 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/supplies.tcl
 export TILE_SCAN_CHAINS      = 8
+
+# CLOCK TREE
+# Repair after the tree runs in the hook, where the SDC is read again so that
+# the port budgets count from the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TILE_FLOW)/clock_tree.tcl
+export POST_CTS_TCL           = $(TILE_FLOW)/clock_repair.tcl
+export TILE_SDC               = $(TILE_ROOT)/constraints/lim_tile.sdc
+
+# REPAIR
+# Hold inside the tile reads 4 to 6 ps worse in flat timing with the top,
+# and extraction after routing took another 5.5 ps from the memory inputs,
+# so hold is repaired with a margin of both. The stock metrics are skipped,
+# because their report_checks from scan_en, which opens every clock gate,
+# never ends once the port delays have a reference pin.
+export HOLD_SLACK_MARGIN   = 14
+export SKIP_REPORT_METRICS = 1
+
+# Extraction after routing put 21 pins of a wide gate-vector net up to 10 ps
+# over the 320 ps slew limit that repair had just met, so repair aims lower.
+export SLEW_MARGIN = 15
+
+# REPORTS
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -9,6 +9,7 @@ parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("lefs", nargs="+")
 parser.add_argument("--size", type=int, default=1400)
+parser.add_argument("--routed", action="store_true", help="draw the signal wires too")
 args = parser.parse_args()
 
 options = db.LoadLayoutOptions()
@@ -21,7 +22,7 @@ lefdef.produce_obstructions = True
 lefdef.obstructions_suffix = ".OBS"
 lefdef.produce_special_routing = True
 lefdef.produce_pins = True
-lefdef.produce_routing = False
+lefdef.produce_routing = args.routed
 lefdef.produce_via_geometry = False
 
 view = lay.LayoutView()
@@ -30,12 +31,20 @@ view.clear_layers()
 layout = view.active_cellview().layout()
 
 # LAYERS
-# Memories show as their M4 obstruction and cells as outlines, under the M5
-# supply straps and pins.
+# Memories show as their M4 obstruction and cells as outlines, under the
+# wires of a routed tile and the M5 supply straps and pins.
 styles = [
     ("OUTLINE", 0x9fb7cf, 0x4f6f8f, 1),
     ("M4.OBS", 0xd9a441, 0x8a5f12, 0),
-    ("M5", 0xc8c8c8, 0xc8c8c8, 1),
+]
+if args.routed:
+    styles += [
+        ("M2", 0x6fa8dc, 0x6fa8dc, 1),
+        ("M3", 0x93c47d, 0x93c47d, 1),
+        ("M4", 0xe06666, 0xe06666, 1),
+    ]
+styles += [
+    ("M5", 0xb4a7d6, 0x8e7cc3, 1),
     ("M5.PIN", 0xc8c8c8, 0xa0a0a0, 1),
 ]
 found = {layout.get_info(index).name: layout.get_info(index) for index in layout.layer_indexes()}
