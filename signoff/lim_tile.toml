@@ -1,6 +1,29 @@
 include = "signoff/lim_tile.limits.toml"
 design = "designs/lim_tile.json"
 
+[files]
+synth = "build/lim_tile/results/asap7/lim_tile/base/1_2_yosys.v"
+odb = "build/lim_tile/results/asap7/lim_tile/base/6_final.odb"
+gds = "build/lim_tile/results/asap7/lim_tile/base/6_final.gds"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no clock mux, so its test mode input drives nothing; it is kept for the top's scan plan"
+
+[[allow]]
+what = "unread_input"
+names = ["seq_slot[7]"]
+reason = "with LANES = 2 a phase has at most 128 slots, so the top bit of the slot number is read only at LANES = 1"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that reached a stage of the flow. WNS and TNS are at SS
+with OCV derates and uncertainty, hold at FF, all before extraction unless the
+stage says otherwise. Records of the runs that decided something are beside
+this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - tile
+     - detailed placement
+     - +37.6 (func +130.0)
+     - 0
+     - -1.8 (no tree)
+     - 0
+     - not run
+     - 13,623 um2 core, 50.1%
+     - ``01-tile-first-place.rst``
+   * - 2
+     - top
+     - floorplan (stand-in tile)
+     - not timed
+     -
+     -
+     -
+     - not run
+     - 307.7 x 246.0 um die
+     - ``02-top-floorplan.rst``
+   * - 3
+     - top
+     - global placement, stopped
+     - not valid
+     -
+     -
+     -
+     - not run
+     -
+     - ``03-top-place-regions.rst``
+   * - 4
+     - top
+     - detailed placement
+     - -105.6 (own paths)
+     - -238.3
+     - not run
+     - not run
+     - not run
+     - 30,135 instances, spine 62-89%
+     - ``05-top-place-legal.rst``
+   * - 5
+     - tile
+     - GDS (pass 6)
+     - +39.2 (SS, extracted)
+     - 0
+     - +10.7
+     - 0 (27.6%)
+     - 0
+     - 27,318 cells, 52.5%
+     - ``06-tile-route.rst``
