@@ -69,3 +69,13 @@ this file.
      - 0
      - 27,318 cells, 52.5%
      - ``06-tile-route.rst``
+   * - 6
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +39.2 (extracted)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 27,318 cells, 52.5%
+     - ``07-tile-signoff.rst``
