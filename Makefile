@@ -5,8 +5,11 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 include flow/tile.mk
 include flow/top.mk
+include flow/scan.mk
 
-.PHONY: ci unit model-test vectors vectors-check function-top function-tile tile-gate early-tile early-top
+TILE_PLACED_NETLIST = build/lim_tile/placed.v
+
+.PHONY: tile-scan-placed ci unit model-test vectors vectors-check function-top function-tile tile-gate early-tile early-top
 
 ci:
 	bash tests/ci.sh
@@ -46,3 +49,11 @@ tile-gate: $(TILE_RESULTS)/3_place.odb
 	  GATE_SDC="$(ROOT)/constraints/lim_tile.sdc $(ROOT)/tests/cases/gate_unmatched.sdc" > /dev/null 2>&1
 	! $(GATE_RUN) RUN_LOG_NAME_STEM=gate_clock_only GATE_ODB=$< \
 	  GATE_SDC=$(ROOT)/tests/cases/gate_clock_only.sdc > /dev/null 2>&1
+
+# SCAN
+# The chains are stitched at placement, so CI shifts through the placed tile.
+$(TILE_PLACED_NETLIST): $(TILE_RESULTS)/3_place.odb
+	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -no_init -exit flow/write_netlist.tcl
+
+tile-scan-placed: $(TILE_PLACED_NETLIST)
+	$(MAKE) scan-check NETLIST=$(ROOT)/$(TILE_PLACED_NETLIST)
