@@ -531,6 +531,13 @@ held by the floorplan check.
   routes up to M7. M8 and M9 carry only power: a VDD/VSS mesh fed from a bump
   array, and VDDA on its own straps over the PHY, fed by its four bumps.
 
+Port groups and the crossbar stations follow the placement by
+bandwidth-weighted wire length of "TAP-2.5D: A Thermally-Aware Chiplet
+Placement Methodology for 2.5D Systems" (section on routing optimization):
+the widest links get the shortest paths, pins are grouped by edge, and a link
+too long for one cycle is cut by a register station, as that paper's
+gas-station links are, always at the same cost on every path.
+
 The sizes are derived from the first synthesis in the section on sizes.
 
 Sizes

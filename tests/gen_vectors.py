@@ -21,7 +21,7 @@ BRANCH = 1
 FRAME_ERROR_BIT = 1 << lm.FRAME_ERROR
 
 
-# HELPERS
+# COMMON
 def bit(status):
     return 1 << status
 

@@ -17,7 +17,7 @@ from model import lim_lattice  # noqa: E402
 from model import lim_sched as ls  # noqa: E402
 
 
-# HELPERS
+# COMMON
 def loaded_solver(layout, lanes=2, branch_slots=None, node_slots=None):
     solver = lm.Solver(lanes)
     for (tile, memory), words in layout.images().items():
