@@ -79,3 +79,13 @@ this file.
      - 0
      - 27,318 cells, 52.5%
      - ``07-tile-signoff.rst``
+   * - 7
+     - top
+     - detailed placement
+     - +24.6 (own paths)
+     - 0
+     - not run
+     - not run
+     - not run
+     - spine 61-63%, channel 35%
+     - ``08-top-place-west-units.rst``

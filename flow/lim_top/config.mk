@@ -82,10 +82,16 @@ export TOP_SCAN_EXCLUDE = *u_sync*
 
 # PLACEMENT
 # Routability-driven placement inflates the crossbar against the 10 um spine
-# and leaves its stations spread wider, so it is off.
-export PLACE_DENSITY          = 0.60
+# and leaves its stations spread wider, so it is off. The crossbar alone is
+# about 1,700 um2 against 2,215 um2 of spine rows, so its stations stay in
+# the spine only at a density of 0.8 or more.
+export PLACE_DENSITY          = 0.85
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# The link layer, sequencer and resets are placed first, alone in the
+# north-west block, and held there while the crossbar is placed.
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/west_units.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/west_units_release.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/analog_ports.tcl
 export TOP_SCAN_CHAINS       = 16
 

@@ -7,19 +7,42 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![placed tile](doc/images/lim_tile.png)
+![routed tile](doc/images/lim_tile.png)
 
-The block is **not signed off**. Both levels are at the trial-netlist stage:
-the RTL passes its testbench at both levels, the tile is placed (and routed in
-a first pass), and the top is floorplanned with its four tiles and the PHY.
+The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
+its routed database). The top is synthesized, floorplanned with its four
+tiles and the PHY and placed, with its own paths meeting timing at
+placement; it is not routed yet, so neither the top's sign-off nor flat
+timing across both levels has run.
 
 ## Targets
 
-Figures from commit `FIGURES_COMMIT`; the run that made each is named.
+Figures from the runs named, at commit `c68fbd4` for the tile's layout and
+`f73d2de` for the bench, mutants and coverage, and `FIGURES_COMMIT` for the
+top's placement. Run numbers refer to
+`runs/README.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| FILL |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6 |
+| hold at FF, tile | >= 0 | +10.7 ps | 6 |
+| core clock at SS, top's own paths | within 5% at placement (-44 ps) | +24.6 ps at placement | 7 |
+| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
+| capture to first probe | <= 360 cycles | 306 | bench `workload` |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
+| gather round trip | <= 12 cycles | 7 (request edge n to data at n+7) | unit tests `lim_xbar_tb`, `lim_tile_tb` |
+| tile utilization | 53% | 52.5% (routed) | 6 |
+| channels between tiles | <= 10 um | 9.828 um | 4 |
+| SLVT share | <= 35% of cells | tile 22.3%; top not measured | 5 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top not run | 6 |
+| tile cells | 22,000 planned, 44,000 ceiling | 23,522 | 1 |
+| top cells | 17,000 planned, 34,000 ceiling | 23,245 | 2 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 6 |
+| coverage, top | 90% lines and branches | 98.8%, 97.1% | `signoff --only coverage` |
+| coverage, tile | 90% lines and branches | 100%, 100% | 6 |
+| tile port budgets, flat timing | hold in all four placements | not run | |
+| PHY arcs and VDDA | the sheet | views checked by `flow/phy/check_phy_views.py`; VDDA drop not run | |
 
 ## Use
 
@@ -63,4 +86,29 @@ and is never committed.
 
 ## Status
 
-FILL
+Closed:
+
+* specification, interface and review table (`doc/`), reference model,
+  schedule compiler and the twelve-run self-checking bench, passing at both
+  levels, with mutants and coverage above their bars in CI;
+* a four-state simulation of the top after reset (`tests/fourstate/`);
+* the tile placed, routed and signed off alone;
+* the top synthesized, floorplanned and placed legally with its own paths
+  at +24.6 ps at SS, passing the early sign-off checks (constraints,
+  exceptions, taps).
+
+Open:
+
+* the top is not routed, so its sign-off, flat timing over both levels, the
+  top's IR drop and VDDA, and `make signoff` have not run;
+* the general schedule compiler cannot place the full-capacity circuit or a
+  1,024-node radial network (two expected failures in `tests/test_model.py`);
+  the workload's full-capacity circuit is built together with its schedule
+  (`model/lim_lattice.py`);
+* scan chains are stitched at both levels; the shift simulation
+  (`tests/scan/`) passes on the tile's 8 chains, and waits for a top netlist
+  with its chains stitched through the tiles;
+* RTL freeze has not been declared.
+
+The SRAM views of the kit are typical only, so every timing figure through a
+memory is an estimate with a 10% derate.
