@@ -18,7 +18,7 @@ timing across both levels has run.
 ## Targets
 
 Figures from the runs named, at commit `c68fbd4` for the tile's layout and
-`f73d2de` for the bench, mutants and coverage, and `FIGURES_COMMIT` for the
+`f73d2de` for the bench, mutants and coverage, and `d5e5b00` for the
 top's placement. Run numbers refer to
 `runs/README.rst`.
 
