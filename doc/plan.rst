@@ -447,8 +447,7 @@ arriving at any time cannot change a pointer in its setup window.
 
 Words in the FIFO at a reset of either domain are discarded. At power-up both
 resets are held, so the handshake gives both pointers a known value, which a
-four-state simulation also sees. The clear needs ``rx_clk`` to run while a
-reset is held.
+four-state simulation also sees.
 
 Outcome of each reset alone:
 
@@ -471,8 +470,9 @@ lock loss              As a link reset, except that the PHY itself is not reset.
 
 After either reset, no frame is executed twice or in part. A frame whose
 header reaches the front end before it sees the resets end is dropped whole.
-The design assumes that ``rx_clk`` keeps running for at least two cycles
-after ``rx_locked`` falls, which the PHY sheet does not state.
+The design assumes that ``rx_clk`` keeps running while the PHY is unlocked or
+in reset, which the PHY sheet does not state. Should it stop, the core side
+reads nothing until it runs again and the clear has finished.
 
 Probe stream
 ------------
