@@ -18,9 +18,8 @@ timing across both levels has run.
 ## Targets
 
 Figures from the runs named, at commit `c68fbd4` for the tile's layout and
-`f73d2de` for the bench, mutants and coverage, and `d5e5b00` for the
-top's placement. Run numbers refer to
-`runs/README.rst`.
+`f73d2de` for the bench, mutants and coverage, and `d5e5b00` for the top's
+placement. Run numbers refer to `runs/README.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,8 +34,8 @@ top's placement. Run numbers refer to
 | channels between tiles | <= 10 um | 9.828 um | 4 |
 | SLVT share | <= 35% of cells | tile 22.3%; top not measured | 5 |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top not run | 6 |
-| tile cells | 22,000 planned, 44,000 ceiling | 23,522 | 1 |
-| top cells | 17,000 planned, 34,000 ceiling | 23,245 | 2 |
+| tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | 1 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,245 | 2 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 6 |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | `signoff --only coverage` |
@@ -50,16 +49,20 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the unit tests, the model's tests, a check that the committed bench
-scripts equal a fresh run of their generator, `signoff run --only
-lock,design,bench` at both levels, the PHY view check, the tile flow through
-placement with its gate, the floorplan check, `signoff run --early` at both
-levels and the top's synthesis. Other targets:
+It runs the unit tests, the four-state simulation of the top, the model's
+tests, a check that the committed bench scripts equal a fresh run of their
+generator, `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the PHY view check, the tile flow through placement with its gate,
+the floorplan check and a scan shift through the placed tile's chains,
+`signoff run --early` at both levels and the top's synthesis. It takes about
+16 minutes and closes with a line `ci: N passed, M failed`. Other targets:
 
 | target | what it does |
 |---|---|
 | `make vectors` | regenerates `tests/cases/vectors/` from the model |
 | `make function-top` | bench and mutants of the top |
+| `make scan-check NETLIST=...` | scan shift through every chain of a netlist |
+| `sh tests/fourstate/run.sh` | four-state simulation of the top after reset |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-views` | tile flow stages in `build/lim_tile/` |
 | `make tile-abstract top-floorplan top-place` | top flow stages in `build/lim_top/` |
 | `make phy-views phy-check` | PHY views and their check against the sheet |
