@@ -73,6 +73,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is static in each sign-off mode (0 in func, 1 in shift). The flow
   # leaves it free so that shift paths get hold repair too.
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # Free in the flow, scan_en would be timed at the functional period, which
+  # no mode asks for: it is held low in func and has 2.5 ns after its input
+  # delay in shift. Three periods less the input delay (2.2 ns) keep its tree
+  # a little inside the shift budget without repair chasing it across the die.
+  set_multicycle_path -setup 3 -from [get_ports scan_en]
+  # The hold check stays on the launch edge.
+  set_multicycle_path -hold 2 -from [get_ports scan_en]
 }
 
 # ON-CHIP VARIATION

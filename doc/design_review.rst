@@ -64,8 +64,8 @@ First review
      - The PHY abstract's obstruction covered all its pins.
      - serious
      - Obstruction cut back around each pin on its layer; supply pins on M8.
-     - ``flow/phy/check_phy_views.py``; top global and detailed route with
-       every PHY pin connected (not run yet).
+     - ``flow/phy/check_phy_views.py``; top global route, which stopped on
+       ``u_phy/rx_clk`` with no access point (run 8), so the case is open.
    * - R7
      - PHY views split the launch window by corner and hid 40 ps of hold at
        SS.

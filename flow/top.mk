@@ -12,7 +12,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/base
 
-.PHONY: phy-views phy-check tile-abstract top-synth top-floorplan top-place top-grid top-timing top-picture
+.PHONY: phy-views phy-check tile-abstract top-synth top-floorplan top-place top-cts top-global-route top-grid \
+        top-timing top-picture
 
 # PHY VIEWS
 phy-views:
@@ -28,30 +29,30 @@ phy-check:
 # Written from a copy of the placed tile, since the tile's own build moves on
 # to the clock tree. Each corner has a session of its own.
 TILE_PLACED := $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base/3_place.odb
-TILE_VIEWS  := $(TOP_MK_BUILD)/tile_abstract
-TILE_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_MK_ROOT)/flow/lim_tile/config.mk WORK_HOME=$(TILE_VIEWS) NUM_CORES=$(TOP_THREADS) \
-  run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl TILE_ABSTRACT_DIR=$(TILE_VIEWS) \
-  TILE_ABSTRACT_ODB=$(TILE_VIEWS)/lim_tile_placed.odb TILE_ABSTRACT_SDC=$(TOP_MK_ROOT)/constraints/lim_tile.sdc
-TILE_VIEW_INPUTS = $(TILE_VIEWS)/lim_tile_placed.odb $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl \
+TILE_ABSTRACT  := $(TOP_MK_BUILD)/tile_abstract
+TILE_ABSTRACT_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_MK_ROOT)/flow/lim_tile/config.mk WORK_HOME=$(TILE_ABSTRACT) NUM_CORES=$(TOP_THREADS) \
+  run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl TILE_ABSTRACT_DIR=$(TILE_ABSTRACT) \
+  TILE_ABSTRACT_ODB=$(TILE_ABSTRACT)/lim_tile_placed.odb TILE_ABSTRACT_SDC=$(TOP_MK_ROOT)/constraints/lim_tile.sdc
+TILE_ABSTRACT_INPUTS = $(TILE_ABSTRACT)/lim_tile_placed.odb $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl \
   $(TOP_MK_ROOT)/constraints/lim_tile.sdc
 
-$(TILE_VIEWS)/lim_tile_placed.odb: $(TILE_PLACED)
+$(TILE_ABSTRACT)/lim_tile_placed.odb: $(TILE_PLACED)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TILE_VIEWS)/lim_tile.lef $(TILE_VIEWS)/lim_tile_slow.lib &: $(TILE_VIEW_INPUTS)
-	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_slow TILE_CORNER=slow
+$(TILE_ABSTRACT)/lim_tile.lef $(TILE_ABSTRACT)/lim_tile_slow.lib &: $(TILE_ABSTRACT_INPUTS)
+	$(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow TILE_CORNER=slow
 
-$(TILE_VIEWS)/lim_tile_fast.lib: $(TILE_VIEW_INPUTS)
-	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_fast TILE_CORNER=fast
+$(TILE_ABSTRACT)/lim_tile_fast.lib: $(TILE_ABSTRACT_INPUTS)
+	$(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast TILE_CORNER=fast
 
 # The tile's flow knows no typical corner, so its cell list is named here.
-$(TILE_VIEWS)/lim_tile_typical.lib: $(TILE_VIEW_INPUTS)
-	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_typical TILE_CORNER=typical \
+$(TILE_ABSTRACT)/lim_tile_typical.lib: $(TILE_ABSTRACT_INPUTS)
+	$(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical TILE_CORNER=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-tile-abstract: $(addprefix $(TILE_VIEWS)/,lim_tile.lef lim_tile_slow.lib lim_tile_typical.lib lim_tile_fast.lib)
+tile-abstract: $(addprefix $(TILE_ABSTRACT)/,lim_tile.lef lim_tile_slow.lib lim_tile_typical.lib lim_tile_fast.lib)
 
 # TOP
 top-synth: tile-abstract
@@ -66,8 +67,50 @@ top-place: top-floorplan
 top-grid: top-place
 	cd $(TOP_MK_BUILD) && TOP_GRID_STAGE=3_place openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/grid_check.tcl
 
-top-timing: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/timing.tcl RUN_LOG_NAME_STEM=3_timing_slow TOP_CORNER=slow TOP_TIMING_STAGE=3_place
+# CLOCK TREE AND GLOBAL ROUTE
+# From the tree on, the tiles are timed by the routed tile's own views.
+# Synthesis and placement keep the early abstract, which CI writes from the
+# placed tile, and its LEF, on which the placed database was built. The views
+# are not prerequisites, since their rules would take the tile's flow along.
+TILE_ROUTED := $(TOP_MK_ROOT)/build/lim_tile/views
+TOP_ORFS_ROUTED_TILE = $(TOP_ORFS) TILE_LIB_SLOW=$(TILE_ROUTED)/lim_tile_ss.lib TILE_LIB_FAST=$(TILE_ROUTED)/lim_tile_ff.lib
 
-top-picture: top-place
-	cd $(TOP_MK_BUILD) && TOP_PICTURE_STAGE=3_place openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/picture.tcl
+# Each stage depends on its own sections of config.mk, rewritten only when
+# they change, so that an edit restarts the flow at the stage it belongs to.
+TOP_SECTIONS_cts = CLOCK TREE REPAIR
+TOP_SECTIONS_grt = REPAIR
+
+$(TOP_MK_BUILD)/settings/%.mk: $(TOP_MK_CONFIG)
+	@mkdir -p $(@D)
+	@awk -v sections=" $(TOP_SECTIONS_$*) " \
+	  '/^# [A-Z ]+$$/ { on = index(sections, " " substr($$0, 3) " ") > 0 } on' $< > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/cts.mk \
+                          $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_repair.tcl) \
+                          $(TOP_MK_ROOT)/constraints/lim_top.sdc
+	test -s $(TILE_ROUTED)/lim_tile_ss.lib && test -s $(TILE_ROUTED)/lim_tile_ff.lib
+	$(TOP_ORFS_ROUTED_TILE) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk
+	$(TOP_ORFS_ROUTED_TILE) do-5_1_grt
+
+$(TOP_RESULTS)/3_place.odb:
+	$(TOP_ORFS) place
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+
+# REPORTS
+# Timing of any stage's database, one corner a session: setup at the slow
+# corner, hold at the fast one.
+TOP_STAGE ?= 3_place
+top-timing: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	for corner in slow fast; do \
+	  $(TOP_ORFS_ROUTED_TILE) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/timing.tcl \
+	    RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing_$$corner TOP_CORNER=$$corner TOP_TIMING_STAGE=$(TOP_STAGE) || exit 1; \
+	done
+
+top-picture: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	cd $(TOP_MK_BUILD) && TOP_PICTURE_STAGE=$(TOP_STAGE) openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/picture.tcl

@@ -89,3 +89,13 @@ this file.
      - not run
      - spine 61-63%, channel 35%
      - ``08-top-place-west-units.rst``
+   * - 8
+     - top
+     - clock tree; global route failed (DRT-0073)
+     - -104.6 (own paths)
+     - -417.0
+     - -0.5
+     - not run
+     - not run
+     - spine 70-74%
+     - ``09-top-clock-tree.rst``

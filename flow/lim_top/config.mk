@@ -99,3 +99,22 @@ export TOP_SCAN_CHAINS       = 16
 # tiles, which have no rows, up to 60 um from the nearest site. The legalizer
 # may move a cell that far, so the range is given in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}
+
+# CLOCK TREE
+# The tiles' clock pins get a trunk of their own, ahead of the stations by
+# the insertion delay in the tile's Liberty. Repair after the tree runs in
+# the hook, where the SDC is read again so that the port budgets count from
+# the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL             = $(TOP_FLOW)/clock_tree.tcl
+export POST_CTS_TCL            = $(TOP_FLOW)/clock_repair.tcl
+export TOP_SDC                 = $(SDC_FILE)
+export TOP_REPAIR_DISPLACEMENT = 1200 300
+
+# REPAIR
+# The stock metrics are skipped, because their report_checks from scan_en,
+# which opens every clock gate, never ends once the port delays have a
+# reference pin.
+export HOLD_SLACK_MARGIN   = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,7 @@
-read_db results/asap7/lim_top/base/$::env(TOP_PICTURE_STAGE).odb
-write_def lim_top_placed.def
+set stage $::env(TOP_PICTURE_STAGE)
+set name [expr {$stage eq "3_place" ? "lim_top_placed" : "lim_top_$stage"}]
+read_db results/asap7/lim_top/base/$stage.odb
+write_def $name.def
 
 # KLayout draws the picture, since the GUI's image writer is not built here.
 # The M8 and M9 mesh would hide the cells, so only M1 to M7 are drawn.
@@ -30,5 +32,5 @@ view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(sys.argv[2], 1800, 1440)
 }
-exec $::env(PYTHON_EXE) -c $draw lim_top_placed.def [file normalize lim_top_placed.png] {*}$lefs
-puts "Picture: [file normalize lim_top_placed.png]"
+exec $::env(PYTHON_EXE) -c $draw $name.def [file normalize $name.png] {*}$lefs
+puts "Picture: [file normalize $name.png]"

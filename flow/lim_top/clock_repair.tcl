@@ -1,0 +1,181 @@
+set block [ord::get_db_block]
+set ::tile_clock_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_buffer {name x y input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $::tile_clock_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# STATION ARRIVALS
+# The mean late arrival at each tile's crossbar station registers, as the
+# tree was built. The flow sources this file inside a procedure, so the
+# figures that offsets reads are declared global.
+global tiles insertion target
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tiles {u_tile_nw u_tile_ne u_tile_sw u_tile_se}
+foreach tile $tiles station {0 1 2 3} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp [format {^u_xbar/.*g_station\\?\[%d\\?\]} $station] [get_full_name $pin]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set target($tile) [mean $arrivals]
+}
+
+# A tile's registers come later than its clock pin by the insertion delay
+# that its slow Liberty gives as the clock tree path.
+set insertion {}
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {[string match *lim_tile* [file tail $lib]]} {
+    set file [open $lib]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"} [read $file] - insertion
+    close $file
+  }
+}
+if {$insertion eq ""} {
+  utl::error FLW 965 "no clock tree path in the tile's slow Liberty"
+}
+
+proc offsets {} {
+  estimate_parasitics -placement
+  set found {}
+  foreach tile $::tiles {
+    dict set found $tile [expr {[get_property [get_pins $tile/clk] arrival_max_rise] + $::insertion - $::target($tile)}]
+  }
+  return $found
+}
+
+# TILE CLOCK TRUNK
+# A root buffer beside the clock port feeds a chain of head buffers at the
+# crossing of the spine and the channel, which drives one buffer beside each
+# tile's clock pin. Heads are added until the latest tile's registers come
+# within 12 ps (about half a buffer) of its stations' mean, and then buffers
+# ahead of each tile's own buffer bring the others there too.
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+lassign [centre_of $port_box] port_x port_y
+set root_net [clock_net tile_clock_root]
+add_buffer tile_clock_root_buffer $port_x [expr {$port_y - [ord::microns_to_dbu 2.0]}] $port_net $root_net
+
+set north [[$block findInst u_tile_nw] getBBox]
+set south [[$block findInst u_tile_sw] getBBox]
+set east [[$block findInst u_tile_ne] getBBox]
+set centre_x [expr {([$north xMax] + [$east xMin]) / 2}]
+set centre_y [expr {([$south yMax] + [$north yMin]) / 2}]
+
+set trunk [clock_net tile_clock_trunk]
+foreach tile $tiles {
+  set iterm [[$block findInst $tile] findITerm clk]
+  lassign [centre_of [$iterm getBBox]] x y
+  set y [expr {$y < $centre_y ? $y + [ord::microns_to_dbu 1.0] : $y - [ord::microns_to_dbu 1.0]}]
+  set net [clock_net ${tile}_clock]
+  $iterm connect $net
+  set tile_buffer($tile) [add_buffer ${tile}_clock_buffer $x $y $trunk $net]
+}
+
+set head [add_buffer tile_clock_head_0 $centre_x $centre_y $root_net $trunk]
+for {set count 1} {$count <= 10} {incr count} {
+  set found [offsets]
+  utl::info FLW 966 [format "tile trunk of %d heads: tile registers from %+.1f to %+.1f ps about their stations' means" \
+    $count [tcl::mathfunc::min {*}[dict values $found]] [tcl::mathfunc::max {*}[dict values $found]]]
+  if {[tcl::mathfunc::max {*}[dict values $found]] > -12.0} {
+    break
+  }
+  set input [$head findITerm A]
+  $input disconnect
+  set net [clock_net "tile_clock_feed_$count"]
+  $input connect $net
+  set head [add_buffer "tile_clock_head_$count" $centre_x $centre_y $root_net $net]
+}
+
+foreach tile $tiles {
+  for {set count 1} {$count <= 4 && [dict get [offsets] $tile] < -12.0} {incr count} {
+    set input [$tile_buffer($tile) findITerm A]
+    lassign [$tile_buffer($tile) getLocation] x y
+    $input disconnect
+    set net [clock_net "${tile}_clock_delay_$count"]
+    $input connect $net
+    set tile_buffer($tile) [add_buffer "${tile}_clock_delay_$count" $x $y $trunk $net]
+  }
+}
+set found [offsets]
+foreach tile $tiles {
+  utl::info FLW 968 [format "%s: registers %+.1f ps about its stations' mean of %.1f ps" $tile [dict get $found $tile] $target($tile)]
+}
+
+# LINK INPUT REGISTER
+# One buffer at the register's centre, fed from the scan clock mux ahead of
+# the link tree's delay buffers.
+set inputs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_link_rx/word(_valid)?(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} {
+    lappend inputs [$inst findITerm CLK]
+  }
+}
+set mux_net NULL
+foreach inst [$block getInsts] {
+  if {![string match u_link_clock_mux/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![string match u_link_clock_mux/* [[$load getInst] getName]]} {
+        set mux_net [$iterm getNet]
+      }
+    }
+  }
+}
+if {$mux_net eq "NULL" || ![llength $inputs]} {
+  utl::error FLW 974 "no scan clock mux output or no link input register found"
+}
+set input_x [expr {round([tcl::mathop::+ {*}[lmap iterm $inputs {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $inputs]))}]
+set input_y [expr {round([tcl::mathop::+ {*}[lmap iterm $inputs {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $inputs]))}]
+set input_net [clock_net link_input_clock]
+add_buffer link_input_clock_buffer $input_x $input_y $mux_net $input_net
+foreach iterm $inputs {
+  $iterm connect $input_net
+}
+utl::info FLW 975 "[llength $inputs] link input registers on [$mux_net getName] through link_input_clock_buffer"
+
+detailed_placement
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -102,8 +102,11 @@ Closed:
 
 Open:
 
-* the top is not routed, so its sign-off, flat timing over both levels, the
-  top's IR drop and VDDA, and `make signoff` have not run;
+* the top has its clock tree, but global route stops on the PHY's clock pin
+  (`DRT-0073`, no access point, review case R6), and after the tree the top's
+  own paths miss by -104.6 ps (a core reset fanout across the die); so the
+  top's sign-off, flat timing over both levels, the top's IR drop and VDDA,
+  and `make signoff` have not run;
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
