@@ -1480,186 +1480,186 @@ MACRO serdes_rx_phy
     LAYER M3 ;
       RECT 0.000 0.000 50.000 110.000 ;
     LAYER M4 ;
-      RECT 0.288 0.000 49.712 110.000 ;
-      RECT 49.712 0.000 50.000 8.496 ;
-      RECT 49.712 8.616 50.000 9.552 ;
-      RECT 49.712 9.672 50.000 10.080 ;
-      RECT 49.712 10.200 50.000 10.608 ;
-      RECT 49.712 10.728 50.000 11.136 ;
-      RECT 49.712 11.256 50.000 11.664 ;
-      RECT 49.712 11.784 50.000 12.192 ;
-      RECT 49.712 12.312 50.000 12.720 ;
-      RECT 49.712 12.840 50.000 13.248 ;
-      RECT 49.712 13.368 50.000 13.776 ;
-      RECT 49.712 13.896 50.000 14.304 ;
-      RECT 49.712 14.424 50.000 14.832 ;
-      RECT 49.712 14.952 50.000 15.360 ;
-      RECT 49.712 15.480 50.000 15.888 ;
-      RECT 49.712 16.008 50.000 16.416 ;
-      RECT 49.712 16.536 50.000 16.944 ;
-      RECT 49.712 17.064 50.000 17.472 ;
-      RECT 49.712 17.592 50.000 18.000 ;
-      RECT 49.712 18.120 50.000 18.528 ;
-      RECT 49.712 18.648 50.000 19.056 ;
-      RECT 49.712 19.176 50.000 19.584 ;
-      RECT 49.712 19.704 50.000 20.112 ;
-      RECT 49.712 20.232 50.000 20.640 ;
-      RECT 49.712 20.760 50.000 21.168 ;
-      RECT 49.712 21.288 50.000 21.696 ;
-      RECT 49.712 21.816 50.000 22.224 ;
-      RECT 49.712 22.344 50.000 22.752 ;
-      RECT 49.712 22.872 50.000 23.280 ;
-      RECT 49.712 23.400 50.000 23.808 ;
-      RECT 49.712 23.928 50.000 24.336 ;
-      RECT 49.712 24.456 50.000 24.864 ;
-      RECT 49.712 24.984 50.000 25.392 ;
-      RECT 49.712 25.512 50.000 25.920 ;
-      RECT 49.712 26.040 50.000 26.448 ;
-      RECT 49.712 26.568 50.000 26.976 ;
-      RECT 49.712 27.096 50.000 27.504 ;
-      RECT 49.712 27.624 50.000 28.032 ;
-      RECT 49.712 28.152 50.000 28.560 ;
-      RECT 49.712 28.680 50.000 29.088 ;
-      RECT 49.712 29.208 50.000 29.616 ;
-      RECT 49.712 29.736 50.000 30.144 ;
-      RECT 49.712 30.264 50.000 30.672 ;
-      RECT 49.712 30.792 50.000 31.200 ;
-      RECT 49.712 31.320 50.000 31.728 ;
-      RECT 49.712 31.848 50.000 32.256 ;
-      RECT 49.712 32.376 50.000 33.312 ;
-      RECT 49.712 33.432 50.000 33.840 ;
-      RECT 49.712 33.960 50.000 34.368 ;
-      RECT 49.712 34.488 50.000 34.896 ;
-      RECT 49.712 35.016 50.000 35.424 ;
-      RECT 49.712 35.544 50.000 35.952 ;
-      RECT 49.712 36.072 50.000 36.480 ;
-      RECT 49.712 36.600 50.000 37.008 ;
-      RECT 49.712 37.128 50.000 37.536 ;
-      RECT 49.712 37.656 50.000 38.064 ;
-      RECT 49.712 38.184 50.000 38.592 ;
-      RECT 49.712 38.712 50.000 39.120 ;
-      RECT 49.712 39.240 50.000 39.648 ;
-      RECT 49.712 39.768 50.000 40.176 ;
-      RECT 49.712 40.296 50.000 40.704 ;
-      RECT 49.712 40.824 50.000 41.232 ;
-      RECT 49.712 41.352 50.000 41.760 ;
-      RECT 49.712 41.880 50.000 42.288 ;
-      RECT 49.712 42.408 50.000 42.816 ;
-      RECT 49.712 42.936 50.000 43.344 ;
-      RECT 49.712 43.464 50.000 43.872 ;
-      RECT 49.712 43.992 50.000 44.400 ;
-      RECT 49.712 44.520 50.000 44.928 ;
-      RECT 49.712 45.048 50.000 45.456 ;
-      RECT 49.712 45.576 50.000 45.984 ;
-      RECT 49.712 46.104 50.000 46.512 ;
-      RECT 49.712 46.632 50.000 47.040 ;
-      RECT 49.712 47.160 50.000 47.568 ;
-      RECT 49.712 47.688 50.000 48.096 ;
-      RECT 49.712 48.216 50.000 48.624 ;
-      RECT 49.712 48.744 50.000 49.152 ;
-      RECT 49.712 49.272 50.000 49.680 ;
-      RECT 49.712 49.800 50.000 50.208 ;
-      RECT 49.712 50.328 50.000 50.736 ;
-      RECT 49.712 50.856 50.000 51.264 ;
-      RECT 49.712 51.384 50.000 51.792 ;
-      RECT 49.712 51.912 50.000 52.320 ;
-      RECT 49.712 52.440 50.000 52.848 ;
-      RECT 49.712 52.968 50.000 53.376 ;
-      RECT 49.712 53.496 50.000 53.904 ;
-      RECT 49.712 54.024 50.000 54.432 ;
-      RECT 49.712 54.552 50.000 54.960 ;
-      RECT 49.712 55.080 50.000 55.488 ;
-      RECT 49.712 55.608 50.000 56.016 ;
-      RECT 49.712 56.136 50.000 56.544 ;
-      RECT 49.712 56.664 50.000 57.072 ;
-      RECT 49.712 57.192 50.000 57.600 ;
-      RECT 49.712 57.720 50.000 58.128 ;
-      RECT 49.712 58.248 50.000 58.656 ;
-      RECT 49.712 58.776 50.000 59.184 ;
-      RECT 49.712 59.304 50.000 59.712 ;
-      RECT 49.712 59.832 50.000 60.240 ;
-      RECT 49.712 60.360 50.000 60.768 ;
-      RECT 49.712 60.888 50.000 61.296 ;
-      RECT 49.712 61.416 50.000 61.824 ;
-      RECT 49.712 61.944 50.000 62.352 ;
-      RECT 49.712 62.472 50.000 62.880 ;
-      RECT 49.712 63.000 50.000 63.408 ;
-      RECT 49.712 63.528 50.000 63.936 ;
-      RECT 49.712 64.056 50.000 64.464 ;
-      RECT 49.712 64.584 50.000 64.992 ;
-      RECT 49.712 65.112 50.000 65.520 ;
-      RECT 49.712 65.640 50.000 66.048 ;
-      RECT 49.712 66.168 50.000 66.576 ;
-      RECT 49.712 66.696 50.000 67.104 ;
-      RECT 49.712 67.224 50.000 67.632 ;
-      RECT 49.712 67.752 50.000 68.160 ;
-      RECT 49.712 68.280 50.000 68.688 ;
-      RECT 49.712 68.808 50.000 69.216 ;
-      RECT 49.712 69.336 50.000 69.744 ;
-      RECT 49.712 69.864 50.000 70.272 ;
-      RECT 49.712 70.392 50.000 70.800 ;
-      RECT 49.712 70.920 50.000 71.328 ;
-      RECT 49.712 71.448 50.000 71.856 ;
-      RECT 49.712 71.976 50.000 72.384 ;
-      RECT 49.712 72.504 50.000 72.912 ;
-      RECT 49.712 73.032 50.000 73.440 ;
-      RECT 49.712 73.560 50.000 73.968 ;
-      RECT 49.712 74.088 50.000 74.496 ;
-      RECT 49.712 74.616 50.000 75.024 ;
-      RECT 49.712 75.144 50.000 75.552 ;
-      RECT 49.712 75.672 50.000 76.080 ;
-      RECT 49.712 76.200 50.000 76.608 ;
-      RECT 49.712 76.728 50.000 77.136 ;
-      RECT 49.712 77.256 50.000 77.664 ;
-      RECT 49.712 77.784 50.000 78.192 ;
-      RECT 49.712 78.312 50.000 78.720 ;
-      RECT 49.712 78.840 50.000 79.248 ;
-      RECT 49.712 79.368 50.000 79.776 ;
-      RECT 49.712 79.896 50.000 80.304 ;
-      RECT 49.712 80.424 50.000 80.832 ;
-      RECT 49.712 80.952 50.000 81.360 ;
-      RECT 49.712 81.480 50.000 81.888 ;
-      RECT 49.712 82.008 50.000 82.416 ;
-      RECT 49.712 82.536 50.000 82.944 ;
-      RECT 49.712 83.064 50.000 83.472 ;
-      RECT 49.712 83.592 50.000 84.000 ;
-      RECT 49.712 84.120 50.000 84.528 ;
-      RECT 49.712 84.648 50.000 85.056 ;
-      RECT 49.712 85.176 50.000 85.584 ;
-      RECT 49.712 85.704 50.000 86.112 ;
-      RECT 49.712 86.232 50.000 86.640 ;
-      RECT 49.712 86.760 50.000 87.168 ;
-      RECT 49.712 87.288 50.000 87.696 ;
-      RECT 49.712 87.816 50.000 88.224 ;
-      RECT 49.712 88.344 50.000 88.752 ;
-      RECT 49.712 88.872 50.000 89.280 ;
-      RECT 49.712 89.400 50.000 89.808 ;
-      RECT 49.712 89.928 50.000 90.336 ;
-      RECT 49.712 90.456 50.000 90.864 ;
-      RECT 49.712 90.984 50.000 91.392 ;
-      RECT 49.712 91.512 50.000 91.920 ;
-      RECT 49.712 92.040 50.000 92.448 ;
-      RECT 49.712 92.568 50.000 92.976 ;
-      RECT 49.712 93.096 50.000 93.504 ;
-      RECT 49.712 93.624 50.000 94.032 ;
-      RECT 49.712 94.152 50.000 94.560 ;
-      RECT 49.712 94.680 50.000 95.088 ;
-      RECT 49.712 95.208 50.000 95.616 ;
-      RECT 49.712 95.736 50.000 96.144 ;
-      RECT 49.712 96.264 50.000 96.672 ;
-      RECT 49.712 96.792 50.000 97.200 ;
-      RECT 49.712 97.320 50.000 97.728 ;
-      RECT 49.712 97.848 50.000 98.256 ;
-      RECT 49.712 98.376 50.000 98.784 ;
-      RECT 49.712 98.904 50.000 99.312 ;
-      RECT 49.712 99.432 50.000 99.840 ;
-      RECT 49.712 99.960 50.000 100.368 ;
-      RECT 49.712 100.488 50.000 100.896 ;
-      RECT 49.712 101.016 50.000 101.424 ;
-      RECT 49.712 101.544 50.000 110.000 ;
-      RECT 0.000 0.000 0.288 53.952 ;
-      RECT 0.000 54.072 0.288 55.920 ;
-      RECT 0.000 56.040 0.288 110.000 ;
+      RECT 0.312 0.000 49.688 110.000 ;
+      RECT 49.688 0.000 50.000 8.472 ;
+      RECT 49.688 8.640 50.000 9.528 ;
+      RECT 49.688 9.696 50.000 10.056 ;
+      RECT 49.688 10.224 50.000 10.584 ;
+      RECT 49.688 10.752 50.000 11.112 ;
+      RECT 49.688 11.280 50.000 11.640 ;
+      RECT 49.688 11.808 50.000 12.168 ;
+      RECT 49.688 12.336 50.000 12.696 ;
+      RECT 49.688 12.864 50.000 13.224 ;
+      RECT 49.688 13.392 50.000 13.752 ;
+      RECT 49.688 13.920 50.000 14.280 ;
+      RECT 49.688 14.448 50.000 14.808 ;
+      RECT 49.688 14.976 50.000 15.336 ;
+      RECT 49.688 15.504 50.000 15.864 ;
+      RECT 49.688 16.032 50.000 16.392 ;
+      RECT 49.688 16.560 50.000 16.920 ;
+      RECT 49.688 17.088 50.000 17.448 ;
+      RECT 49.688 17.616 50.000 17.976 ;
+      RECT 49.688 18.144 50.000 18.504 ;
+      RECT 49.688 18.672 50.000 19.032 ;
+      RECT 49.688 19.200 50.000 19.560 ;
+      RECT 49.688 19.728 50.000 20.088 ;
+      RECT 49.688 20.256 50.000 20.616 ;
+      RECT 49.688 20.784 50.000 21.144 ;
+      RECT 49.688 21.312 50.000 21.672 ;
+      RECT 49.688 21.840 50.000 22.200 ;
+      RECT 49.688 22.368 50.000 22.728 ;
+      RECT 49.688 22.896 50.000 23.256 ;
+      RECT 49.688 23.424 50.000 23.784 ;
+      RECT 49.688 23.952 50.000 24.312 ;
+      RECT 49.688 24.480 50.000 24.840 ;
+      RECT 49.688 25.008 50.000 25.368 ;
+      RECT 49.688 25.536 50.000 25.896 ;
+      RECT 49.688 26.064 50.000 26.424 ;
+      RECT 49.688 26.592 50.000 26.952 ;
+      RECT 49.688 27.120 50.000 27.480 ;
+      RECT 49.688 27.648 50.000 28.008 ;
+      RECT 49.688 28.176 50.000 28.536 ;
+      RECT 49.688 28.704 50.000 29.064 ;
+      RECT 49.688 29.232 50.000 29.592 ;
+      RECT 49.688 29.760 50.000 30.120 ;
+      RECT 49.688 30.288 50.000 30.648 ;
+      RECT 49.688 30.816 50.000 31.176 ;
+      RECT 49.688 31.344 50.000 31.704 ;
+      RECT 49.688 31.872 50.000 32.232 ;
+      RECT 49.688 32.400 50.000 33.288 ;
+      RECT 49.688 33.456 50.000 33.816 ;
+      RECT 49.688 33.984 50.000 34.344 ;
+      RECT 49.688 34.512 50.000 34.872 ;
+      RECT 49.688 35.040 50.000 35.400 ;
+      RECT 49.688 35.568 50.000 35.928 ;
+      RECT 49.688 36.096 50.000 36.456 ;
+      RECT 49.688 36.624 50.000 36.984 ;
+      RECT 49.688 37.152 50.000 37.512 ;
+      RECT 49.688 37.680 50.000 38.040 ;
+      RECT 49.688 38.208 50.000 38.568 ;
+      RECT 49.688 38.736 50.000 39.096 ;
+      RECT 49.688 39.264 50.000 39.624 ;
+      RECT 49.688 39.792 50.000 40.152 ;
+      RECT 49.688 40.320 50.000 40.680 ;
+      RECT 49.688 40.848 50.000 41.208 ;
+      RECT 49.688 41.376 50.000 41.736 ;
+      RECT 49.688 41.904 50.000 42.264 ;
+      RECT 49.688 42.432 50.000 42.792 ;
+      RECT 49.688 42.960 50.000 43.320 ;
+      RECT 49.688 43.488 50.000 43.848 ;
+      RECT 49.688 44.016 50.000 44.376 ;
+      RECT 49.688 44.544 50.000 44.904 ;
+      RECT 49.688 45.072 50.000 45.432 ;
+      RECT 49.688 45.600 50.000 45.960 ;
+      RECT 49.688 46.128 50.000 46.488 ;
+      RECT 49.688 46.656 50.000 47.016 ;
+      RECT 49.688 47.184 50.000 47.544 ;
+      RECT 49.688 47.712 50.000 48.072 ;
+      RECT 49.688 48.240 50.000 48.600 ;
+      RECT 49.688 48.768 50.000 49.128 ;
+      RECT 49.688 49.296 50.000 49.656 ;
+      RECT 49.688 49.824 50.000 50.184 ;
+      RECT 49.688 50.352 50.000 50.712 ;
+      RECT 49.688 50.880 50.000 51.240 ;
+      RECT 49.688 51.408 50.000 51.768 ;
+      RECT 49.688 51.936 50.000 52.296 ;
+      RECT 49.688 52.464 50.000 52.824 ;
+      RECT 49.688 52.992 50.000 53.352 ;
+      RECT 49.688 53.520 50.000 53.880 ;
+      RECT 49.688 54.048 50.000 54.408 ;
+      RECT 49.688 54.576 50.000 54.936 ;
+      RECT 49.688 55.104 50.000 55.464 ;
+      RECT 49.688 55.632 50.000 55.992 ;
+      RECT 49.688 56.160 50.000 56.520 ;
+      RECT 49.688 56.688 50.000 57.048 ;
+      RECT 49.688 57.216 50.000 57.576 ;
+      RECT 49.688 57.744 50.000 58.104 ;
+      RECT 49.688 58.272 50.000 58.632 ;
+      RECT 49.688 58.800 50.000 59.160 ;
+      RECT 49.688 59.328 50.000 59.688 ;
+      RECT 49.688 59.856 50.000 60.216 ;
+      RECT 49.688 60.384 50.000 60.744 ;
+      RECT 49.688 60.912 50.000 61.272 ;
+      RECT 49.688 61.440 50.000 61.800 ;
+      RECT 49.688 61.968 50.000 62.328 ;
+      RECT 49.688 62.496 50.000 62.856 ;
+      RECT 49.688 63.024 50.000 63.384 ;
+      RECT 49.688 63.552 50.000 63.912 ;
+      RECT 49.688 64.080 50.000 64.440 ;
+      RECT 49.688 64.608 50.000 64.968 ;
+      RECT 49.688 65.136 50.000 65.496 ;
+      RECT 49.688 65.664 50.000 66.024 ;
+      RECT 49.688 66.192 50.000 66.552 ;
+      RECT 49.688 66.720 50.000 67.080 ;
+      RECT 49.688 67.248 50.000 67.608 ;
+      RECT 49.688 67.776 50.000 68.136 ;
+      RECT 49.688 68.304 50.000 68.664 ;
+      RECT 49.688 68.832 50.000 69.192 ;
+      RECT 49.688 69.360 50.000 69.720 ;
+      RECT 49.688 69.888 50.000 70.248 ;
+      RECT 49.688 70.416 50.000 70.776 ;
+      RECT 49.688 70.944 50.000 71.304 ;
+      RECT 49.688 71.472 50.000 71.832 ;
+      RECT 49.688 72.000 50.000 72.360 ;
+      RECT 49.688 72.528 50.000 72.888 ;
+      RECT 49.688 73.056 50.000 73.416 ;
+      RECT 49.688 73.584 50.000 73.944 ;
+      RECT 49.688 74.112 50.000 74.472 ;
+      RECT 49.688 74.640 50.000 75.000 ;
+      RECT 49.688 75.168 50.000 75.528 ;
+      RECT 49.688 75.696 50.000 76.056 ;
+      RECT 49.688 76.224 50.000 76.584 ;
+      RECT 49.688 76.752 50.000 77.112 ;
+      RECT 49.688 77.280 50.000 77.640 ;
+      RECT 49.688 77.808 50.000 78.168 ;
+      RECT 49.688 78.336 50.000 78.696 ;
+      RECT 49.688 78.864 50.000 79.224 ;
+      RECT 49.688 79.392 50.000 79.752 ;
+      RECT 49.688 79.920 50.000 80.280 ;
+      RECT 49.688 80.448 50.000 80.808 ;
+      RECT 49.688 80.976 50.000 81.336 ;
+      RECT 49.688 81.504 50.000 81.864 ;
+      RECT 49.688 82.032 50.000 82.392 ;
+      RECT 49.688 82.560 50.000 82.920 ;
+      RECT 49.688 83.088 50.000 83.448 ;
+      RECT 49.688 83.616 50.000 83.976 ;
+      RECT 49.688 84.144 50.000 84.504 ;
+      RECT 49.688 84.672 50.000 85.032 ;
+      RECT 49.688 85.200 50.000 85.560 ;
+      RECT 49.688 85.728 50.000 86.088 ;
+      RECT 49.688 86.256 50.000 86.616 ;
+      RECT 49.688 86.784 50.000 87.144 ;
+      RECT 49.688 87.312 50.000 87.672 ;
+      RECT 49.688 87.840 50.000 88.200 ;
+      RECT 49.688 88.368 50.000 88.728 ;
+      RECT 49.688 88.896 50.000 89.256 ;
+      RECT 49.688 89.424 50.000 89.784 ;
+      RECT 49.688 89.952 50.000 90.312 ;
+      RECT 49.688 90.480 50.000 90.840 ;
+      RECT 49.688 91.008 50.000 91.368 ;
+      RECT 49.688 91.536 50.000 91.896 ;
+      RECT 49.688 92.064 50.000 92.424 ;
+      RECT 49.688 92.592 50.000 92.952 ;
+      RECT 49.688 93.120 50.000 93.480 ;
+      RECT 49.688 93.648 50.000 94.008 ;
+      RECT 49.688 94.176 50.000 94.536 ;
+      RECT 49.688 94.704 50.000 95.064 ;
+      RECT 49.688 95.232 50.000 95.592 ;
+      RECT 49.688 95.760 50.000 96.120 ;
+      RECT 49.688 96.288 50.000 96.648 ;
+      RECT 49.688 96.816 50.000 97.176 ;
+      RECT 49.688 97.344 50.000 97.704 ;
+      RECT 49.688 97.872 50.000 98.232 ;
+      RECT 49.688 98.400 50.000 98.760 ;
+      RECT 49.688 98.928 50.000 99.288 ;
+      RECT 49.688 99.456 50.000 99.816 ;
+      RECT 49.688 99.984 50.000 100.344 ;
+      RECT 49.688 100.512 50.000 100.872 ;
+      RECT 49.688 101.040 50.000 101.400 ;
+      RECT 49.688 101.568 50.000 110.000 ;
+      RECT 0.000 0.000 0.312 53.928 ;
+      RECT 0.000 54.096 0.312 55.896 ;
+      RECT 0.000 56.064 0.312 110.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 50.000 110.000 ;
     LAYER M6 ;

@@ -13,7 +13,10 @@ PIN_WIDTH = 0.024
 PIN_DEPTH = 0.240
 PIN_PITCH_TRACKS = 11
 GROUP_GAP_TRACKS = 22
-CUT_BACK = 0.048
+# The obstruction is wider than 0.025 um, so the kit's M4 spacing table asks
+# 0.072 um from it. At one track the router found no access point for the
+# top pin, whose neighbour is the long obstruction above the pin field.
+CUT_BACK = 0.072
 TOP_PIN_Y = 101.5
 
 # M8 supply straps, repeating from the south edge
