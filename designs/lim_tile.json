@@ -33,6 +33,7 @@
       "rtl/lim_sync.sv",
       "rtl/lim_clock_mux.sv",
       "rtl/lim_reset.sv",
+      "rtl/lim_reset_stage.sv",
       "rtl/lim_link_rx.sv",
       "rtl/lim_link_fifo.sv",
       "rtl/lim_link_core.sv",

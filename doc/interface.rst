@@ -18,7 +18,7 @@ port                   dir    width   edge    description
 ``link_rst_n``         in     1       north   link front end and PHY reset, any time
 ``step_trigger``       in     1       north   starts a step; sampled every edge
 ``status_busy``        out    1       north   a step runs, capture to last probe word
-``status_link_up``     out    1       north   link front end out of reset and PHY locked
+``status_link_up``     out    1       north   link ready: out of reset, PHY locked, FIFO clear
 ``status_conflict``    out    1       north   sticky: two gathers met one bank in one cycle
 ``status_sched_error`` out    1       north   sticky: a node close was dropped
 ``status_overrun``     out    1       north   sticky: trigger while busy
@@ -102,6 +102,7 @@ FIFO full                                           rest of the frame dropped, `
 core reset, link reset or lock loss mid-frame       the frame dropped whole, no status (block plan, Resets)
 first link word after a reset ends                  taken if the front end already sees the reset ended,
                                                     else its whole frame is dropped
+link word launched after ``status_link_up`` rises   taken
 first trigger after the core reset ends             ignored, the solver is disabled
 ==================================================  =============================================================
 

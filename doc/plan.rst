@@ -425,7 +425,10 @@ ASAP7's scan flops have no asynchronous reset. Each domain has two-flop
 synchronizers of each reset (``lim_reset``), and a domain is in reset from the
 second of its clock edges after a reset port falls until the second edge after
 it rises. Datapath registers have no reset. The tiles receive a pipelined
-copy of the core reset on their ``rst_n`` pin.
+copy of the core reset on their ``rst_n`` pin. The probe logic, at the east
+end of the spine, takes the core reset through one more register beside it
+and so enters and leaves reset one cycle after the rest of the core domain,
+with its outputs low.
 
 The FIFO pointers are cleared by a handshake that only the core side starts,
 so the two sides never disagree on a clear. Every signal that moves a pointer
@@ -444,6 +447,11 @@ arriving at any time cannot change a pointer in its setup window.
 * The front end also writes only while it sees neither reset, through
   two-flop synchronizers of the link reset and of ``rst_n`` clocked by
   ``rx_clk``.
+
+``status_link_up`` rises only once the core side has seen the acknowledge
+fall, so that a host may send as soon as it sees the status. Taken from the
+link reset alone, the status rose four to five ``rx_clk`` cycles before the
+front end took words, and a frame sent on it was dropped whole.
 
 Words in the FIFO at a reset of either domain are discarded. At power-up both
 resets are held, so the handshake gives both pointers a known value, which a
@@ -503,7 +511,10 @@ Scan flops replace every flop but the synchronizers' after synthesis. Each
 tile has 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and the top 16
 through its own flops. The chains are stitched by the project's own script,
 since the flow's scan insertion does not handle ASAP7. ASAP7's scan flop has
-only QN, so chains invert between flops. In ``shift`` mode the link front
+only QN, so chains invert between flops. Each top chain is registered once
+beside its ``scan_in`` port before it enters its tile, and ends with a few
+top flops near its ``scan_out`` port, so that no scan path crosses the die
+within a functional cycle. In ``shift`` mode the link front
 end is clocked by ``clk`` through the scan clock mux ``lim_clock_mux``,
 selected by ``scan_mode``, so every flop shifts at 200 MHz. Clock gates
 (``lim_clock_gate``, the kit's ICG) take ``scan_en`` on their test enable.
@@ -530,6 +541,10 @@ held by the floorplan check.
   crossbar stations are spread along each tile's half of the spine. The top
   routes up to M7. M8 and M9 carry only power: a VDD/VSS mesh fed from a bump
   array, and VDDA on its own straps over the PHY, fed by its four bumps.
+* Bumps: 16 um pads on a 40 um grid from (20, 20) um, VDD and VSS
+  alternating as a checkerboard, none over the PHY. The four VDDA pads stand
+  in a column over the PHY's centre line, a quarter of its height apart. Each
+  pad feeds its net's M9 straps beneath it.
 
 Port groups and the crossbar stations follow the placement by
 bandwidth-weighted wire length of "TAP-2.5D: A Thermally-Aware Chiplet

@@ -9,7 +9,8 @@ module lim_link_fifo (
   input  logic         read_clk,
   input  logic         read_reset,     // the core side sees either reset
   output logic         read_valid,
-  output logic [130:0] read_data
+  output logic [130:0] read_data,
+  output logic         read_clearing   // the clear has not yet finished on the read side
 );
 
   // The pointers hold Gray values and are cleared only by a handshake that
@@ -117,6 +118,7 @@ module lim_link_fifo (
   assign read_binary = gray_to_binary(read_gray);
   assign read_empty = read_gray == write_gray_seen;
   assign read_pop = !read_empty && !clear_request && !clear_ack_seen;
+  assign read_clearing = clear_request || clear_ack_seen;
 
   // The request is held until the acknowledge has been seen for a cycle, so
   // that the read pointer is clear before the write side may move again.

@@ -5,6 +5,7 @@ module lim_seq
   input  logic       clk,
   input  logic       core_reset_n,
   input  logic       core_link_reset_n,
+  input  logic       link_clearing,
   input  logic       step_trigger,
   input  logic       solver_enable,
   input  logic [8:0] staged_branch_slots,
@@ -248,7 +249,7 @@ module lim_seq
       status_link_up <= 1'b0;
     end else begin
       status_sticky <= (status_sticky & ~status_clear) | status_set;
-      status_link_up <= core_link_reset_n;
+      status_link_up <= core_link_reset_n && !link_clearing;
     end
   end
 

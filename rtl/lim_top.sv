@@ -83,6 +83,19 @@ module lim_top (
     .tile_reset_n     (tile_reset_n)
   );
 
+  // PROBE RESET STAGE
+  // The probe logic at the east end of the spine takes the core reset one
+  // cycle later, from a register of its own beside it, because the path from
+  // the synchronizer in the north-west through the probe's request logic does
+  // not fit in a cycle. Its outputs stay low for that cycle.
+  logic probe_reset_n;
+
+  lim_reset_stage #(.WIDTH(1)) u_reset_stage_probe (
+    .clk(clk),
+    .d  (core_reset_n),
+    .q  (probe_reset_n)
+  );
+
   // LINK RECEIVE
   logic         fifo_write;
   logic [130:0] fifo_write_data;
@@ -90,6 +103,7 @@ module lim_top (
   logic         fifo_hold;
   logic         word_valid;
   logic [130:0] word;
+  logic         fifo_clearing;
 
   lim_link_rx u_link_rx (
     .clk              (link_clk),
@@ -113,7 +127,8 @@ module lim_top (
     .read_clk    (clk),
     .read_reset  (!(core_reset_n && core_link_reset_n)),
     .read_valid  (word_valid),
-    .read_data   (word)
+    .read_data   (word),
+    .read_clearing(fifo_clearing)
   );
 
   logic [3:0]   cfg_valid;
@@ -187,6 +202,7 @@ module lim_top (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
     .core_link_reset_n  (core_link_reset_n),
+    .link_clearing      (fifo_clearing),
     .step_trigger       (step_trigger),
     .solver_enable      (solver_enable),
     .staged_branch_slots(staged_branch_slots),
@@ -236,7 +252,7 @@ module lim_top (
 
   lim_probe u_probe (
     .clk               (clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (probe_reset_n),
     .scan_en           (scan_en),
     .capture           (capture),
     .staged_probe_slots(staged_probe_slots),
@@ -273,14 +289,22 @@ module lim_top (
   );
 
   // TILE SCAN CHAINS
-  // Top chain c enters tile c / 4 at its chain 2 * (c % 4) and leaves it at
-  // chain 2 * (c % 4) + 1, whose output heads the top's own segment c. Those
-  // segments are stitched after synthesis, so scan_out stays tied low here.
+  // Top chain c is registered once beside its port, enters tile c / 4 at its
+  // chain 2 * (c % 4) and leaves it at chain 2 * (c % 4) + 1, whose output
+  // heads the top's own segment c. Those segments are stitched after
+  // synthesis, so scan_out stays tied low here. The input register takes
+  // scan_in in both modes (the flow ties its scan input to its data input),
+  // so that no path from a north port reaches a south tile in one cycle.
+  logic [15:0] scan_in_stage;
   logic [31:0] tile_scan_in;
   logic [31:0] tile_scan_out;
 
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in;
+  end
+
   for (genvar chain = 0; chain < 16; chain++) begin : g_scan
-    assign tile_scan_in[2 * chain] = scan_in[chain];
+    assign tile_scan_in[2 * chain] = scan_in_stage[chain];
     assign tile_scan_in[2 * chain + 1] = tile_scan_out[2 * chain];
   end
 

@@ -8,7 +8,7 @@ TOP_ROOT  := $(realpath $(TOP_FLOW)/../..)
 TOP_BUILD := $(TOP_ROOT)/build/lim_top
 
 TOP_UNITS = lim_pkg lim_top lim_xbar lim_link_rx lim_link_fifo lim_link_core lim_seq lim_probe \
-            lim_reset lim_sync lim_clock_gate lim_clock_mux
+            lim_reset lim_reset_stage lim_sync lim_clock_gate lim_clock_mux
 export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(TOP_ROOT)/rtl/$(unit).sv)
 export SDC_FILE      = $(TOP_ROOT)/constraints/lim_top.sdc
 
@@ -118,3 +118,14 @@ export TOP_REPAIR_DISPLACEMENT = 1200 300
 # reference pin.
 export HOLD_SLACK_MARGIN   = 10
 export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis on the bump mesh. They get the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+
+# GDS
+# The tiles come as their own routed GDS. The PHY is a black box with no
+# layout of its own in this project.
+export ADDITIONAL_GDS  = $(TOP_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = serdes_rx_phy|fake.*

@@ -1,0 +1,14 @@
+// Register stage of synchronized resets, placed beside the units that it resets.
+module lim_reset_stage #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
