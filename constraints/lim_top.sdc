@@ -162,10 +162,13 @@ set_false_path -hold -from $phy_outputs
 
 # The bridge sets address, data and direction one cycle before the request,
 # so each must reach the PHY within one core period for the PHY to see them
-# settled when the request arrives. The PHY's inputs have no setup arc, so an
-# output delay of zero on each pin makes it an endpoint of that one period.
+# settled when the request arrives. The PHY's inputs have no clock and no
+# setup arc, so an output delay of zero makes each pin an endpoint. Request
+# and data leave registers of one clock branch, so the bound is one period
+# from the launch with the clock latency left out.
 set phy_request [get_pins {u_phy/reg_req u_phy/reg_write u_phy/reg_addr* u_phy/reg_wdata*}]
 set_output_delay 0 -clock clk $phy_request
+set_max_delay $period -ignore_clock_latency -to $phy_request
 
 # LINK FIFO
 if {$mode eq "func"} {

@@ -12,8 +12,10 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/base
 
-.PHONY: phy-views phy-check tile-abstract top-synth top-floorplan top-place top-cts top-global-route top-grid \
-        top-timing top-picture
+FORCE:
+
+.PHONY: FORCE phy-views phy-check tile-abstract top-synth top-floorplan top-place top-cts top-global-route top-grid top-route top-final top-gds \
+        top-timing top-picture top-bumps
 
 # PHY VIEWS
 phy-views:
@@ -26,20 +28,30 @@ phy-check:
 	  --lib-ss tests/cases/phy_late_launch/serdes_rx_phy_ss.lib > /dev/null
 
 # TILE VIEWS
-# Written from a copy of the placed tile, since the tile's own build moves on
-# to the clock tree. Each corner has a session of its own.
-TILE_PLACED := $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base/3_place.odb
+# Written from a copy of the routed tile with its parasitics, one corner a
+# session. CI has only the placed tile, whose views serve synthesis and the
+# early sign-off alone (TILE_VIEW_STAGE=3_place).
+TILE_VIEW_STAGE ?= 6_final
+TILE_RESULTS_DIR := $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base
 TILE_ABSTRACT  := $(TOP_MK_BUILD)/tile_abstract
 TILE_ABSTRACT_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_MK_ROOT)/flow/lim_tile/config.mk WORK_HOME=$(TILE_ABSTRACT) NUM_CORES=$(TOP_THREADS) \
   run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl TILE_ABSTRACT_DIR=$(TILE_ABSTRACT) \
-  TILE_ABSTRACT_ODB=$(TILE_ABSTRACT)/lim_tile_placed.odb TILE_ABSTRACT_SDC=$(TOP_MK_ROOT)/constraints/lim_tile.sdc
-TILE_ABSTRACT_INPUTS = $(TILE_ABSTRACT)/lim_tile_placed.odb $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl \
+  TILE_ABSTRACT_ODB=$(TILE_ABSTRACT)/lim_tile.odb TILE_ABSTRACT_SDC=$(TOP_MK_ROOT)/constraints/lim_tile.sdc
+TILE_ABSTRACT_INPUTS = $(TILE_ABSTRACT)/lim_tile.odb $(TOP_MK_ROOT)/flow/lim_top/tile_abstract.tcl \
   $(TOP_MK_ROOT)/constraints/lim_tile.sdc
 
-$(TILE_ABSTRACT)/lim_tile_placed.odb: $(TILE_PLACED)
+# The copy is refreshed only when its content changes, so that a new
+# checkout over an old build folder keeps its views.
+$(TILE_ABSTRACT)/lim_tile.odb: $(TILE_RESULTS_DIR)/$(TILE_VIEW_STAGE).odb FORCE
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
+	if [ -f $(TILE_RESULTS_DIR)/$(TILE_VIEW_STAGE).spef ]; then \
+	  cmp -s $(TILE_RESULTS_DIR)/$(TILE_VIEW_STAGE).spef $(@D)/lim_tile.spef || \
+	    cp $(TILE_RESULTS_DIR)/$(TILE_VIEW_STAGE).spef $(@D)/lim_tile.spef; \
+	else \
+	  rm -f $(@D)/lim_tile.spef; \
+	fi
 
 $(TILE_ABSTRACT)/lim_tile.lef $(TILE_ABSTRACT)/lim_tile_slow.lib &: $(TILE_ABSTRACT_INPUTS)
 	$(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow TILE_CORNER=slow
@@ -64,17 +76,15 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+# Sign-off's feed points, from the bump array over the floorplan's straps
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb $(TOP_MK_ROOT)/flow/lim_top/bumps.tcl
+	TOP_BUMPS_ODB=$< TOP_BUMPS_TOML=$(TOP_MK_ROOT)/signoff/lim_top.power.toml \
+	  openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/bumps.tcl
+
 top-grid: top-place
 	cd $(TOP_MK_BUILD) && TOP_GRID_STAGE=3_place openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/grid_check.tcl
 
-# CLOCK TREE AND GLOBAL ROUTE
-# From the tree on, the tiles are timed by the routed tile's own views.
-# Synthesis and placement keep the early abstract, which CI writes from the
-# placed tile, and its LEF, on which the placed database was built. The views
-# are not prerequisites, since their rules would take the tile's flow along.
-TILE_ROUTED := $(TOP_MK_ROOT)/build/lim_tile/views
-TOP_ORFS_ROUTED_TILE = $(TOP_ORFS) TILE_LIB_SLOW=$(TILE_ROUTED)/lim_tile_ss.lib TILE_LIB_FAST=$(TILE_ROUTED)/lim_tile_ff.lib
-
+# CLOCK TREE AND ROUTING
 # Each stage depends on its own sections of config.mk, rewritten only when
 # they change, so that an edit restarts the flow at the stage it belongs to.
 TOP_SECTIONS_cts = CLOCK TREE REPAIR
@@ -90,17 +100,29 @@ $(TOP_MK_BUILD)/settings/%.mk: $(TOP_MK_CONFIG)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/cts.mk \
                           $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_repair.tcl) \
                           $(TOP_MK_ROOT)/constraints/lim_top.sdc
-	test -s $(TILE_ROUTED)/lim_tile_ss.lib && test -s $(TILE_ROUTED)/lim_tile_ff.lib
-	$(TOP_ORFS_ROUTED_TILE) do-cts
+	$(TOP_ORFS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk
-	$(TOP_ORFS_ROUTED_TILE) do-5_1_grt
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/final_rc.tcl
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	test -s $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.gds
+	$(TOP_ORFS) do-gds
 
 $(TOP_RESULTS)/3_place.odb:
 	$(TOP_ORFS) place
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # REPORTS
 # Timing of any stage's database, one corner a session: setup at the slow
@@ -108,7 +130,7 @@ top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 TOP_STAGE ?= 3_place
 top-timing: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	for corner in slow fast; do \
-	  $(TOP_ORFS_ROUTED_TILE) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/timing.tcl \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/timing.tcl \
 	    RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing_$$corner TOP_CORNER=$$corner TOP_TIMING_STAGE=$(TOP_STAGE) || exit 1; \
 	done
 

@@ -1,8 +1,22 @@
-include = "signoff/lim_top.limits.toml"
+include = ["signoff/lim_top.limits.toml", "signoff/lim_top.power.toml"]
 design = "designs/lim_top.json"
 
 [vars]
+top = "build/lim_top/results/asap7/lim_top/base"
+tile = "build/lim_tile/results/asap7/lim_tile/base"
 tile_views = "build/lim_top/tile_abstract"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own scan segments are stitched after global placement, and the RTL ties scan_out low"
 
 # MODES
 [[mode]]
@@ -61,6 +75,7 @@ reason = "serial input pair, wired straight to the PHY's analog rx_p and rx_n"
 [[macro]]
 name = "lim_tile"
 lef = "$tile_views/lim_tile.lef"
+gds = "$tile/6_final.gds"
 lib = { slow = "$tile_views/lim_tile_slow.lib", typical = "$tile_views/lim_tile_typical.lib", fast = "$tile_views/lim_tile_fast.lib" }
 
 [[macro]]

@@ -36,11 +36,26 @@ set port_ys [lmap port $ports {lindex [centre [$port getBBox]] 1}]
 set corner [list [expr {([tcl::mathfunc::min {*}$port_xs] + [tcl::mathfunc::max {*}$port_xs]) / 2}] \
                  [tcl::mathfunc::max {*}$port_ys]]
 
+# SCAN INPUT REGISTERS
+# Each chain's input register shifts what it captures, so its scan input
+# joins its data input.
+set input_stages 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![string match scan_in_stage* [$inst getName]]} {
+    continue
+  }
+  [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+  incr input_stages
+}
+if {$input_stages != $chains} {
+  utl::error FLW 925 "$input_stages scan input registers for $chains chains"
+}
+
 # SCAN FLOPS
 # Synchronizer flops are plain flops and stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match scan_in_stage* [$inst getName]]} {
     continue
   }
   if {[string match $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} {

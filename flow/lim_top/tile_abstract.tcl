@@ -30,12 +30,20 @@ if {$clock_drivers_dropped == 0} {
   utl::error FLW 950 "the tile's SDC sets no driving cell on clk, so this filter no longer matches it"
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# PARASITICS
+# The routed tile brings its own SPEF, and its clock tree its latency. The
+# placed tile has neither, so its wires are estimated and its clock ideal.
+set spef [file join [file dirname $::env(TILE_ABSTRACT_ODB)] lim_tile.spef]
+if {[file exists $spef]} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
-# The clock has no tree yet, and the model counts source latency into its
-# arcs, so the source latency is zero.
+# The model counts source latency into its arcs, so it is zero here.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lim_tile_$view_corner $out/lim_tile_$view_corner.lib
 
@@ -50,12 +58,13 @@ write_abstract_lef -bloat_occupied_layers $out/lim_tile.lef
 # The abstract's own blockages stop at the core's edge and cover the M5 pins,
 # and they leave out whatever layer is still empty before routing. They are
 # replaced by M1 to M4 over the whole tile, and M5 over the whole tile but
-# for a margin of one track around every pin, signal and supply alike.
+# for a margin around every pin, signal and supply alike. The margin is the
+# kit's M5 spacing to a shape wider than 0.025 um, which the obstruction is.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
-set margin 0.048
+set margin 0.072
 set holes {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
