@@ -53,7 +53,7 @@ step tile_gate make tile-gate
 step tile_floorplan_check make tile-check
 step tile_scan make tile-scan-placed
 step tile_early signoff_step "$out/tile_early" signoff/lim_tile.toml --early build/lim_tile/results/asap7/lim_tile/base/3_place.odb --out build/signoff/ci_early_tile
-step top_synth make top-synth
+step top_synth make top-synth TILE_VIEW_STAGE=3_place
 step top_early signoff_step "$out/top_early" signoff/lim_top.toml --early build/lim_top/results/asap7/lim_top/base/1_2_yosys.v --out build/signoff/ci_early_top
 
 echo "failed steps:${failed_steps:- none}"
