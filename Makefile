@@ -6,6 +6,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 include flow/tile.mk
 include flow/top.mk
 include flow/scan.mk
+include flow/checks.mk
 
 TILE_PLACED_NETLIST = build/lim_tile/placed.v
 

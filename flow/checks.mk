@@ -1,0 +1,87 @@
+CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_SCRIPTS := $(CHECKS_ROOT)/flow/checks
+CHECKS_CASES   := $(CHECKS_ROOT)/tests/cases
+CHECKS_BUILD   := $(CHECKS_ROOT)/build/checks
+CHECK_TILE_ODB ?= $(CHECKS_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.odb
+CHECK_TOP_ODB  ?= $(CHECKS_ROOT)/build/lim_top/results/asap7/lim_top/base/6_final.odb
+CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_ODB_PYTHON = openroad -python -exit
+
+OWN_CHECKS = check-tile-utilization check-tile-channels check-slvt-tile check-slvt-top check-gather check-vdda
+
+.PHONY: own-checks own-checks-fail $(OWN_CHECKS)
+
+# OWN CHECKS
+check-tile-utilization:
+	$(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/tile_utilization.py $(CHECK_TILE_ODB)
+
+check-tile-channels:
+	$(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/tile_channels.py $(CHECK_TOP_ODB)
+
+check-slvt-tile:
+	$(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py --name slvt_share_tile $(CHECK_TILE_ODB)
+
+check-slvt-top:
+	$(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py --name slvt_share_top $(CHECK_TOP_ODB)
+
+check-gather:
+	python3 $(CHECKS_SCRIPTS)/gather_round_trip.py --build $(CHECKS_BUILD)/gather
+
+check-vdda:
+	$(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/vdda_drop.py --platform $(CHECK_PLATFORM) $(CHECK_TOP_ODB)
+
+# Every check runs whatever the others gave. One that ends without its
+# verdict line has failed.
+own-checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  log=$(CHECKS_BUILD)/$$target.log; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1 \
+	    && grep -q '^CHECK .* PASS$$' $$log; then :; else failed=$$((failed + 1)); fi; \
+	  grep '^CHECK ' $$log || echo "CHECK $$target - (no verdict line, see $$log) FAIL"; \
+	done; \
+	echo "own-checks: $$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# BAD CASES
+# Each check must fail on its own bad case with a measured figure, not on a
+# missing input. Patterns match the whole verdict line.
+CHECK_CASES_BUILD := $(CHECKS_BUILD)/cases
+
+define expect_failure
+	@if $(2) > $(CHECK_CASES_BUILD)/$(1).log 2>&1; then echo "FAIL $(1): the check passed"; exit 1; fi
+	@grep -Eqx '$(3)' $(CHECK_CASES_BUILD)/$(1).log || { echo "FAIL $(1): no line '$(3)' in $(CHECK_CASES_BUILD)/$(1).log"; exit 1; }
+	@echo "PASS $(1) fails: $$(grep '^CHECK ' $(CHECK_CASES_BUILD)/$(1).log)"
+endef
+
+GROWN_TILE = $(CHECK_CASES_BUILD)/tile_grown.odb
+WIDE_CHANNEL = $(CHECK_CASES_BUILD)/top_wide_channel.odb
+SLVT_TILE = $(CHECK_CASES_BUILD)/tile_slvt.odb
+MISSING_STRAP = $(CHECK_CASES_BUILD)/top_missing_strap.odb
+
+BAD_UTILIZATION = $(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/tile_utilization.py $(GROWN_TILE)
+BAD_CHANNELS = $(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/tile_channels.py $(WIDE_CHANNEL)
+BAD_SLVT = $(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py --name slvt_share_tile $(SLVT_TILE)
+BAD_GATHER = python3 $(CHECKS_SCRIPTS)/gather_round_trip.py --build $(CHECK_CASES_BUILD)/gather_stations \
+  -f $(CHECKS_CASES)/gather_round_trip/spine_stations.vc
+BAD_VDDA_CURRENT = $(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/vdda_drop.py --platform $(CHECK_PLATFORM) \
+  @$(CHECKS_CASES)/vdda_drop/tenfold_current.args $(CHECK_TOP_ODB)
+BAD_VDDA_STRAP = $(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/vdda_drop.py --platform $(CHECK_PLATFORM) $(MISSING_STRAP)
+
+own-checks-fail:
+	@mkdir -p $(CHECK_CASES_BUILD)
+	$(CHECK_ODB_PYTHON) $(CHECKS_CASES)/tile_utilization/grown_tile.py $(CHECK_TILE_ODB) $(GROWN_TILE) \
+	  > $(CHECK_CASES_BUILD)/grown_tile.log 2>&1
+	$(call expect_failure,tile_utilization,$(BAD_UTILIZATION),CHECK tile_utilization [0-9.]+ % \(limit 53 %\) FAIL)
+	$(CHECK_ODB_PYTHON) $(CHECKS_CASES)/tile_channels/wide_channel.py $(CHECK_TOP_ODB) $(WIDE_CHANNEL) \
+	  > $(CHECK_CASES_BUILD)/wide_channel.log 2>&1
+	$(call expect_failure,tile_channels,$(BAD_CHANNELS),CHECK tile_channels [0-9.]+ um \(limit 10 um\) FAIL)
+	$(CHECK_ODB_PYTHON) $(CHECKS_CASES)/slvt_share/slvt_swap.py $(CHECK_TILE_ODB) $(SLVT_TILE) \
+	  > $(CHECK_CASES_BUILD)/slvt_swap.log 2>&1
+	$(call expect_failure,slvt_share,$(BAD_SLVT),CHECK slvt_share_tile [0-9.]+ % \(limit 35 %\) FAIL)
+	$(call expect_failure,gather_round_trip,$(BAD_GATHER),CHECK gather_round_trip [0-9]+ cycles \(limit 12 cycles\) FAIL)
+	$(call expect_failure,vdda_drop_current,$(BAD_VDDA_CURRENT),CHECK vdda_drop [0-9.]+ % \(limit 1.5 %\) FAIL)
+	$(CHECK_ODB_PYTHON) $(CHECKS_CASES)/vdda_drop/missing_strap.py $(CHECK_TOP_ODB) $(MISSING_STRAP) \
+	  > $(CHECK_CASES_BUILD)/missing_strap.log 2>&1
+	$(call expect_failure,vdda_drop_strap,$(BAD_VDDA_STRAP),CHECK vdda_drop [0-9.]+ % \(limit 1.5 %\) FAIL: no VDDA strap between .*)
