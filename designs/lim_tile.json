@@ -59,7 +59,7 @@
       "+test=half_bridge",
       "+test=saturation",
       "+test=reset_core",
-      "+test=reset_link",
+      "+test=reset_link,link_up",
       "+test=conflict",
       "+test=bad_frame",
       "+test=busy_access",

@@ -30,9 +30,11 @@ Bench scripts
 -------------
 
 Each bench run reads one script, ``tests/cases/vectors/NAME.hex``, written by
-``tests/gen_vectors.py`` from the model. Scripts load the schedule memories
-before the other memories, so a configuration write that also lands in a
-schedule memory breaks the next step. A script is read with ``$readmemh``
+``tests/gen_vectors.py`` from the model. A run given ``+test=A,B`` runs script
+A and then script B in one simulation, with the end checks after each.
+Scripts load the schedule memories before the other memories, so a
+configuration write that also lands in a schedule memory breaks the next
+step. A script is read with ``$readmemh``
 into 144-bit entries: bits [143:136] are the command, [135:128] a small
 argument and [127:0] the data. Commands run in order.
 
@@ -52,14 +54,23 @@ code     command             action
 8'h09    reset               argument 1 core, 2 link, 3 lock loss: assert after data [63:32]
                              cycles and hold for data [31:0] cycles, both counted in the
                              reset's own domain clock (``clk`` for the core, ``rx_clk``
-                             otherwise), while later commands go on
+                             otherwise), while later commands go on. Argument 4 holds
+                             both resets as at power-on, counted in ``clk``, and
+                             releases ``link_rst_n`` at the ``rx_clk`` edge after ``rst_n``
 8'h0a    expect no probe     no probe word may arrive until the next expect probe
+8'h0b    wait link up        wait for ``status_link_up`` to fall and rise again, then
+                             data [31:0] ``clk`` cycles. The count starts at the edge
+                             that sets the status, so 0 sends the next word at once
+8'h0c    place rx_clk        the PHY model stretches one low phase so that its next
+                             ``rx_clk`` edge falls data [31:0] ps after a ``clk`` edge
 =======  ==================  =========================================================
 
 Runs
 ----
 
-At most twelve runs, under 40 s together, each with a watchdog.
+Twelve runs, under 40 s together, each with a watchdog. Twelve is the most
+that the sign-off command accepts, so ``link_up`` runs in the same simulation
+as ``reset_link`` (``+test=reset_link,link_up``).
 
 ==================  ==========================================================================
 run                 what it shows
@@ -75,6 +86,12 @@ saturation          full-scale state and coefficients, sums that saturate, inval
 reset_core          core reset mid-step and mid-frame, access in the first cycle after. No
                     gate frame follows either reset, and the idle reset keeps the SRAM words
 reset_link          link reset and lock loss mid-frame, access in the first cycle after
+link_up             after power-on, a core reset, a link reset and a lock loss, eight
+                    times each, a one-word memory write is sent k = 0 to 7 cycles after
+                    ``status_link_up`` rises, with ``rx_clk`` at a new phase against
+                    ``clk`` each time. A probe step after each group reads back all eight
+                    words. The run fails on a design whose status rises before the FIFO
+                    clear has finished
 conflict            a bank conflict and a second held close set their statuses without a
                     stall. Then every pair of request ports meets once on a bank of its own
                     (a round robin over 15 branch slots) and all 120 branches are read back

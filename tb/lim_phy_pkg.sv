@@ -13,6 +13,7 @@ package lim_phy_pkg;
   // RECOVERED CLOCK
   logic            rx_clock = 1'b0;     // copy of rx_clk for the testbench
   longint unsigned rx_edges = 0;
+  realtime         rx_clock_delay = 0.0; // added once to the next low phase, in ns
 
   // LOCK
   logic            lock_lost = 1'b0;

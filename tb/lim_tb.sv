@@ -61,20 +61,30 @@ module lim_tb;
 
   logic [143:0] script [SCRIPT_DEPTH];
   string        test = "";
+  string        scripts[$];                // +test=A,B runs script A, then B
   string        script_path = "";
   real          period_ns = 0.8888;
   real          budget_ns = 0.0;
+  realtime      watchdog_end = 0.0;
 
   // RUN STATE
   bit              failed = 1'b0;
   bit              monitor_on = 1'b0;
   bit              aligned = 1'b0;            // the command process stands at a falling edge
   longint unsigned edge_number = 0;           // rising edges of clk so far
+  realtime         clk_rise_time = 0.0;
+  realtime         clk_period_seen = 0.0;
   logic [7:0]      trigger_samples = '0;      // bit 0 at the latest edge
   longint unsigned trigger_pulse_edge = 0;
   longint unsigned link_items_sent = 0;
   longint unsigned words_since_reset = 0;     // link words sent since rst_n was last low
   int unsigned     command_index = 0;
+
+  // SENDS AFTER LINK UP
+  int unsigned     link_up_sends = 0;
+  int unsigned     link_up_cycles_max = 0;
+  realtime         link_up_gap_min = 0.0;     // send to the rx_clk edge that takes the word
+  realtime         link_up_gap_max = 0.0;
 
   // FAILURE
   function automatic void fail(input string reason);
@@ -90,6 +100,7 @@ module lim_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "";
+    split_tests();
     if ($value$plusargs("core_period_ns=%f", period_ns))
       $display("core clock %0.4f ns for this run", period_ns);
     else if (!$value$plusargs("period_ns=%f", period_ns))
@@ -110,6 +121,8 @@ module lim_tb;
   end
 
   always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
     edge_number = edge_number + 1;
     trigger_samples = {trigger_samples[6:0], step_trigger};
   end
@@ -418,6 +431,21 @@ module lim_tb;
       rst_n = 1'b1;
       repeat (8) @(negedge clk);
       checks_on = rst_n;
+    end else if (kind == 8'd4) begin
+      // both resets, released as at power-on
+      repeat (delay) @(negedge clk);
+      rst_n = 1'b0;
+      checks_on = 1'b0;
+      @(posedge rx_clock);
+      #0.7;
+      link_rst_n = 1'b0;
+      repeat (hold) @(negedge clk);
+      rst_n = 1'b1;
+      @(posedge rx_clock);
+      #0.7;
+      link_rst_n = 1'b1;
+      repeat (8) @(negedge clk);
+      checks_on = rst_n;
     end else if (kind == 8'd2 || kind == 8'd3) begin
       // Move the pin 0.7 ns after the rx_clk edge so that it never meets the edge.
       repeat (delay) @(posedge rx_clock);
@@ -437,7 +465,69 @@ module lim_tb;
     end
   endtask
 
-  task automatic finish_run();
+  // The rise is taken in the instant that the clk edge sets the status, so
+  // a wait of 0 cycles puts the first word on the link at once.
+  task automatic wait_link_up(input int unsigned cycles);
+    longint unsigned deadline;
+
+    deadline = edge_number + 400;
+    while (status_link_up !== 1'b0) begin
+      @(negedge clk);
+      if (edge_number > deadline)
+        fail("status_link_up did not fall after the reset");
+    end
+
+    deadline = edge_number + 400;
+    while (status_link_up !== 1'b1) begin
+      @(status_link_up or negedge clk);
+      if (edge_number > deadline)
+        fail("status_link_up did not rise after the reset");
+    end
+
+    repeat (cycles) @(posedge clk);
+    aligned = 1'b0;
+    note_link_up_send(cycles);
+  endtask
+
+  // The PHY model reads its delay at the falling edge, so it is set in the
+  // high phase before it.
+  task automatic place_rx_clock(input int unsigned phase_ps);
+    realtime natural_rise;
+    realtime phase_now;
+    realtime delay;
+
+    @(posedge rx_clock);
+    natural_rise = $realtime + 3.2;
+    phase_now = natural_rise - clk_rise_time;
+    phase_now = phase_now - clk_period_seen * $floor(phase_now / clk_period_seen);
+    delay = phase_ps / 1000.0 - phase_now;
+    delay = delay - clk_period_seen * $floor(delay / clk_period_seen);
+    rx_clock_delay = delay;
+    @(posedge rx_clock);
+    aligned = 1'b0;
+  endtask
+
+  task automatic note_link_up_send(input int unsigned cycles);
+    fork
+      begin
+        realtime sent;
+        realtime gap;
+        sent = $realtime;
+        @(posedge rx_clock);
+        gap = $realtime - sent;
+        if (link_up_sends == 0 || gap < link_up_gap_min)
+          link_up_gap_min = gap;
+        if (link_up_sends == 0 || gap > link_up_gap_max)
+          link_up_gap_max = gap;
+        if (cycles > link_up_cycles_max)
+          link_up_cycles_max = cycles;
+        link_up_sends++;
+      end
+    join_none
+  endtask
+
+  // end-of-script checks
+  task automatic end_script();
     repeat (64) @(negedge clk);
     if (received.size() != 0)
       fail($sformatf("probe word %016h sampled at edge %0d was not expected by the script",
@@ -448,6 +538,10 @@ module lim_tb;
                        sticky_names[bit_index], sticky_rise[bit_index]));
     if (step_active && !step_cut)
       fail("the script ended during a step");
+    aligned = 1'b1;
+  endtask
+
+  task automatic finish_run();
     if (test == "workload") begin
       if (steps_done == 0)
         fail("the workload ran no whole step");
@@ -458,6 +552,9 @@ module lim_tb;
         fail($sformatf("the first probe word came %0d to %0d cycles after capture",
                        probe_cycles_min, probe_cycles_max));
     end
+    if (!failed && link_up_sends > 0)
+      $display("%0d frames sent 0 to %0d cycles after status_link_up rose, %0.3f to %0.3f ns before an rx_clk edge",
+               link_up_sends, link_up_cycles_max, link_up_gap_min, link_up_gap_max);
     if (!failed) begin
       $display("%0d steps, %0d probe words checked, %0d link items, %0d PHY register accesses",
                steps_done, probe_words_checked, link_items_sent, register_accesses);
@@ -467,11 +564,23 @@ module lim_tb;
   endtask
 
   // SCRIPT LOADING
-  function automatic void load_script();
+  function automatic void split_tests();
+    int start = 0;
+    for (int index = 0; index <= test.len(); index++)
+      if (index == test.len() || test[index] == ",") begin
+        if (index > start)
+          scripts.push_back(test.substr(start, index - 1));
+        start = index + 1;
+      end
+    if (scripts.size() == 0)
+      scripts.push_back("");
+  endfunction
+
+  function automatic void load_script(input string name);
     int file;
-    if (test == "")
+    if (name == "")
       fail("no +test=NAME given");
-    script_path = {"tests/cases/vectors/", test, ".hex"};
+    script_path = {"tests/cases/vectors/", name, ".hex"};
     file = $fopen(script_path, "r");
     if (file == 0) begin
       fail({"cannot read ", script_path});
@@ -499,6 +608,8 @@ module lim_tb;
         8'h03: budget_ns += period_ns * data[31:0];
         8'h04, 8'h05: budget_ns += period_ns * 400;
         8'h06: budget_ns += period_ns * 4;
+        8'h0b: budget_ns += period_ns * (800 + data[31:0]);
+        8'h0c: budget_ns += 3.2 * 3;
         default: ;
       endcase
     end
@@ -516,13 +627,17 @@ module lim_tb;
       sticky_rise[bit_index] = 0;
       sticky_accounted[bit_index] = 0;
     end
-    load_script();
+    load_script(scripts[0]);
     plan_budget();
+    watchdog_end = budget_ns;
 
+    // Each later script moves the deadline on by its own budget.
     fork
-      begin
-        #(budget_ns);
-        fail($sformatf("watchdog: the run took over %0.0f ns (command %0d)", budget_ns, command_index));
+      forever begin
+        #(watchdog_end - $realtime);
+        if ($realtime >= watchdog_end)
+          fail($sformatf("watchdog: %s took over %0.0f ns (command %0d)",
+                         script_path, budget_ns, command_index));
       end
     join_none
 
@@ -548,40 +663,51 @@ module lim_tb;
     repeat (4) @(negedge clk);
     aligned = 1'b1;
 
-    // script
-    for (command_index = 0; command_index < SCRIPT_DEPTH && !failed; command_index++) begin
-      entry = script[command_index];
-      command = entry[143:136];
-      argument = entry[135:128];
-      data = entry[127:0];
-      case (command)
-        8'h00: begin
-          finish_run();
-          break;
-        end
-        8'h01: send_word(data);
-        8'h02: send_idle(data[31:0]);
-        8'h03: wait_cycles(data[31:0]);
-        8'h04: pulse_trigger();
-        8'h05: wait_idle();
-        8'h06: expect_probe(data[63:0]);
-        8'h07: expect_status(data[5:0]);
-        8'h08: registers[data[23:16]] = data[15:0];
-        8'h09: begin
-          automatic logic [7:0]  kind = argument;
-          automatic int unsigned delay = data[63:32];
-          automatic int unsigned hold = data[31:0];
-          fork
-            apply_reset(kind, delay, hold);
-          join_none
-        end
-        8'h0a: no_probe_window = 1'b1;
-        PAST_END: fail($sformatf("%s has no end command", script_path));
-        default: fail($sformatf("unknown command %02h at entry %0d", command, command_index));
-      endcase
+    // scripts
+    foreach (scripts[script_index]) begin
+      if (script_index > 0) begin
+        load_script(scripts[script_index]);
+        plan_budget();
+        watchdog_end = $realtime + budget_ns;
+      end
+
+      for (command_index = 0; command_index < SCRIPT_DEPTH && !failed; command_index++) begin
+        entry = script[command_index];
+        command = entry[143:136];
+        argument = entry[135:128];
+        data = entry[127:0];
+        case (command)
+          8'h00: begin
+            end_script();
+            break;
+          end
+          8'h01: send_word(data);
+          8'h02: send_idle(data[31:0]);
+          8'h03: wait_cycles(data[31:0]);
+          8'h04: pulse_trigger();
+          8'h05: wait_idle();
+          8'h06: expect_probe(data[63:0]);
+          8'h07: expect_status(data[5:0]);
+          8'h08: registers[data[23:16]] = data[15:0];
+          8'h09: begin
+            automatic logic [7:0]  kind = argument;
+            automatic int unsigned delay = data[63:32];
+            automatic int unsigned hold = data[31:0];
+            fork
+              apply_reset(kind, delay, hold);
+            join_none
+          end
+          8'h0a: no_probe_window = 1'b1;
+          8'h0b: wait_link_up(data[31:0]);
+          8'h0c: place_rx_clock(data[31:0]);
+          PAST_END: fail($sformatf("%s has no end command", script_path));
+          default: fail($sformatf("unknown command %02h at entry %0d", command, command_index));
+        endcase
+      end
+      if (command_index == SCRIPT_DEPTH)
+        fail($sformatf("%s has no end command", script_path));
     end
-    if (command_index == SCRIPT_DEPTH)
-      fail($sformatf("%s has no end command", script_path));
+    finish_run();
   end
 
 endmodule

@@ -18,8 +18,10 @@ module serdes_rx_phy (
 
   // RECOVERED CLOCK
   // The first edge comes at an odd phase of the core clock, and the clock
-  // runs whether the PHY is locked or not.
+  // runs whether the PHY is locked or not. The testbench can stretch one low
+  // phase to move rx_clk against clk, as a relock would.
   initial begin
+    realtime low_time;
     rx_clk = 1'b0;
     #1.337;
     forever begin
@@ -29,7 +31,9 @@ module serdes_rx_phy (
       #1.6;
       rx_clk = 1'b0;
       rx_clock = 1'b0;
-      #1.6;
+      low_time = 1.6 + rx_clock_delay;
+      rx_clock_delay = 0.0;
+      #(low_time);
     end
   end
 

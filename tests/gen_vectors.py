@@ -20,6 +20,11 @@ NODE = 0
 BRANCH = 1
 FRAME_ERROR_BIT = 1 << lm.FRAME_ERROR
 
+# testbench commands and reset kinds beyond the host model's
+WAIT_LINK_UP = 0x0B
+RX_CLOCK_PHASE = 0x0C
+POWER_ON = 4
+
 
 # COMMON
 def bit(status):
@@ -652,8 +657,44 @@ def phy_access():
     return script
 
 
+def link_up():
+    # The hold times are the shortest that the interface allows, plus margin.
+    script = lh.Script("link_up")
+    generator = random.Random(17)
+    resets = ((POWER_ON, 32), (lh.CORE_RESET, 28), (lh.LINK_RESET, 6), (lh.LOCK_LOSS, 6))
+    for group, (kind, hold) in enumerate(resets):
+        # One node word a repetition, at an address of its own, written by the
+        # frame sent k cycles after the status rises.
+        probes = [0] * 16
+        for cycles in range(8):
+            repetition = 8 * group + cycles
+            where = (repetition & 3) << 8 | (repetition >> 2 & 3) << 6 | (7 * repetition + 3) & 63
+            word = lm.node_word(generator.randint(100_000, 4_000_000) * generator.choice((-1, 1)), 0, 0)
+            probes[2 * cycles] = lm.probe_slot(NODE, where)
+
+            # rx_clk starts each repetition at its own phase against clk
+            phase = (13 * repetition % 32 + 0.5) * lh.CORE_NS / 32
+            script.add(RX_CLOCK_PHASE, 0, round(1000 * phase))
+            script.reset(kind, 2, hold)
+            script.add(WAIT_LINK_UP, 0, cycles)
+            script.write_words(where >> 8, where >> 6 & 3, where & 63, [word])
+            if kind in (POWER_ON, lh.CORE_RESET):
+                script.solver.core_reset()
+            script.settle()
+
+        # Pair k of the probe step shows the word sent k cycles after link-up.
+        script.expect_status(0)
+        script.control(True, 0, 0, probes)
+        script.settle()
+        script.step()
+        script.control(False, 0, 0)
+        script.settle()
+    script.expect_status(0)
+    return script
+
+
 RUNS = [workload, lc_tank, half_bridge, saturation, reset_core, reset_link, conflict, bad_frame,
-        busy_access, sched_reload, overflow, phy_access]
+        busy_access, sched_reload, overflow, phy_access, link_up]
 
 
 def main():
