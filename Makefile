@@ -7,6 +7,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/flat.mk
 
 TILE_PLACED_NETLIST = build/lim_tile/placed.v
 
@@ -58,3 +59,10 @@ $(TILE_PLACED_NETLIST): $(TILE_RESULTS)/3_place.odb
 
 tile-scan-placed: $(TILE_PLACED_NETLIST)
 	$(MAKE) scan-check NETLIST=$(ROOT)/$(TILE_PLACED_NETLIST)
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command at each level
+# and the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh

@@ -1,0 +1,42 @@
+FLAT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLAT_BUILD := $(FLAT_ROOT)/build/flat
+FLAT_DAMAGED_SOURCE ?= $(FLAT_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.spef
+
+.PHONY: flat-timing flat-timing-development flat-timing-damaged
+
+# FLAT TIMING
+# Both levels' final netlists and SPEF, four sessions (func and shift at SS
+# and FF). Inputs are overridden by the variables that flat_timing.sh reads.
+flat-timing:
+	$(FLAT_ROOT)/flow/flat_timing.sh
+
+# DEVELOPMENT RUN
+# Before the top is routed, its netlist is written from a copy of the clock
+# tree stage and timed without top parasitics. The copy is kept, because a
+# new top run replaces the stage's database from the floorplan on.
+FLAT_DEVELOPMENT_ODB ?= $(FLAT_ROOT)/build/lim_top/results/asap7/lim_top/base/4_cts.odb
+FLAT_DEVELOPMENT_DIR := $(FLAT_BUILD)/development
+
+$(FLAT_DEVELOPMENT_DIR)/lim_top.odb:
+	mkdir -p $(@D)
+	cp $(FLAT_DEVELOPMENT_ODB) $@
+
+$(FLAT_DEVELOPMENT_DIR)/lim_top.v: $(FLAT_DEVELOPMENT_DIR)/lim_top.odb
+	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -no_init -exit $(FLAT_ROOT)/flow/write_netlist.tcl
+
+flat-timing-development: $(FLAT_DEVELOPMENT_DIR)/lim_top.v
+	FLAT_DEVELOPMENT=1 TOP_NETLIST=$< $(FLAT_ROOT)/flow/flat_timing.sh
+
+# DAMAGED INPUT
+# Every 50th net of the tile's SPEF is cut out, and the annotation check must
+# stop the run on the tiles. FLAT_DEVELOPMENT=1 on the command line runs it
+# on the development netlist before the top is routed.
+FLAT_DAMAGED_TOP = $(if $(filter 1,$(FLAT_DEVELOPMENT)),$(FLAT_DEVELOPMENT_DIR)/lim_top.v)
+
+flat-timing-damaged: $(FLAT_DAMAGED_TOP)
+	mkdir -p $(FLAT_BUILD)/damaged
+	awk -f $(FLAT_ROOT)/tests/cases/flat_timing/drop_nets.awk $(FLAT_DAMAGED_SOURCE) > $(FLAT_BUILD)/damaged/lim_tile.spef
+	! FLAT_OUT=$(FLAT_BUILD)/damaged FLAT_MODES=func FLAT_CORNERS=ss TILE_SPEF_SS=$(FLAT_BUILD)/damaged/lim_tile.spef \
+	  $(if $(FLAT_DAMAGED_TOP),TOP_NETLIST=$(FLAT_DAMAGED_TOP)) \
+	  $(FLAT_ROOT)/flow/flat_timing.sh > $(FLAT_BUILD)/damaged/run.log 2>&1
+	grep -E "u_tile_[a-z]+: [0-9]+ drivers without complete parasitics" $(FLAT_BUILD)/damaged/run.log
