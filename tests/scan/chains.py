@@ -1,15 +1,18 @@
 import argparse
 import fnmatch
 import json
+import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 CONSTANT = re.compile(r"(\d*)'([bBhHdDoO])([0-9a-fA-FxXzZ_]+)")
 
 SCAN_FLOP = re.compile(r"^SDF")
+PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -26,6 +29,7 @@ class Module:
         self.ranges = {}
         self.assigns = []
         self.instances = []        # (cell, name, {pin: [bits]})
+        self.spans = {}            # name: (first, last) character in the netlist
 
 
 def constant_bits(token):
@@ -38,7 +42,9 @@ def constant_bits(token):
 
 
 def parse_netlist(text):
-    tokens = TOKEN.findall(COMMENT.sub(" ", text))
+    # Comments are blanked in place, so that token offsets index the text.
+    matches = list(TOKEN.finditer(COMMENT.sub(lambda match: re.sub(r"\S", " ", match.group()), text)))
+    tokens = [match.group() for match in matches]
     position = 0
     modules = {}
 
@@ -120,6 +126,7 @@ def parse_netlist(text):
                 take(";")
                 module.assigns.append((left, right))
             else:
+                first = matches[position - 1].start()
                 cell = name_of(token)
                 instance = name_of(take())
                 take("(")
@@ -135,6 +142,7 @@ def parse_netlist(text):
                 take(")")
                 take(";")
                 module.instances.append((cell, instance, pins))
+                module.spans[instance] = (first, matches[position - 1].end())
     return modules
 
 
@@ -157,9 +165,9 @@ class Design:
     def __init__(self, modules, top, outputs):
         self.parent = {}
         self.cells = []            # (path, cell, {pin: [nets]})
+        self.origin = []           # (module, instance, block instance or None)
         self.modules = modules
         self.outputs = outputs
-        self.physical = set()
         self.expand(modules[top], "")
         self.cells = [(path, cell, {pin: [self.find(net) for net in nets] for pin, nets in pins.items()})
                       for path, cell, pins in self.cells]
@@ -211,11 +219,11 @@ class Design:
                     for index, bit in zip(indices, bits):
                         self.join(self.key(child_prefix, (port, index)), self.key(prefix, bit))
                 self.expand(child, child_prefix)
+            # Tap and filler cells have no pins and no model, and are left out.
             elif any(pins.values()) or cell in self.outputs:
                 self.cells.append((prefix + name, cell, {pin: [self.key(prefix, bit) for bit in bits]
                                                          for pin, bits in pins.items()}))
-            else:
-                self.physical.add(cell)
+                self.origin.append((module.name, name, prefix.split("/")[0] if prefix else None))
 
     def net(self, name, index):
         return self.find((name, index))
@@ -265,7 +273,35 @@ def source_of(design, net):
     return ("net", net)
 
 
-def trace(design, scan_in, scan_out, chains, exclude):
+def clock_root(design, net, clock):
+    """Name the clock that reaches a pin through buffers, inverters and clock gates."""
+    for _ in range(1000):
+        if net == design.net(clock, None):
+            return clock
+        if net not in design.driver:
+            return f"undriven net {net[0]}"
+        index, pin = design.driver[net]
+        cell = design.cells[index][1]
+        if pin == "Y" and (BUFFER.match(cell) or INVERTER.match(cell)):
+            net = design.pin(index, "A")
+        elif pin == "GCLK" and CLOCK_GATE.match(cell):
+            net = design.pin(index, "CLK")
+        else:
+            return design.cells[index][0]
+    return f"loop at {net[0]}"
+
+
+def runs(labels):
+    counted = []
+    for label in labels:
+        if counted and counted[-1][0] == label:
+            counted[-1][1] += 1
+        else:
+            counted.append([label, 1])
+    return counted
+
+
+def trace(design, scan_in, scan_out, chains, exclude, clock, top):
     in_nets = {design.net(scan_in, k): k for k in range(chains)}
     out_nets = {design.net(scan_out, k): k for k in range(chains)}
     owner = {}
@@ -307,8 +343,11 @@ def trace(design, scan_in, scan_out, chains, exclude):
                          if fnmatch.fnmatchcase(design.cells[index][0], exclude)]
         if synchronizers:
             problems.append(f"passes {len(synchronizers)} synchronizer flops ({synchronizers[0]})")
+        segments = runs([design.origin[index][2] or top for index in flops])
+        clocks = [clock_root(design, design.pin(index, "CLK"), clock) for index in flops]
         results.append({"chain": k, "flops": len(flops), "invert": inversions % 2,
-                        "broken": error, "problems": problems})
+                        "broken": error, "problems": problems, "segments": segments,
+                        "clocks": sorted(Counter(clocks).items()), "clock_changes": len(runs(clocks)) - 1})
 
     # Scan flops outside every chain are charged to the chain they hang off.
     loose = defaultdict(list)
@@ -334,7 +373,48 @@ def trace(design, scan_in, scan_out, chains, exclude):
     unchained = loose.pop(None, [])
     for chain, paths in loose.items():
         results[chain]["problems"].append(f"{len(paths)} scan flops hang off it outside the chain ({paths[0]})")
-    return results, unchained
+
+    # Only synchronizer flops may stay plain flops.
+    unscanned = [path for path, cell, _ in design.cells
+                 if PLAIN_FLOP.match(cell) and not fnmatch.fnmatchcase(path, exclude)]
+    return results, unchained, unscanned
+
+
+# SHIFT CONE
+# With scan_en high nothing but the scan, clock and enable pins reaches a
+# chain, so only their fan-in is simulated. A flop whose SE is low then
+# captures an undriven D, which fails its chain all the same.
+def shift_cone(design, scan_out, chains):
+    stack = [design.driver[net][0] for net in (design.net(scan_out, k) for k in range(chains))
+             if net in design.driver]
+    stack += [index for index, (_, cell, _) in enumerate(design.cells) if SCAN_FLOP.match(cell)]
+    kept = set()
+    while stack:
+        index = stack.pop()
+        if index in kept:
+            continue
+        kept.add(index)
+        _, cell, pins = design.cells[index]
+        for pin, nets in pins.items():
+            if pin in design.outputs[cell] or (pin == "D" and SCAN_FLOP.match(cell)):
+                continue
+            stack += [design.driver[net][0] for net in nets if net in design.driver]
+    return {design.origin[index][:2] for index in kept}
+
+
+def prune(text, module_names, modules, kept):
+    cuts = []
+    for name in module_names:
+        for cell, instance, _ in modules[name].instances:
+            if cell not in modules and (name, instance) not in kept:
+                cuts.append(modules[name].spans[instance])
+    pieces = []
+    start = 0
+    for first, last in sorted(cuts):
+        pieces.append(text[start:first])
+        start = last
+    pieces.append(text[start:])
+    return "".join(pieces), len(cuts)
 
 
 def describe(design, scan_out, item):
@@ -377,7 +457,7 @@ def escape(name):
 
 
 # VERDICT
-def verdict(results, unchained, simulation):
+def verdict(results, unchained, unscanned, simulation):
     passed = failed = 0
     for result in results:
         k = result["chain"]
@@ -396,15 +476,22 @@ def verdict(results, unchained, simulation):
             elif run["wrong"] or run["bits"] != bits:
                 problems.append(f"{run['wrong']} of {run['bits']} bits wrong, first at bit {run['first']}")
         problem = "; ".join(problems) or None
+        parts = ", ".join(f"{name} {count}" for name, count in result["segments"])
         if problem is None:
             passed += 1
-            print(f"PASS chain {k}: {length} flops, {polarity}, {bits} bits back after {length} cycles")
+            print(f"PASS chain {k}: {length} flops ({parts}), {polarity}, {bits} bits back after {length} cycles")
         else:
             failed += 1
-            print(f"FAIL chain {k}: {length} flops traced, {problem}")
+            print(f"FAIL chain {k}: {length} flops traced ({parts}), {problem}")
+        if len(result["clocks"]) > 1:
+            roots = ", ".join(f"{name} {count}" for name, count in result["clocks"])
+            print(f"  chain {k} clocks: {roots}, {result['clock_changes']} changes along the chain")
     if unchained:
         failed += 1
         print(f"FAIL unchained: {len(unchained)} scan flops in no chain ({unchained[0]})")
+    if unscanned:
+        failed += 1
+        print(f"FAIL unscanned: {len(unscanned)} plain flops outside the synchronizers ({unscanned[0]})")
     print(f"scan: {passed} passed, {failed} failed")
     return failed == 0
 
@@ -437,7 +524,7 @@ def main():
     trace_command.add_argument("--exclude", default="*u_sync*")
     trace_command.add_argument("--result", required=True)
     trace_command.add_argument("--header", required=True)
-    trace_command.add_argument("--physical", required=True)
+    trace_command.add_argument("--pruned", required=True)
 
     verdict_command = commands.add_parser("verdict")
     verdict_command.add_argument("--result", required=True)
@@ -448,13 +535,18 @@ def main():
     if arguments.command == "verdict":
         with open(arguments.result) as handle:
             traced = json.load(handle)
-        ok = verdict(traced["chains"], traced["unchained"], read_simulation(arguments.simulation))
+        ok = verdict(traced["chains"], traced["unchained"], traced["unscanned"],
+                     read_simulation(arguments.simulation))
         sys.exit(0 if ok else 1)
 
     modules = {}
+    sources = []
     for path in arguments.netlist:
         with open(path) as handle:
-            modules.update(parse_netlist(handle.read()))
+            text = handle.read()
+        parsed = parse_netlist(text)
+        modules.update(parsed)
+        sources.append((path, text, list(parsed)))
     outputs = output_pins(arguments.models)
     top = arguments.top
     if top is None:
@@ -472,7 +564,8 @@ def main():
     direction, msb, lsb = ports["scan_in"]
     chains = 1 if msb is None else abs(msb - lsb) + 1
 
-    results, unchained = trace(design, "scan_in", "scan_out", chains, arguments.exclude)
+    results, unchained, unscanned = trace(design, "scan_in", "scan_out", chains, arguments.exclude,
+                                          arguments.clock, top)
     flops = sum(1 for _, cell, _ in design.cells if SCAN_FLOP.match(cell))
     print(f"{top}: {len(design.cells)} cells, {flops} scan flops, {chains} chains, "
           f"{sum(r['flops'] for r in results)} flops traced")
@@ -482,12 +575,15 @@ def main():
         pattern, value = hold.split("=")
         holds.append((pattern, int(value)))
     write_header(arguments.header, design, modules[top], results, arguments.clock, holds, "scan_in", "scan_out")
-    # Tap and filler cells have no function, so they get empty models.
-    with open(arguments.physical, "w") as handle:
-        for cell in sorted(design.physical):
-            handle.write(f"module {cell};\nendmodule\n\n")
+    kept = shift_cone(design, "scan_out", chains)
+    for path, text, names in sources:
+        pruned, removed = prune(text, names, modules, kept)
+        with open(os.path.join(arguments.pruned, os.path.basename(path)), "w") as handle:
+            handle.write(pruned)
+        print(f"{os.path.basename(path)}: {removed} cells outside the shift cone left out")
     with open(arguments.result, "w") as handle:
-        json.dump({"top": top, "chains": results, "unchained": unchained}, handle, indent=1)
+        json.dump({"top": top, "chains": results, "unchained": unchained, "unscanned": unscanned},
+                  handle, indent=1)
 
 
 if __name__ == "__main__":

@@ -56,11 +56,26 @@ def enable(text, flops):
     return reconnect(text, flop, "SE", "1'b0")
 
 
+def mode(text, flops):
+    """Tie every load of scan_mode low, so that the link clock stays on the PHY's output in shift."""
+    loads = []
+    for match in INSTANCE.finditer(text):
+        for pin, net in PIN.findall(match.group(3)):
+            if net.strip() == "scan_mode":
+                loads.append(({"name": match.group(2).strip(), "span": match.span()}, pin))
+    if not loads:
+        sys.exit("mode: nothing loads scan_mode")
+    for instance, pin in reversed(loads):
+        print(f"mode: {instance['name']} {pin} moved from scan_mode to 1'b0")
+        text = reconnect(text, instance, pin, "1'b0")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("damaged")
-    parser.add_argument("--kind", choices=["skip", "cut", "enable"], required=True)
+    parser.add_argument("--kind", choices=["skip", "cut", "enable", "mode"], required=True)
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -68,7 +83,7 @@ def main():
     flops = scan_flops(text)
     if not flops:
         sys.exit(f"no scan flop in {arguments.netlist}")
-    damaged = {"skip": skip, "cut": cut, "enable": enable}[arguments.kind](text, flops)
+    damaged = {"skip": skip, "cut": cut, "enable": enable, "mode": mode}[arguments.kind](text, flops)
     with open(arguments.damaged, "w") as handle:
         handle.write(damaged)
 

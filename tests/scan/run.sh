@@ -25,9 +25,9 @@ done
 for netlist in "$@"; do
   [ -s "$netlist" ] || fail "no netlist at $netlist"
 done
-rm -rf "$work/liberty" "$work/netlist" "$work/obj"
-rm -f "$work/chains.json" "$work/scan_dut.svh" "$work/physical.v" "$work/simulation.log"
-mkdir -p "$work/liberty" "$work/netlist"
+rm -rf "$work/liberty" "$work/netlist" "$work/pruned" "$work/obj"
+rm -f "$work/chains.json" "$work/scan_dut.svh" "$work/simulation.log"
+mkdir -p "$work/liberty" "$work/netlist" "$work/pruned"
 
 # RUN-TIME COPIES
 # The kit ships most of its Liberty compressed, and Yosys reads plain text.
@@ -47,10 +47,16 @@ for library in $macros; do
   cp "$library" "$work/liberty/"
   blocks="$blocks $work/liberty/$(basename "$library")"
 done
+# The routed top and tile netlists share a name, so the copies are numbered.
 netlists=""
+pruned=""
+count=0
 for netlist in "$@"; do
-  cp "$netlist" "$work/netlist/"
-  netlists="$netlists $work/netlist/$(basename "$netlist")"
+  count=$((count + 1))
+  copy=${count}_$(basename "$netlist")
+  cp "$netlist" "$work/netlist/$copy"
+  netlists="$netlists $work/netlist/$copy"
+  pruned="$pruned $work/pruned/$copy"
 done
 
 # CELL MODELS
@@ -76,16 +82,20 @@ awk '/^ *cell *\(/ { gsub(/.*\( *| *\).*/, ""); name = $0 }
 python3 "$here/chains.py" trace --netlist $netlists \
   --models "$work/cells.v" "$work/clock_gates.v" "$work/macros.v" \
   --hold "$holds" --exclude "$synchronizers" --result "$work/chains.json" --header "$work/scan_dut.svh" \
-  --physical "$work/physical.v" || exit 1
+  --pruned "$work/pruned" || exit 1
 
 # SHIFT SIMULATION
+# The run lasts well under a second, so the build is kept cheap. Verilator's
+# scoped data-flow pass alone took most of a minute on the top's flat netlist.
 if verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+    -fno-dfg-scoped -MAKEFLAGS OPT_FAST=-O0 \
     --top-module scan_tb --Mdir "$work/obj" -o scan_tb -I"$work" \
-    "$here/clock_gate.sv" "$work/cells.v" "$work/clock_gates.v" "$work/macros.v" "$work/physical.v" \
-    $netlists "$here/scan_tb.sv" > "$work/build.log" 2>&1; then
+    "$here/clock_gate.sv" "$work/cells.v" "$work/clock_gates.v" "$work/macros.v" \
+    $pruned "$here/scan_tb.sv" > "$work/build.log" 2>&1; then
   "$work/obj/scan_tb" > "$work/simulation.log" 2>&1 || echo "simulation stopped, see $work/simulation.log"
 else
   echo "Verilator build failed, see $work/build.log"
+  grep -m 1 "^%Error" "$work/build.log"
 fi
 
 python3 "$here/chains.py" verdict --result "$work/chains.json" --simulation "$work/simulation.log"

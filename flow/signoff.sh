@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, signs each off and runs the project's own
+# checks. A miss passes only where signoff/pending lists its key.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/release
+mkdir -p "$out"
+pending=signoff/pending
+failed=""
+missed=""
+
+listed() {
+  [ -f "$pending" ] && grep -Eq "^$1[[:space:]]" "$pending"
+}
+
+# Each step's log is kept, and the run goes on after a failure, so that one
+# run shows every miss.
+step() {
+  name=$1
+  shift
+  echo "=== $name ($(date +%T))"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log"
+    failed="$failed $name"
+  fi
+}
+
+# SIGN-OFF OF A LEVEL
+# SIGNOFF OPEN exits 0 when every failed item is pending.
+signoff_level() {
+  signoff run "signoff/$1.toml" -j 8
+  status=$?
+  [ $status -eq 0 ]
+}
+
+# OWN CHECK
+# A failed own check stands only if its key is pending.
+own() {
+  name=$1
+  shift
+  echo "=== $name ($(date +%T))"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name"
+  elif listed "$name"; then
+    echo "MISS $name (pending)"
+    missed="$missed $name"
+  else
+    echo "FAIL $name, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log"
+    failed="$failed $name"
+  fi
+}
+
+# TILE
+step tile_flow make tile-gds
+step tile_signoff signoff_level lim_tile
+step tile_views make tile-abstract
+
+# TOP
+step top_flow make top-gds
+step top_signoff signoff_level lim_top
+
+# OWN CHECKS
+own flat_timing make flat-timing
+own scan_tile make scan-check NETLIST="$PWD/build/lim_tile/results/asap7/lim_tile/base/6_final.v"
+own scan_top make scan-check-top
+own fourstate sh tests/fourstate/run.sh
+own tile_utilization make check-tile-utilization
+own tile_channels make check-tile-channels
+own slvt_share_tile make check-slvt-tile
+own slvt_share_top make check-slvt-top
+own gather_round_trip make check-gather
+own vdda_drop make check-vdda
+
+# VERDICT
+echo "pending own checks:${missed:- none}"
+echo "failed:${failed:- none}"
+[ -z "$failed" ]
