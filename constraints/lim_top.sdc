@@ -81,6 +81,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   # The hold check stays on the launch edge.
   set_multicycle_path -hold 2 -from [get_ports scan_en]
+  # Into the link clock the crossing's one-period bound would take over. No
+  # mode has that path, since link_clk is clk in shift and scan_en is held
+  # low in func, so setup is not checked on it in the flow.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks link_clk]
 }
 
 # ON-CHIP VARIATION

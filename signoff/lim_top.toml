@@ -71,6 +71,12 @@ output_pct = [0, 40]
 name = ["link_rx_p", "link_rx_n"]
 reason = "serial input pair, wired straight to the PHY's analog rx_p and rx_n"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches in the scan chains between clk and the link clock, open while clk is low; they feed scan inputs only"
+
 # MACROS
 [[macro]]
 name = "lim_tile"

@@ -113,7 +113,7 @@ foreach tile $tiles {
     set input [$tile_buffer($tile) findITerm A]
     lassign [$tile_buffer($tile) getLocation] x y
     $input disconnect
-    set net [clock_net "${tile}_clock_delay_$count"]
+    set net [clock_net "${tile}_clock_delay_net_$count"]
     $input connect $net
     set tile_buffer($tile) [add_buffer "${tile}_clock_delay_$count" $x $y $trunk $net]
   }
@@ -162,6 +162,87 @@ utl::info FLW 975 "[llength $inputs] link input registers on [$mux_net getName] 
 
 detailed_placement
 global_connect
+
+# GATED BRANCHES
+# The builder hangs each clock gate on a leaf and grows a subtree below it,
+# which it balances against the free registers only roughly: the probe's
+# working registers came 190 ps after the rest. A gate whose registers are
+# late by more than 12 ps is moved up the tree, to the ancestor net whose
+# sinks see the clock that much earlier. Arrivals are the slow corner's.
+proc gated_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set found [concat $found [gated_registers [[$inst findITerm Y] getNet]]]
+    } elseif {[$inst findITerm CLK] eq $iterm} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc arrival {iterm} {
+  get_property [get_pins [$iterm getName]] arrival_max_rise
+}
+
+# Gates of the link clock are left alone.
+set clk_registers [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set clk_registers [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+set register_mean [mean [dict values $clk_registers]]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+  set registers [lmap iterm $registers {
+    if {![dict exists $clk_registers [get_full_name [get_pins [$iterm getName]]]]} continue
+    set iterm
+  }]
+  if {![llength $registers]} {
+    continue
+  }
+  set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $register_mean}]
+  set clock_pin [$gate findITerm CLK]
+  set now [arrival $clock_pin]
+  set wanted [expr {$now - $late}]
+  set enable_slack [get_property [get_pins [[$gate findITerm ENA] getName]] slack_max]
+  set net [$clock_pin getNet]
+  set moved 0
+  while {$late > 12.0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    # An earlier clock takes its time from the gate's enable.
+    set upper_arrival [arrival [[$driver getInst] findITerm A]]
+    if {$upper_arrival < $wanted - 6.0 || $enable_slack - ($now - $upper_arrival) < 20.0} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      break
+    }
+    set net $upper
+    incr moved
+  }
+  if {$moved} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+  }
+  utl::info FLW 976 [format "%s: %d registers %+.1f ps about the mean, enable slack %.1f ps, moved up %d levels" \
+    [$gate getName] [llength $registers] $late $enable_slack $moved]
+}
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.

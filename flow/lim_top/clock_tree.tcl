@@ -31,15 +31,19 @@ utl::info FLW 964 "tile clock pins taken off [$clock_net getName] for the tree"
 # own centre here, so that the builder grows them a local tree and balances
 # it against the rest as a branch. The feed is a BUFx16f, because the builder
 # skips a net that already holds a buffer of its own list.
+# Only sinks above the PHY belong to the block. Taken with the few below the
+# PHY as well, the feed's tree ran 200 um down and back up the west edge,
+# and its registers came 210 ps after the frame buffers' gated branch at FF.
 set column_right [[$block findInst u_tile_nw] getBBox]
 set column_right [$column_right xMin]
+set block_bottom [[[$block findInst u_phy] getBBox] yMax]
 set west_sinks {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   lassign [[$iterm getInst] getLocation] x y
-  if {$x < $column_right} {
+  if {$x < $column_right && $y > $block_bottom} {
     lappend west_sinks $iterm
   }
 }

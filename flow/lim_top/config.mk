@@ -107,6 +107,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}
 # the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL             = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL            = $(TOP_FLOW)/clock_repair.tcl
 export TOP_SDC                 = $(SDC_FILE)

@@ -92,6 +92,48 @@ for {set rank 0} {$rank < $chains} {incr rank} {
   set order($chain) [lmap flop [concat $band $tail] {lindex $flop 0}]
 }
 
+# CLOCK DOMAINS
+# In shift the link front end is clocked through the scan clock mux, whose
+# tree grows apart from clk's and came 500 ps later. Each chain runs its clk
+# flops first and its link clock flops last, with one lockup latch between
+# them. The latch takes the last clk flop's clock and is open while it is
+# low, so the link flops may be clocked up to half a shift period late.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return clk
+    }
+    set source [$driver getInst]
+    if {[string match u_link_clock_mux/* [$source getName]]} {
+      return link
+    }
+    if {![string match ICG* [[$source getMaster] getName]]} {
+      return clk
+    }
+    set net [[$source findITerm CLK] getNet]
+  }
+  return clk
+}
+
+set link_flops 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first {}
+  set last {}
+  foreach flop $order($chain) {
+    if {[clock_domain $flop] eq "link"} {
+      lappend last $flop
+    } else {
+      lappend first $flop
+    }
+  }
+  set order($chain) [concat $first $last]
+  set link_start($chain) [expr {[llength $last] ? [llength $first] : -1}]
+  incr link_flops [llength $last]
+}
+utl::info FLW 926 "$link_flops link clock flops placed last in their chains"
+
 # STITCHING
 # The scan flop has only QN, so the chain inverts at every flop.
 proc output_net {inst} {
@@ -103,12 +145,35 @@ proc output_net {inst} {
 }
 
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set latch [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set total 0
+set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members $order($chain)
-  [[lindex $members 0] findITerm SI] connect [[lindex $heads $chain] getNet]
-  for {set index 1} {$index < [llength $members]} {incr index} {
-    [[lindex $members $index] findITerm SI] connect [output_net [lindex $members [expr {$index - 1}]]]
+  set head_net [[lindex $heads $chain] getNet]
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set member [lindex $members $index]
+    if {$index == 0} {
+      set previous_net $head_net
+      set previous_clock [[[[lindex $heads $chain] getInst] findITerm clk] getNet]
+      set previous_place [$member getLocation]
+    } else {
+      set previous [lindex $members [expr {$index - 1}]]
+      set previous_net [output_net $previous]
+      set previous_clock [[$previous findITerm CLK] getNet]
+      set previous_place [$previous getLocation]
+    }
+    if {$index == $link_start($chain)} {
+      set lockup [odb::dbInst_create $block $latch "scan_lockup_$chain"]
+      $lockup setLocation {*}$previous_place
+      $lockup setPlacementStatus PLACED
+      [$lockup findITerm D] connect $previous_net
+      [$lockup findITerm CLK] connect $previous_clock
+      set previous_net [odb::dbNet_create $block "scan_lockup_net_$chain"]
+      [$lockup findITerm Q] connect $previous_net
+      incr lockups
+    }
+    [$member findITerm SI] connect $previous_net
   }
 
   # The RTL ties scan_out low, so the port's driver goes, and later the tie
@@ -141,6 +206,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 if {$total != $count} {
   utl::error FLW 924 "$total of $count scan flops are in a chain"
 }
+utl::info FLW 927 "$lockups lockup latches between clk and the link clock"
 
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {

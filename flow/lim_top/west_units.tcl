@@ -128,9 +128,16 @@ lappend blockages [odb::dbBlockage_create $block {*}$south]
 
 # They start spread over the block, since the placer's own start would put
 # them in the blocked middle of the die.
+# The gate vector's frame buffers stay free, so that the main placement can
+# take each quarter to its own tile. Held here, their 512 wires crossed the
+# die from the north-west, and global routing overflowed over the PHY.
 set west {}
 foreach pattern {u_link_* u_seq/* u_reset/*} {
-  lappend west {*}[movable_cells $pattern]
+  foreach inst [movable_cells $pattern] {
+    if {![string match u_link_core/g_frame* [$inst getName]]} {
+      lappend west $inst
+    }
+  }
 }
 lassign $north left bottom right top
 set rows [expr {int(($top - $bottom) / [dbu 0.27])}]
