@@ -88,7 +88,7 @@ top-grid: top-place
 # Each stage depends on its own sections of config.mk, rewritten only when
 # they change, so that an edit restarts the flow at the stage it belongs to.
 TOP_SECTIONS_cts = CLOCK TREE REPAIR
-TOP_SECTIONS_grt = REPAIR
+TOP_SECTIONS_grt = REPAIR GLOBAL ROUTE
 
 $(TOP_MK_BUILD)/settings/%.mk: $(TOP_MK_CONFIG)
 	@mkdir -p $(@D)
@@ -102,7 +102,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/ct
                           $(TOP_MK_ROOT)/constraints/lim_top.sdc
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk \
+                           $(TOP_MK_ROOT)/flow/lim_top/route_layers.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -120,6 +120,12 @@ export TOP_REPAIR_DISPLACEMENT = 1200 300
 export HOLD_SLACK_MARGIN   = 10
 export SKIP_REPORT_METRICS = 1
 
+# GLOBAL ROUTE
+# The route may end with overflow in the spine, which detailed routing then
+# has to clear. Thirty passes took over a minute each and did not converge.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # ROUTING
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis on the bump mesh. They get the extraction rules' values.

@@ -1,0 +1,9 @@
+# Over the tiles only M6 and M7 are free, and the crossbar's spine buses
+# spread over them. The platform's flat 0.25 left the spine's M6 overflowed
+# by 65,928 after one pass; the wide upper layers are derated less.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
