@@ -63,9 +63,11 @@ First review
    * - R6
      - The PHY abstract's obstruction covered all its pins.
      - serious
-     - Obstruction cut back around each pin on its layer; supply pins on M8.
-     - ``flow/phy/check_phy_views.py``; top global route, which stopped on
-       ``u_phy/rx_clk`` with no access point (run 8), so the case is open.
+     - Obstruction cut back around each pin on its layer, by the kit's 0.072
+       um spacing to a wide shape; supply pins on M8.
+     - ``flow/phy/check_phy_views.py``; pin access of the top's global route
+       completes on every PHY pin (run 9, record 10). At one track of
+       cut-back it had stopped on ``u_phy/rx_clk`` (run 8).
    * - R7
      - PHY views split the launch window by corner and hid 40 ps of hold at
        SS.

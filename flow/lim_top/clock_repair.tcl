@@ -244,6 +244,91 @@ foreach gate [$block getInsts] {
     [$gate getName] [llength $registers] $late $enable_slack $moved]
 }
 
+# SCAN CLOCK MUX
+# The builder takes the mux's test input for a register of clk and delays it
+# to the others' latency, and the link tree below the mux then adds its own,
+# so in shift the link clock came about 500 ps after clk. The test input is
+# moved up the clk tree until the link registers, reached through it, come
+# no later than clk's mean. Arrivals in this session are functional, so the
+# link tree's own depth is read from the functional input.
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set test_pin NULL
+set func_pin NULL
+foreach inst [$block getInsts] {
+  if {![string match u_link_clock_mux/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [source_port [$iterm getNet]]
+    if {$port eq "clk"} {
+      set test_pin $iterm
+    } elseif {[[$iterm getNet] getName] eq "phy_rx_clk"} {
+      set func_pin $iterm
+    }
+  }
+}
+if {$test_pin eq "NULL" || $func_pin eq "NULL"} {
+  utl::error FLW 977 "no clk or rx_clk input found on the scan clock mux"
+}
+set link_mean [mean [lmap pin [all_registers -clock link_clk -clock_pins] {get_property $pin arrival_max_rise}]]
+set link_depth [expr {$link_mean - [arrival $func_pin]}]
+set wanted [expr {$register_mean - $link_depth}]
+set net [$test_pin getNet]
+set first_net $net
+set moved 0
+while {[arrival $test_pin] > $wanted} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {$upper eq "NULL"} {
+    break
+  }
+  $test_pin disconnect
+  $test_pin connect $upper
+  set net $upper
+  estimate_parasitics -placement
+  incr moved
+}
+# Delay buffers left without a load go, up to the first branch.
+set removed 0
+set net $first_net
+while {$moved && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [$driver getInst]
+  set upper [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  incr removed
+  set net $upper
+}
+if {$removed} {
+  estimate_parasitics -placement
+}
+utl::info FLW 979 "scan clock mux: $removed delay buffers without a load removed"
+utl::info FLW 978 [format "scan clock mux: link tree %.1f ps deep, test input at %.1f ps for %.1f ps, moved up %d levels" \
+  $link_depth [arrival $test_pin] $wanted $moved]
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -254,7 +339,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-repair_timing_helper
+# Hold repair needs about 5,700 buffers, most on the PHY's data into the link
+# input register, and the default ceiling of 20% of the instances stopped it
+# there with an error.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,3 +7,15 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+
+# With the route congested, FastRoute gives up one clock net's double-spaced
+# rule at a time and starts its passes again, a round each. The rules are
+# taken off every clock net here, so that the passes run once.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 980 "non-default rules taken off $ndr_nets clock nets"
