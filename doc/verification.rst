@@ -113,8 +113,9 @@ link down.
 Mutants and coverage
 --------------------
 
-The bench catches 29 of 30 mutants over all modules and 18 of 20 in control
-logic at the top, and 29 of 30 and 16 of 20 in the tile. It covers 98.8% of
+The bench catches 29 of 30 mutants over all modules and 19 of 20 in control
+logic at the top (draw of commit ``9e724c1``, with the ``link_up`` run), and
+29 of 30 and 16 of 20 in the tile. It covers 98.8% of
 the lines and 97.1% of the branches of the whole RTL, and all of the tile's.
 The survivors of the last draw, and why no test catches them:
 
@@ -123,8 +124,9 @@ The survivors of the last draw, and why no test catches them:
 * The lane's control pipeline not cleared by reset (top and tile): ops in
   flight finish after a core reset, which the interface allows, since a cut
   step may leave memories partly updated.
-* The probe's even-slot register loading on odd slots too (top): it is
-  loaded again before it is used.
+* The probe's even-slot register loading on odd slots too (top, earlier
+  draw; set aside by the tool in the latest): it is loaded again before it
+  is used.
 * A flush held high, or a held close finished a cycle after the flush
   (tile): the write-back still lands inside the drain.
 * A probe read or a serve read in a cycle that the top never samples (tile):

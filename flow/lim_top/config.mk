@@ -125,6 +125,10 @@ export SKIP_REPORT_METRICS = 1
 # has to clear. Thirty passes took over a minute each and did not converge.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair on the congested route rerouted each net it touched and ran over 30
+# minutes for 19,000 of 31,833 nets, then stalled. Timing met at the tree is
+# taken to detailed routing, and the routed database is repaired by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING
 # The platform gives M8 and M9 no resistance, which stops the final report's
