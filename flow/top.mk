@@ -7,6 +7,7 @@ TOP_MK_CONFIG := $(TOP_MK_ROOT)/flow/lim_top/config.mk
 # so that repair can size the scan flops and the clock gates.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 TOP_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_MK_CONFIG) WORK_HOME=$(TOP_MK_BUILD) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -102,12 +103,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/ct
                           $(TOP_MK_ROOT)/constraints/lim_top.sdc
 	$(TOP_ORFS) do-cts
 
+# Routing runs on 12 threads, a fixed count, so that a rebuild repeats it.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk \
                            $(TOP_MK_ROOT)/flow/lim_top/route_layers.tcl
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/final_rc.tcl
 	$(TOP_ORFS) do-finish

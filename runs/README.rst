@@ -99,3 +99,25 @@ this file.
      - not run
      - spine 70-74%
      - ``09-top-clock-tree.rst``
+   * - 9
+     - top
+     - clock tree (routed tile's views)
+     - +36.7 (all groups)
+     - 0
+     - +5.0
+     - 57,122 after 3 passes (scratch)
+     - not run
+     - 5,716 hold buffers
+     - ``10-top-clock-gates.rst``
+   * - 10
+     - both
+     - ``make signoff`` from a clean checkout of ``ad6732a`` (pulled to
+       ``107d646`` before the top): tile flow, tile SIGNOFF PASS, tile views;
+       stopped in the top's global route, whose repair had stalled
+     - tile +39.2 (extracted)
+     - 0
+     - tile +10.7
+     - tile 0
+     - tile 0
+     - tile 27,318 cells, 52.5%
+     - ``11-release-run.rst``
