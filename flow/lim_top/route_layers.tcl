@@ -19,3 +19,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 980 "non-default rules taken off $ndr_nets clock nets"
+
+# The flow's later incremental routes (after its repair and power recovery)
+# take no -allow_congestion and stop with GRT-0116 on the same overflow. They
+# are given it here, the same as the first route.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::flow_global_route {*}$args
+  }
+}
