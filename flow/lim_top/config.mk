@@ -129,6 +129,7 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # minutes for 19,000 of 31,833 nets, then stalled. Timing met at the tree is
 # taken to detailed routing, and the routed database is repaired by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+export RECOVER_POWER           = 0
 
 # ROUTING
 # The platform gives M8 and M9 no resistance, which stops the final report's

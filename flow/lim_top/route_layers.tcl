@@ -20,14 +20,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 980 "non-default rules taken off $ndr_nets clock nets"
 
-# The flow's later incremental routes (after its repair and power recovery)
-# take no -allow_congestion and stop with GRT-0116 on the same overflow. They
-# are given it here, the same as the first route.
+# The flow brackets its repair and power recovery after the route with
+# incremental routes. Neither runs here (SKIP_INCREMENTAL_REPAIR, and
+# RECOVER_POWER = 0), and on the congested route the closing incremental
+# route stops with GRT-0116, or with -allow_congestion drops the routes
+# (EST-0005 next). The bracket is skipped.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 981 "incremental global route skipped, since nothing is repaired after the route"
+      return
     }
     ::flow_global_route {*}$args
   }
