@@ -137,3 +137,33 @@ full-capacity circuit and a 1,024-node radial network) are kept as expected
 failures: the general compiler cannot place them yet, and the workload's
 full-capacity circuit is built together with its schedule
 (``model/lim_lattice.py``).
+
+Checks of our own
+-----------------
+
+The sign-off command judges the bench, the netlists and the layouts. We add
+the checks that it does not make, each run by ``make signoff`` and each seen
+to fail on a bad input of its own:
+
+==========================  =================================================  ===============================================
+check                       what it runs                                       bad input that must fail
+==========================  =================================================  ===============================================
+scan shift, tile            ``make scan-check``, 8 chains of the routed tile   ``make scan-damaged``: a skipped flop, a cut
+                                                                               chain, an enable tied low
+scan shift, top             ``make scan-check-top``, 16 chains through the     ``make scan-damaged-top``: the same three and
+                            top's own flops and the four tiles                 ``scan_mode`` tied low
+four-state                  ``tests/fourstate/run.sh`` (Icarus), every         the first FIFO design, whose pointers were
+                            output known 200 cycles after reset                never cleared
+flat timing                 ``make flat-timing``: both final netlists, the     ``make flat-timing-damaged``: a tile SPEF with
+                            top's SPEF and the tile's on each instance,        every 50th net cut
+                            func and shift, SS and FF
+tile utilization            ``make check-tile-utilization``, against 53%      1,000 extra buffers in a copy of the tile
+channel and spine           ``make check-tile-channels``, against 10 um        the west tiles moved 2 um west
+SLVT share                  ``make check-slvt-tile check-slvt-top``, 35%       LVT cells swapped to their SLVT twins
+gather round trip           ``make check-gather``, all 512 gathers, 12 cycles  three spine stations each way (13 cycles)
+VDDA drop                   ``make check-vdda``, 15 mA over the VDDA straps,   ten times the current, and a strap removed
+                            against the top's 1.5%
+PHY views                   ``make phy-check``, against the sheet              a view launching 120 ps after its clock
+==========================  =================================================  ===============================================
+
+``make own-checks-fail`` runs the bad cases of the target checks.

@@ -10,38 +10,42 @@ receive layer, the step sequencer and the probe stream.
 ![routed tile](doc/images/lim_tile.png)
 
 The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
-its routed database). The top is synthesized, floorplanned with its four
-tiles and the PHY and placed, with its own paths meeting timing at
-placement; it is not routed yet, so neither the top's sign-off nor flat
-timing across both levels has run.
+its routed database, rebuilt from a clean checkout in run 10 to the same
+figures). TOP_STATUS
+
+RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
+the reasons in its message (a probe reset stage and scan input registers
+for the top's timing, and `status_link_up` held until the link FIFO is
+clear). From there on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit.
 
 ## Targets
 
-Figures from the runs named, at commit `c68fbd4` for the tile's layout and
-`f73d2de` for the bench, mutants and coverage, and `d5e5b00` for the top's
-placement. Run numbers refer to `runs/README.rst`.
+TARGETS_INTRO
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6 |
-| hold at FF, tile | >= 0 | +10.7 ps | 6 |
-| core clock at SS, top's own paths | within 5% at placement (-44 ps) | +24.6 ps at placement | 7 |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10 |
+| hold at FF, tile | >= 0 | +10.7 ps | 6, 10 |
+TOP_TIMING_ROWS
 | full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
 | capture to first probe | <= 360 cycles | 306 | bench `workload` |
 | capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
-| gather round trip | <= 12 cycles | 7 (request edge n to data at n+7) | unit tests `lim_xbar_tb`, `lim_tile_tb` |
-| tile utilization | 53% | 52.5% (routed) | 6 |
-| channels between tiles | <= 10 um | 9.828 um | 4 |
-| SLVT share | <= 35% of cells | tile 22.3%; top not measured | 5 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top not run | 6 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather` |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 10 |
+| channel and spine between tiles | <= 10 um | CHANNEL_FIGURE | `make check-tile-channels` |
+| SLVT share | <= 35% of cells | tile 22.3%, top SLVT_TOP | `make check-slvt-tile check-slvt-top` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%, top IR_TOP | 6, TOP_RUN |
+| PHY VDDA drop | within the top's 1.5% | VDDA_FIGURE at 15 mA | `make check-vdda` |
+| PHY views | the sheet | checked by `make phy-check` (fails on a late-launch view) | CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | 1 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,245 | 2 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 6 |
-| coverage, top | 90% lines and branches | 98.8%, 97.1% | `signoff --only coverage` |
-| coverage, tile | 90% lines and branches | 100%, 100% | 6 |
-| tile port budgets, flat timing | hold in all four placements | not run | |
-| PHY arcs and VDDA | the sheet | views checked by `flow/phy/check_phy_views.py`; VDDA drop not run | |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | TOP_CELLS | TOP_RUN |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, `9e724c1` |
+| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 10 |
+| coverage, top | 90% lines and branches | 98.8%, 97.1% | CI, `9e724c1` |
+| coverage, tile | 90% lines and branches | 100%, 100% | 10 |
+| tile port budgets, flat timing | hold and setup in all four placements | FLAT_FIGURE | `make flat-timing` |
+| scan shift, every chain | shifts end to end | tile 8 chains; top SCAN_TOP | `make scan-check`, `scan-check-top` |
 
 ## Use
 
@@ -55,7 +59,7 @@ generator, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the PHY view check, the tile flow through placement with its gate,
 the floorplan check and a scan shift through the placed tile's chains,
 `signoff run --early` at both levels and the top's synthesis. It takes about
-16 minutes and closes with a line `ci: N passed, M failed`. Other targets:
+20 minutes and closes with a line `ci: N passed, M failed`. Other targets:
 
 | target | what it does |
 |---|---|
@@ -64,8 +68,14 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make scan-check NETLIST=...` | scan shift through every chain of a netlist |
 | `sh tests/fourstate/run.sh` | four-state simulation of the top after reset |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-views` | tile flow stages in `build/lim_tile/` |
-| `make tile-abstract top-floorplan top-place` | top flow stages in `build/lim_top/` |
+| `make tile-abstract` | the tile's LEF and Liberty (SS, TT, FF) from the routed tile, one corner a session |
+| `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-gds` | top flow stages in `build/lim_top/` |
+| `make top-bumps` | writes `signoff/lim_top.power.toml` (bump feed points) from the top's floorplan |
 | `make phy-views phy-check` | PHY views and their check against the sheet |
+| `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
+| `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, SS and FF |
+| `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
+| `make signoff` | both levels from sources to GDS, `signoff run` at each level, and the project's own checks |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator,
@@ -92,29 +102,25 @@ and is never committed.
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
-  schedule compiler and the twelve-run self-checking bench, passing at both
-  levels, with mutants and coverage above their bars in CI;
-* a four-state simulation of the top after reset (`tests/fourstate/`);
-* the tile placed, routed and signed off alone;
-* the top synthesized, floorplanned and placed legally with its own paths
-  at +24.6 ps at SS, passing the early sign-off checks (constraints,
-  exceptions, taps).
+  schedule compiler and the twelve-run self-checking bench (with the
+  `link_up` run chained to `reset_link`), passing at both levels, with
+  mutants and coverage above their bars in CI;
+* RTL freeze at `52e1a77`;
+* the tile placed, routed, signed off, and rebuilt from a clean checkout
+  by `make signoff` to the same figures (run 10);
+* the project's own checks: scan shift through every chain at both levels,
+  four-state simulation of the top, flat timing over both levels, tile
+  utilization, channel widths, SLVT share, gather round trip and the PHY's
+  VDDA drop, each seen to fail on its bad case;
+* the top's clock tree meets setup and hold at placement estimates (run 9).
 
 Open:
 
-* the top has its clock tree, but global route stops on the PHY's clock pin
-  (`DRT-0073`, no access point, review case R6), and after the tree the top's
-  own paths miss by -104.6 ps (a core reset fanout across the die); so the
-  top's sign-off, flat timing over both levels, the top's IR drop and VDDA,
-  and `make signoff` have not run;
+OPEN_ITEMS
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
-  (`model/lim_lattice.py`);
-* scan chains are stitched at both levels; the shift simulation
-  (`tests/scan/`) passes on the tile's 8 chains, and waits for a top netlist
-  with its chains stitched through the tiles;
-* RTL freeze has not been declared.
+  (`model/lim_lattice.py`).
 
 The SRAM views of the kit are typical only, so every timing figure through a
 memory is an estimate with a 10% derate.
