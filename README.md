@@ -11,7 +11,7 @@ receive layer, the step sequencer and the probe stream.
 
 The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
 its routed database, rebuilt from a clean checkout in run 10 to the same
-figures). TOP_STATUS
+figures). The top's clock tree meets setup and hold at placement estimates (run 9); its global route ends with overflow in the spine (23,647 after ten passes), and its detailed route, sign-off and flat timing on final databases are in progress.
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
@@ -21,31 +21,32 @@ or a failing test, written in its commit.
 
 ## Targets
 
-TARGETS_INTRO
+Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from run 10 at `107d646`, the bench's from CI at `9e724c1`, the top's from run 9 at `107d646`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10 |
 | hold at FF, tile | >= 0 | +10.7 ps | 6, 10 |
-TOP_TIMING_ROWS
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | +36.7 ps at the clock tree, placement estimates | 9 |
+| hold at FF, top | >= 0 | +5.0 ps at the clock tree, placement estimates | 9 |
 | full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
 | capture to first probe | <= 360 cycles | 306 | bench `workload` |
 | capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
 | gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather` |
 | tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 10 |
-| channel and spine between tiles | <= 10 um | CHANNEL_FIGURE | `make check-tile-channels` |
-| SLVT share | <= 35% of cells | tile 22.3%, top SLVT_TOP | `make check-slvt-tile check-slvt-top` |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%, top IR_TOP | 6, TOP_RUN |
-| PHY VDDA drop | within the top's 1.5% | VDDA_FIGURE at 15 mA | `make check-vdda` |
+| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um (placed top) | `make check-tile-channels` |
+| SLVT share | <= 35% of cells | tile 22.3%, top 20.1% (placed) | `make check-slvt-tile check-slvt-top` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%, top not run | 6, 9 |
+| PHY VDDA drop | within the top's 1.5% | 0.18% (placed top's grid) at 15 mA | `make check-vdda` |
 | PHY views | the sheet | checked by `make phy-check` (fails on a late-launch view) | CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | 1 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | TOP_CELLS | TOP_RUN |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,245 at the first synthesis | 9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, `9e724c1` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 10 |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | CI, `9e724c1` |
 | coverage, tile | 90% lines and branches | 100%, 100% | 10 |
-| tile port budgets, flat timing | hold and setup in all four placements | FLAT_FIGURE | `make flat-timing` |
-| scan shift, every chain | shifts end to end | tile 8 chains; top SCAN_TOP | `make scan-check`, `scan-check-top` |
+| tile port budgets, flat timing | hold and setup in all four placements | not run on final databases; development run without top parasitics misses hold (func FF -50.1 ps) | `make flat-timing` |
+| scan shift, every chain | shifts end to end | tile 8 chains; top 16 chains on the placed top | `make scan-check`, `scan-check-top` |
 
 ## Use
 
@@ -116,7 +117,7 @@ Closed:
 
 Open:
 
-OPEN_ITEMS
+* the top's detailed route, GDS, sign-off, IR drop, flat timing and scan shift on its final netlist, and a complete `make signoff` run;
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
