@@ -121,3 +121,14 @@ this file.
      - tile 0
      - tile 27,318 cells, 52.5%
      - ``11-release-run.rst``
+   * - 11
+     - tile
+     - GDS and sign-off, SIGNOFF PASS, on a replaced machine with an empty
+       ``build/`` at ``4bb5724``; the top was not run
+     - +39.2 (extracted)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 27,318 cells, 52.5%
+     - ``12-tile-rebuild.rst``

@@ -10,8 +10,12 @@ receive layer, the step sequencer and the probe stream.
 ![routed tile](doc/images/lim_tile.png)
 
 The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
-its routed database, rebuilt from a clean checkout in run 10 to the same
-figures). The top's clock tree meets setup and hold at placement estimates (run 9); its global route ends with overflow in the spine (23,647 after ten passes), and its detailed route, sign-off and flat timing on final databases are in progress.
+its routed database, rebuilt from a clean checkout in run 10 and on a
+replaced machine at `4bb5724` in run 11, both to the same figures). The top's
+clock tree meets setup and hold at placement estimates (run 9); its global
+route ends with overflow in the spine (23,647 after ten passes, mostly M6
+along the spine), so its detailed route, GDS, sign-off, IR drop, flat timing
+on final databases and a complete `make signoff` run have not been done.
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
@@ -21,12 +25,12 @@ or a failing test, written in its commit.
 
 ## Targets
 
-Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from run 10 at `107d646`, the bench's from CI at `9e724c1`, the top's from run 9 at `107d646`.
+Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from runs 10 and 11 (`107d646`, `4bb5724`), the bench's from CI at `9e724c1`, the top's from run 9 at `107d646`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10 |
-| hold at FF, tile | >= 0 | +10.7 ps | 6, 10 |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10, 11 |
+| hold at FF, tile | >= 0 | +10.7 ps | 6, 10, 11 |
 | core clock at SS, top | 888.8 ps, setup slack >= 0 | +36.7 ps at the clock tree, placement estimates | 9 |
 | hold at FF, top | >= 0 | +5.0 ps at the clock tree, placement estimates | 9 |
 | full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
@@ -117,7 +121,12 @@ Closed:
 
 Open:
 
-* the top's detailed route, GDS, sign-off, IR drop, flat timing and scan shift on its final netlist, and a complete `make signoff` run;
+* the top's routability: the crossbar's spine buses (about 560 bits that
+  span the spine, with the gate and configuration buses) overflow M6 in and
+  near the 10 um spine at global route; the router keeps them within about
+  15 um of the spine although M6 over the tiles has room;
+* the top's detailed route, GDS, sign-off, IR drop, flat timing and scan
+  shift on its final netlist, and a complete `make signoff` run;
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
