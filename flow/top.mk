@@ -54,7 +54,8 @@ $(TILE_ABSTRACT)/lim_tile.odb: $(TILE_RESULTS_DIR)/$(TILE_VIEW_STAGE).odb FORCE
 	  rm -f $(@D)/lim_tile.spef; \
 	fi
 
-$(TILE_ABSTRACT)/lim_tile.lef $(TILE_ABSTRACT)/lim_tile_slow.lib &: $(TILE_ABSTRACT_INPUTS)
+$(TILE_ABSTRACT)/lim_tile.lef $(TILE_ABSTRACT)/lim_tile_route.lef $(TILE_ABSTRACT)/lim_tile_slow.lib &: \
+    $(TILE_ABSTRACT_INPUTS) $(TOP_MK_ROOT)/flow/lim_top/tile_band.tcl
 	$(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow TILE_CORNER=slow
 
 $(TILE_ABSTRACT)/lim_tile_fast.lib: $(TILE_ABSTRACT_INPUTS)
@@ -65,7 +66,7 @@ $(TILE_ABSTRACT)/lim_tile_typical.lib: $(TILE_ABSTRACT_INPUTS)
 	$(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical TILE_CORNER=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-tile-abstract: $(addprefix $(TILE_ABSTRACT)/,lim_tile.lef lim_tile_slow.lib lim_tile_typical.lib lim_tile_fast.lib)
+tile-abstract: $(addprefix $(TILE_ABSTRACT)/,lim_tile.lef lim_tile_route.lef lim_tile_slow.lib lim_tile_typical.lib lim_tile_fast.lib)
 
 # TOP
 top-synth: tile-abstract
@@ -105,7 +106,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/ct
 
 # Routing runs on 12 threads, a fixed count, so that a rebuild repeats it.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk \
-                           $(TOP_MK_ROOT)/flow/lim_top/route_layers.tcl
+                           $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,route_layers.tcl tile_band.tcl)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

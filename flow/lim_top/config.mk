@@ -14,8 +14,10 @@ export SDC_FILE      = $(TOP_ROOT)/constraints/lim_top.sdc
 
 # TILES AND PHY
 # The tiles are one abstract, placed four times, written by top.mk from the
-# placed tile.
-TILE_LEF      ?= $(TOP_BUILD)/tile_abstract/lim_tile.lef
+# placed tile. The flow reads its routing view, whose M5 obstructions stop
+# at the bands along the tile's long edges; floorplan.tcl blocks M5 over the
+# rest (tile_abstract.tcl gives the reason). Sign-off reads the full LEF.
+TILE_LEF      ?= $(TOP_BUILD)/tile_abstract/lim_tile_route.lef
 TILE_LIB_SLOW ?= $(TOP_BUILD)/tile_abstract/lim_tile_slow.lib
 TILE_LIB_FAST ?= $(TOP_BUILD)/tile_abstract/lim_tile_fast.lib
 PHY_VIEWS      = $(TOP_ROOT)/views/serdes_rx_phy

@@ -8,6 +8,38 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
+# TILE INTERIORS
+# The tiles' routing view keeps its M5 obstructions only in the bands along
+# their long edges (tile_abstract.tcl says why). M5 over the rest of each
+# tile is blocked here, before the first route, and the blockage stays in
+# the database for detailed routing.
+source [file join [file dirname [info script]] tile_band.tcl]
+set m5 [[ord::get_db_tech] findLayer M5]
+set band [ord::microns_to_dbu $tile_m5_band]
+set blocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "lim_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set wanted [list [$box xMin] [expr {[$box yMin] + $band}] [$box xMax] [expr {[$box yMax] - $band}]]
+  set present 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set b [$obstruction getBBox]
+    if {[$b getTechLayer] eq $m5 && [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] eq $wanted} {
+      set present 1
+    }
+  }
+  if {!$present} {
+    odb::dbObstruction_create [ord::get_db_block] $m5 {*}$wanted
+  }
+  incr blocked
+}
+if {$blocked != 4} {
+  utl::error FLW 982 "expected four tiles to block on M5, found $blocked"
+}
+utl::info FLW 983 "M5 blocked over the interiors of $blocked tiles"
+
 # With the route congested, FastRoute gives up one clock net's double-spaced
 # rule at a time and starts its passes again, a round each. The rules are
 # taken off every clock net here, so that the passes run once.

@@ -131,3 +131,38 @@ set file [open $out/lim_tile.lef w]
 puts -nonewline $file $lef
 close $file
 utl::info FLW 954 "tile LEF: [llength $holes] pin shapes, [llength $obstructions] M5 obstructions"
+
+# ROUTING VIEW
+# The global router halves M6 over every M5 obstruction of a macro that is
+# more than one gcell wide and tall, keeping room for the fat vias that pins
+# under it would need. The tile takes no via inside, and the halving cost the
+# spine buses half of the M6 over the tile's bank columns, where the M5
+# obstructions run between supply straps 1.5 um apart. The top's flow reads
+# this view, which keeps the M5 obstructions only in the band along the two
+# long edges; the top's floorplan blocks M5 over the rest of each tile with a
+# routing blockage of its own, which the router honours without the halving.
+# This LEF stays the tile's view for sign-off.
+source [file join [file dirname [info script]] tile_band.tcl]
+set route_text "  OBS\n"
+foreach layer {M1 M2 M3 M4} {
+  append route_text [format "    LAYER %s ;\n      RECT 0.000 0.000 %.3f %.3f ;\n" $layer $width $height]
+}
+append route_text "    LAYER M5 ;\n"
+set kept 0
+foreach rect $obstructions {
+  lassign $rect x1 y1 x2 y2
+  foreach {low high} [list $y1 [expr {min($y2, $tile_m5_band)}] [expr {max($y1, $height - $tile_m5_band)}] $y2] {
+    if {$high > $low} {
+      append route_text [format "      RECT %.3f %.3f %.3f %.3f ;\n" $x1 $low $x2 $high]
+      incr kept
+    }
+  }
+}
+append route_text "  END\nEND lim_tile"
+if {![regsub {  OBS\n.*?\n  END\nEND lim_tile} $lef $route_text route_lef]} {
+  utl::error FLW 955 "no obstruction section in the tile LEF for the routing view"
+}
+set file [open $out/lim_tile_route.lef w]
+puts -nonewline $file $route_lef
+close $file
+utl::info FLW 956 "tile routing view: $kept M5 obstructions in the ${tile_m5_band} um edge bands"
