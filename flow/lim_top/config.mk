@@ -132,6 +132,10 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # taken to detailed routing, and the routed database is repaired by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 export RECOVER_POWER           = 0
+# The kit has no antenna diode, so antenna repair finds nothing to insert
+# (GRT-0246), and on the congested route its reroute drops the routes: the
+# next parasitics estimate stopped with EST-0005. It is skipped.
+export SKIP_ANTENNA_REPAIR     = 1
 
 # ROUTING
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -1,12 +1,16 @@
 # Over the tiles only M6 and M7 are free, and the crossbar's spine buses
 # spread over them. The platform's flat 0.25 left the spine's M6 overflowed
-# by 65,928 after one pass; the wide upper layers are derated less.
+# by 65,928 after one pass; the wide upper layers are derated less. M6 and M7
+# carry no cell pins, and over the tiles no via but at the spine's edge, so
+# they keep every track: with 0.05 on them and 0.15 on M5 the top's route
+# ended with 3,651 of overflow, at the edges of the spine where the buses
+# climb to M7 to spread over the tiles; with these values, 611 (run 13).
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0
 
 # TILE INTERIORS
 # The tiles' routing view keeps its M5 obstructions only in the bands along
