@@ -141,6 +141,7 @@ export SKIP_ANTENNA_REPAIR     = 1
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis on the bump mesh. They get the extraction rules' values.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_keep.tcl
 
 # GDS
 # The tiles come as their own routed GDS. The PHY is a black box with no

@@ -159,20 +159,34 @@ global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 # placer left among the crossbar are first moved into the north-west block,
 # and the spine is blocked while they are legalized.
 lappend blockages [odb::dbBlockage_create $block {*}$spine]
-set moved 0
+# Clamped to the block's edge, they piled up in its south-east corner
+# (97% of the rows there), and half of the detailed router's markers of the
+# first top route stood in that corner. They are spread over the block
+# instead, in name order on a grid, and legalized with the rest.
+set strays {}
 foreach inst $west {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   lassign $north left bottom right top
-  set new_x [expr {min(max($x, $left), $right - $width)}]
-  set new_y [expr {min(max($y, $bottom), $top - $height)}]
-  if {$new_x != $x || $new_y != $y} {
-    $inst setLocation $new_x $new_y
-    incr moved
+  if {$x < $left || $x + $width > $right || $y < $bottom || $y + $height > $top} {
+    lappend strays $inst
   }
 }
-utl::info FLW 943 "$moved west cells moved into the north-west block before legalizing"
+set moved [llength $strays]
+if {$moved} {
+  lassign $north left bottom right top
+  set rows [expr {int(($top - $bottom) / [dbu 0.27]) - 1}]
+  set columns [expr {int(ceil($moved / double($rows)))}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $strays] {
+    set x [expr {$left + (($index / $rows) * ($right - $left - [dbu 2.0])) / max(1, $columns)}]
+    set y [expr {$bottom + ($index % $rows) * [dbu 0.27]}]
+    $inst setLocation $x $y
+    incr index
+  }
+}
+utl::info FLW 943 "$moved west cells spread over the north-west block before legalizing"
 set others [movable_cells *]
 foreach inst $others {
   $inst setPlacementStatus FIRM
