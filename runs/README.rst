@@ -132,3 +132,36 @@ this file.
      - 0
      - 27,318 cells, 52.5%
      - ``12-tile-rebuild.rst``
+   * - 12
+     - tile
+     - GDS and sign-off at ``e3cb87d`` on an empty ``build/``, SIGNOFF PASS
+       (28 passed, lock included); flow 30 minutes on 8 threads
+     - +39.2 (extracted)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 27,318 cells, 52.5%
+     - ``13-top-m6-halving.rst`` (first lines)
+   * - 13
+     - top
+     - global route at ``a08b285`` (tile routing view), stopped after the
+       route by antenna repair (EST-0005)
+     - not read
+     -
+     -
+     - 4,887 (M6 846)
+     - not run
+     - 5,716 hold buffers
+     - ``13-top-m6-halving.rst``
+   * - 14
+     - top
+     - global route at ``663efa4`` (adjustments 0.05/0/0); detailed route
+       stopped in its second pass, not converging
+     - -110.4 (global route)
+     - -525.7
+     - -86.0 (global route)
+     - 942
+     - 111,176 after pass 1; 99,589 after pass 2 (scratch variant)
+     - 5,716 hold buffers
+     - ``13-top-m6-halving.rst``, ``14-top-first-detailed-route.rst``
