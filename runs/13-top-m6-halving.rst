@@ -1,6 +1,21 @@
 Top: M6 over the tiles halved by the global router
 ==================================================
 
+The build folder was empty again at the start of this session. ``make
+tile-gds`` rebuilt the tile at ``e3cb87d`` in 30 minutes on 8 threads, and
+``signoff run signoff/lim_tile.toml -j 8`` gave the same figures as runs 6,
+10 and 11::
+
+    figures: ... synth_cells=23522 ... setup_slack_ns=0.03919 hold_slack_ns=0.01069 ...
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+A scratch checkout of the same commit, built beside it for the top's
+experiments, reran the tile's synthesis and floorplan into the same folder
+by mistake before it was stopped. The routed tile, its GDS and its sign-off
+were not touched; the synthesis netlist was then compared with a fresh
+synthesis from the main checkout and equalled it but for the source paths,
+and the fresh one was put in its place.
+
 Runs 9 and 11 left the top's global route with about 23,000 of overflow,
 most of it on M6, and the reading then was that the crossbar's spine buses
 stay too close to the spine. This record shows that the cause was a rule of
