@@ -165,3 +165,14 @@ this file.
      - 111,176 after pass 1; 99,589 after pass 2 (scratch variant)
      - 5,716 hold buffers
      - ``13-top-m6-halving.rst``, ``14-top-first-detailed-route.rst``
+   * - 15
+     - top
+     - placement with the north-west block spread, global route, detailed
+       route capped at four passes with unrouted nets kept (``17520c4``)
+     - not read
+     -
+     -
+     - 330
+     - 98,187 after pass 1, 83,073 after pass 2, 85,064 after pass 3
+     - 6,348 hold buffers
+     - ``15-top-dirty-pass.rst``

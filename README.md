@@ -10,12 +10,15 @@ receive layer, the step sequencer and the probe stream.
 ![routed tile](doc/images/lim_tile.png)
 
 The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
-its routed database, rebuilt from a clean checkout in run 10 and on a
-replaced machine at `4bb5724` in run 11, both to the same figures). The top's
-clock tree meets setup and hold at placement estimates (run 9); its global
-route ends with overflow in the spine (23,647 after ten passes, mostly M6
-along the spine), so its detailed route, GDS, sign-off, IR drop, flat timing
-on final databases and a complete `make signoff` run have not been done.
+its routed database, rebuilt from an empty build folder in runs 10, 11 and
+12 to the same figures). The top is not routed: a rule of the global
+router that halved M6 over the tiles was found and worked around (run 13:
+overflow 21,744 to 942, then 330 with the north-west block spread), but
+its detailed route does not converge (about 98,000 violations after the
+first pass, run 15), with the markers in the 10 um spine, whose rows are
+about 80% full, and in the north-west block. Its GDS, sign-off, IR drop,
+flat timing on final databases and a complete `make signoff` run have not
+been done.
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
@@ -121,10 +124,18 @@ Closed:
 
 Open:
 
-* the top's routability: the crossbar's spine buses (about 560 bits that
-  span the spine, with the gate and configuration buses) overflow M6 in and
-  near the 10 um spine at global route; the router keeps them within about
-  15 um of the spine although M6 over the tiles has room;
+* the top's detailed route: its global route now ends with 330 of overflow
+  (run 15), after the tiles' M6 was no longer halved by the router (run
+  13), but the detailed router leaves about 98,000 violations after its
+  first pass, most of them in the spine (rows about 80% full, the crossbar
+  and the probe stream in 2,210 um2 of rows) and, before run 15, in the
+  packed south-east corner of the north-west block (run 14). The spine's
+  density is not solved: it needs the crossbar or the probe stream to give
+  up rows to the channel, which is 34% full, or fewer cells in the crossbar;
+* timing of the top at global route (run 14): setup -110.4 ps on the
+  crossbar's response paths from station 0, hold -86.0 ps on scan inputs
+  of the probe and -65.6 ps on the PHY's input register; no repair runs
+  after the clock tree in this flow, and no ECO stage exists yet;
 * the top's detailed route, GDS, sign-off, IR drop, flat timing and scan
   shift on its final netlist, and a complete `make signoff` run;
 * the general schedule compiler cannot place the full-capacity circuit or a
