@@ -98,8 +98,10 @@ First review
      - Stations spread along each tile's half of the spine; the top's tree
        clocks each tile pin early by the tile's insertion delay.
      - Top placement run 7 (spine 61 to 63% full, each station in its own
-       tile's half of the spine, own paths +24.6 ps at SS); the clocks check
-       and flat timing have not run yet.
+       tile's half of the spine, own paths +24.6 ps at SS). Open: at runs 14
+       and 15 the spine's rows are about 80% full with the hold buffers, and
+       the detailed route does not converge there (runs 14 and 15); the
+       clocks check and flat timing have not run yet.
    * - R12
      - Four banks of 28 um filled the whole height of a 112 um tile.
      - minor

@@ -28,14 +28,14 @@ or a failing test, written in its commit.
 
 ## Targets
 
-Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from runs 10 and 11 (`107d646`, `4bb5724`), the bench's from CI at `9e724c1`, the top's from run 9 at `107d646`.
+Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from runs 10 and 11 (`107d646`, `4bb5724`), the bench's from CI at `9e724c1`, the top's from run 9 at `107d646` and run 14 at `663efa4`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10, 11 |
 | hold at FF, tile | >= 0 | +10.7 ps | 6, 10, 11 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | +36.7 ps at the clock tree, placement estimates | 9 |
-| hold at FF, top | >= 0 | +5.0 ps at the clock tree, placement estimates | 9 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | +36.7 ps at the clock tree, placement estimates; -110.4 ps at global route | 9, 14 |
+| hold at FF, top | >= 0 | +5.0 ps at the clock tree, placement estimates; -86.0 ps at global route | 9, 14 |
 | full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
 | capture to first probe | <= 360 cycles | 306 | bench `workload` |
 | capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
