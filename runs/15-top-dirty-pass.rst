@@ -43,3 +43,35 @@ threads::
     pass 1   98,187      (run 14: 111,176)
     pass 2   83,073      (run 14: 99,589)
     pass 3   85,064
+    pass 4   72,987
+
+The router left nets unrouted, and the database was kept
+(``FLW-0995``). Fill, the final report (extraction) and the GDS merge then
+ran; the GDS holds the opens and shorts of this route.
+
+Where the markers are
+---------------------
+
+The router's marker file (41,620 markers after pass 4), binned on a
+20 x 10 um grid by a scratch script (not kept)::
+
+    region                         markers   (run 14, after pass 2)
+    north-west block (x < 58 um)   22,041    26,493
+    spine                          17,995    18,406
+    channel                         1,256     2,904
+    over the tiles                    328       732
+
+Spreading the stray west cells moved the north-west block's hot spot from
+its south-east corner to its upper west part (x 0 to 40 um, y 200 to
+240 um), and reduced it only by a sixth. In a window of that block
+(x 20 to 60 um, y 180 to 215 um) the most frequent cells are BUFx2 (2,183),
+the hold buffers of the clock tree's repair, ahead of the scan flops
+(722). The hold buffers of the link's input register, FIFO and core (R7,
+run 10) are then the next cause to remove there, together with the gate
+and configuration buses that leave the block; the spine's density is the
+other. The layout picture of the routed database (M1 to M7) is
+``doc/images/lim_top_5_route.png``: the spine buses now run on M6 and M7
+over the whole of the tiles.
+
+A CI dry run of ``.ci/run`` from a fresh clone of ``a87dbbf`` with an empty
+HOME gave ``ci: 15 passed, 0 failed``.
