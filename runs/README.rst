@@ -168,11 +168,12 @@ this file.
    * - 15
      - top
      - placement with the north-west block spread, global route, detailed
-       route capped at four passes with unrouted nets kept (``17520c4``)
+       route capped at four passes with unrouted nets kept, GDS merged
+       (``17520c4``)
      - not read
      -
      -
      - 330
-     - 98,187 after pass 1, 83,073 after pass 2, 85,064 after pass 3
+     - 98,187 after pass 1, 72,987 after pass 4; nets left unrouted
      - 6,348 hold buffers
      - ``15-top-dirty-pass.rst``

@@ -14,11 +14,15 @@ its routed database, rebuilt from an empty build folder in runs 10, 11 and
 12 to the same figures). The top is not routed: a rule of the global
 router that halved M6 over the tiles was found and worked around (run 13:
 overflow 21,744 to 942, then 330 with the north-west block spread), but
-its detailed route does not converge (about 98,000 violations after the
-first pass, run 15), with the markers in the 10 um spine, whose rows are
-about 80% full, and in the north-west block. Its GDS, sign-off, IR drop,
-flat timing on final databases and a complete `make signoff` run have not
-been done.
+its detailed route does not converge (98,187 violations after the first
+pass and 72,987 after the fourth, with nets left unrouted, run 15), with
+the markers in the north-west block, among the hold buffers of the link
+logic, and in the 10 um spine, whose rows are about 80% full. A GDS of that
+unfinished route was merged to carry the pass on; the top's full sign-off,
+IR drop, flat timing on final databases and a complete `make signoff` run
+have not been done.
+
+![top after four detailed-route passes, M1 to M7](doc/images/lim_top_5_route.png)
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
@@ -126,10 +130,10 @@ Open:
 
 * the top's detailed route: its global route now ends with 330 of overflow
   (run 15), after the tiles' M6 was no longer halved by the router (run
-  13), but the detailed router leaves about 98,000 violations after its
-  first pass, most of them in the spine (rows about 80% full, the crossbar
-  and the probe stream in 2,210 um2 of rows) and, before run 15, in the
-  packed south-east corner of the north-west block (run 14). The spine's
+  13), but the detailed router leaves 72,987 violations after four passes
+  and unrouted nets, 53% of its markers in the north-west block (hold
+  buffers of the link logic, R7) and 43% in the spine (rows about 80% full,
+  the crossbar and the probe stream in 2,210 um2 of rows). The spine's
   density is not solved: it needs the crossbar or the probe stream to give
   up rows to the channel, which is 34% full, or fewer cells in the crossbar;
 * timing of the top at global route (run 14): setup -110.4 ps on the
