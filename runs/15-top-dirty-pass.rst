@@ -75,3 +75,43 @@ over the whole of the tiles.
 
 A CI dry run of ``.ci/run`` from a fresh clone of ``a87dbbf`` with an empty
 HOME gave ``ci: 15 passed, 0 failed``.
+
+Partial sign-off of the unfinished route
+----------------------------------------
+
+``signoff run signoff/lim_top.toml --only
+placement,macros,grid,routing,slack,clocks,crossings,structure -j 8 --out
+build/signoff/top_partial`` on this database (7 minutes); the route has
+opens and shorts, so every routed figure below describes this unfinished
+route only::
+
+    figures: die_area_um2=75686 core_area_um2=74492 cell_area_um2=4438.7 wire_length_um=7.6772e+05 period_ns=0.8888 setup_slack_ns=-0.20544 hold_slack_ns=-0.14178
+    SIGNOFF FAIL lim_top (not signed off): 2 passed; failed: structure, crossings, macros, routing, slack, clocks; not run: ...
+
+Its own lines, shortened:
+
+* ``placement`` and ``grid`` passed (VDD, VSS and VDDA each in one piece).
+* ``slack``: setup func SS -205.4 ps (``g_station[0].response[0][7]`` to
+  ``g_station[1].gather_data[0][7]``, 267 endpoints); hold func FF
+  -141.8 ps on ``u_phy/rx_data[124]`` to ``u_link_rx/word[124]`` (322
+  endpoints), -73.5 ps at SS: review case R7, the PHY's input register,
+  misses hold at SS and FF on this route; hold shift FF -75.5 ps.
+* ``clocks``: port skew of ``clk`` 87 to 89 ps against 44.4 ps at
+  ``scan_in_stage[0]`` (8 of 88 port registers); clock slew up to 593 ps at
+  ``u_link_rx/word[43]`` (800 of 4,647 pins, on a route with opens).
+* ``crossings``: 1,097 crossings with no ``[[crossing]]`` entry in mode
+  func, among them the reset synchronizers (``link_rst_n``, ``rst_n``) and
+  the link FIFO's Gray pointers; the tool printed the entries it would
+  accept. Review case S2 is not covered until these entries exist and pass.
+* ``structure``: ``probe_data[62]`` and ``probe_data[63]`` are constant and
+  not listed under ``[[allow]]``.
+* ``macros``: ``lef/lim_tile`` found the M5 obstructions of the LEF that the
+  layout was made with (the routing view of run 13) different from the
+  tile's LEF named in ``signoff/lim_top.toml``. The routing view therefore
+  fails sign-off as it stands; naming it as the tile's view, or another
+  way to keep the router from halving M6, is open.
+* ``routing``: 38 of 42 rules fail (opens and shorts of the unfinished
+  route); ``violations.txt`` in the run's folder lists them.
+
+The checks left out (function, logic equivalence, power, IR, DRC, LVS,
+electrical, SDC, exceptions and the project group) did not run on the top.
