@@ -75,7 +75,9 @@ First review
      - 40 ps clock-to-output in every view, 80 ps added to the setup
        uncertainty of paths from ``rx_clk``.
      - ``flow/phy/check_phy_views.py`` (seen to fail on a 120 ps view);
-       sign-off hold at SS and FF on the PHY input paths (not run yet).
+       sign-off hold at SS and FF on the PHY input paths: first read on the
+       unfinished route of run 15, -73.5 ps at SS and -141.8 ps at FF on
+       ``u_phy/rx_data`` to ``u_link_rx/word`` (open).
    * - R8
      - LANES = 1 reached half the banks or needed a 33-bit op.
      - minor
@@ -135,7 +137,8 @@ Second review
      - serious
      - Every domain is reset synchronously through two-flop synchronizers,
        and no asynchronously reset flop feeds a pointer enable.
-     - Crossings check of the sign-off run (not run yet); bench runs
+     - Crossings check of the sign-off run: first run on the top in run 15,
+       1,097 crossings have no ``[[crossing]]`` entry yet (open); bench runs
        ``reset_core`` and ``reset_link``. RTL simulation cannot show the race
        itself.
    * - S3

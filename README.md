@@ -136,6 +136,15 @@ Open:
   the crossbar and the probe stream in 2,210 um2 of rows). The spine's
   density is not solved: it needs the crossbar or the probe stream to give
   up rows to the channel, which is 34% full, or fewer cells in the crossbar;
+* the first partial sign-off of the top, on the unfinished route of run 15
+  (placement, macros, grid, routing, slack, clocks, crossings, structure):
+  placement and grid pass; setup -205.4 ps, hold -141.8 ps at FF on the
+  PHY's input register (R7), `clk` port skew 87 ps against 44.4 ps, 1,097
+  crossings without a `[[crossing]]` entry (S2), two constant probe outputs
+  not listed, and `macros` finds the routing view's M5 obstructions
+  different from the tile's LEF, so the run-13 work-round does not pass
+  sign-off as it stands; no `signoff/pending` rows are written for the top
+  yet, since these figures describe a route with opens and shorts;
 * timing of the top at global route (run 14): setup -110.4 ps on the
   crossbar's response paths from station 0, hold -86.0 ps on scan inputs
   of the probe and -65.6 ps on the PHY's input register; no repair runs
