@@ -25,10 +25,14 @@ module lim_link_rx
   assign reset_seen = !(link_reset_n && link_core_reset_n) || fifo_hold;
 
   // INPUT REGISTER
+  // Captured on the falling edge, in the middle of the PHY's data eye. The
+  // PHY launches 40 ps after its rising edge, earlier than any clock tree can
+  // reach this register, so a rising-edge capture needed a hold buffer chain
+  // on every bit.
   logic         word_valid;
   logic [127:0] word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(negedge clk) begin
     if (reset_seen) begin
       word_valid <= 1'b0;
     end else begin
@@ -36,7 +40,7 @@ module lim_link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(negedge clk) begin
     word <= rx_data;
   end
 

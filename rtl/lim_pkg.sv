@@ -31,7 +31,7 @@ package lim_pkg;
   // IEEE 802.3 CRC-32 in its reflected form over one 128-bit link word.
   // The word goes as 16 bytes, bits [7:0] first and each byte LSB first, so
   // the bit order is simply bit 0 to bit 127.
-  function automatic logic [31:0] crc32_word(input logic [31:0] seed, input logic [127:0] data);
+  function automatic logic [31:0] crc32_serial(input logic [31:0] seed, input logic [127:0] data);
     logic [31:0] crc;
     crc = seed;
     for (int i = 0; i < 128; i++) begin
@@ -40,6 +40,34 @@ package lim_pkg;
       end else begin
         crc = crc >> 1;
       end
+    end
+    return crc;
+  endfunction
+
+  // The CRC is linear in the seed and the data, so each result bit is the
+  // parity of the {data, seed} bits that its mask selects. Written as 128
+  // serial steps, synthesis kept a chain of XORs about 128 deep.
+  function automatic logic [31:0][159:0] crc32_masks();
+    logic [31:0][159:0] masks;
+    logic [159:0]       unit;
+    logic [31:0]        column;
+    masks = '0;
+    for (int k = 0; k < 160; k++) begin
+      unit = 160'd1 << k;
+      column = crc32_serial(unit[31:0], unit[159:32]);
+      for (int j = 0; j < 32; j++) begin
+        masks[j][k] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][159:0] CRC32_MASKS = crc32_masks();
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] seed, input logic [127:0] data);
+    logic [31:0] crc;
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^({data, seed} & CRC32_MASKS[j]);
     end
     return crc;
   endfunction
