@@ -2,10 +2,10 @@ TOP_MK_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_MK_BUILD := $(TOP_MK_ROOT)/build/lim_top
 TOP_MK_CONFIG := $(TOP_MK_ROOT)/flow/lim_top/config.mk
 
-# Yosys maps flops to DFFHQx4, which has no scan twin. The platform sets the
+# Yosys maps flops to DFFHQx4 and DFFLQx4, which have no scan twin. The platform sets the
 # list, so the addition goes on the command line. SDF* and ICG* stay usable,
 # so that repair can size the scan flops and the clock gates.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 TOP_THREADS ?= 8
 TOP_ROUTE_THREADS ?= 12
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \

@@ -123,43 +123,6 @@ foreach tile $tiles {
   utl::info FLW 968 [format "%s: registers %+.1f ps about its stations' mean of %.1f ps" $tile [dict get $found $tile] $target($tile)]
 }
 
-# LINK INPUT REGISTER
-# One buffer at the register's centre, fed from the scan clock mux ahead of
-# the link tree's delay buffers.
-set inputs {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_link_rx/word(_valid)?(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} {
-    lappend inputs [$inst findITerm CLK]
-  }
-}
-set mux_net NULL
-foreach inst [$block getInsts] {
-  if {![string match u_link_clock_mux/* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {![string match u_link_clock_mux/* [[$load getInst] getName]]} {
-        set mux_net [$iterm getNet]
-      }
-    }
-  }
-}
-if {$mux_net eq "NULL" || ![llength $inputs]} {
-  utl::error FLW 974 "no scan clock mux output or no link input register found"
-}
-set input_x [expr {round([tcl::mathop::+ {*}[lmap iterm $inputs {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $inputs]))}]
-set input_y [expr {round([tcl::mathop::+ {*}[lmap iterm $inputs {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $inputs]))}]
-set input_net [clock_net link_input_clock]
-add_buffer link_input_clock_buffer $input_x $input_y $mux_net $input_net
-foreach iterm $inputs {
-  $iterm connect $input_net
-}
-utl::info FLW 975 "[llength $inputs] link input registers on [$mux_net getName] through link_input_clock_buffer"
-
 detailed_placement
 global_connect
 

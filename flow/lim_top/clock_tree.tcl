@@ -63,20 +63,6 @@ $feed setPlacementStatus PLACED
 utl::info FLW 967 [format "west clock feed at (%.1f, %.1f) um drives %d sinks" \
   [ord::dbu_to_microns $west_x] [ord::dbu_to_microns $west_y] [llength $west_sinks]]
 
-# LINK INPUT REGISTER
-# The PHY launches rx_data 40 ps after its clock pin. Behind the link tree,
-# whose own balancing puts four delay buffers at its root, the input
-# register took 1,961 hold buffers. It is taken off the tree here and
-# clocked straight from the scan clock mux (clock_repair.tcl).
-set link_inputs 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_link_rx/word(_valid)?(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} {
-    [$inst findITerm CLK] disconnect
-    incr link_inputs
-  }
-}
-utl::info FLW 969 "$link_inputs link input registers taken off the tree"
-
 # LEGALIZING THE TREE
 # The flow legalizes the new tree within the legalizer's default range of
 # 27 um, and delay buffers that the builder drops over the north-west tile lie

@@ -106,10 +106,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}
 # The tiles' clock pins get a trunk of their own, ahead of the stations by
 # the insertion delay in the tile's Liberty. Repair after the tree runs in
 # the hook, where the SDC is read again so that the port budgets count from
-# the tree's mean arrival.
+# the tree's mean arrival. Left to choose, the builder clustered up to 30
+# sinks within 50 um, and the long leaf nets along the spine put 60 to 85 ps
+# of skew between neighbouring stations, which hold repair then made up on
+# every shift path between them. Leaves are kept to 16 sinks within 20 um.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
-export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
+export CTS_ARGS                = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+                                 -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL             = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL            = $(TOP_FLOW)/clock_repair.tcl
 export TOP_SDC                 = $(SDC_FILE)

@@ -52,52 +52,8 @@ if {$input_stages != $chains} {
 }
 
 # SCAN FLOPS
-# Synchronizer flops are plain flops and stay out of the chains.
-set flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match scan_in_stage* [$inst getName]]} {
-    continue
-  }
-  if {[string match $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} {
-    utl::error FLW 923 "synchronizer flop [$inst getName] is a scan flop"
-  }
-  set location [centre [$inst getBBox]]
-  lappend flops [list $inst [distance $location $corner] {*}$location]
-}
-set count [llength $flops]
-
-# CHAIN ORDER BY LOCATION
-# Each chain ends with a few flops next to the scan ports, so that no port
-# path spans the die. The rest is cut into bands by distance from the ports,
-# and the farthest band goes to the chain whose head is farthest away. A
-# chain runs its band from the far side towards the ports, then its tail.
-set flops [lsort -integer -index 1 $flops]
-set tail_length 8
-set tails [lrange $flops 0 [expr {$chains * $tail_length - 1}]]
-set rest [lsort -integer -decreasing -index 1 [lrange $flops [expr {$chains * $tail_length}] end]]
-set rest_count [llength $rest]
-
-set by_head {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend by_head [list $chain [distance [centre [[lindex $heads $chain] getBBox]] $corner]]
-}
-set by_head [lsort -integer -decreasing -index 1 $by_head]
-
-set tails [lsort -integer -index 2 $tails]
-for {set rank 0} {$rank < $chains} {incr rank} {
-  set chain [lindex $by_head $rank 0]
-  set band [lrange $rest [expr {$rank * $rest_count / $chains}] [expr {($rank + 1) * $rest_count / $chains - 1}]]
-  set tail [lsort -integer -decreasing -index 1 [lrange $tails [expr {$chain * $tail_length}] \
-                                                      [expr {($chain + 1) * $tail_length - 1}]]]
-  set order($chain) [lmap flop [concat $band $tail] {lindex $flop 0}]
-}
-
-# CLOCK DOMAINS
-# In shift the link front end is clocked through the scan clock mux, whose
-# tree grows apart from clk's and came 500 ps later. Each chain runs its clk
-# flops first and its link clock flops last, with one lockup latch between
-# them. The latch takes the last clk flop's clock and is open while it is
-# low, so the link flops may be clocked up to half a shift period late.
+# Synchronizer flops are plain flops and stay out of the chains. Falling-edge
+# flops (SDFL) are the link's input register.
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -117,20 +73,149 @@ proc clock_domain {inst} {
   return clk
 }
 
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF\[HL\]* [[$inst getMaster] getName]] || [string match scan_in_stage* [$inst getName]]} {
+    continue
+  }
+  if {[string match $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} {
+    utl::error FLW 923 "synchronizer flop [$inst getName] is a scan flop"
+  }
+  set location [centre [$inst getBBox]]
+  set domain [clock_domain $inst]
+  if {[string match SDFL* [[$inst getMaster] getName]]} {
+    if {$domain ne "link"} {
+      utl::error FLW 928 "falling-edge flop [$inst getName] is not on the link clock"
+    }
+    set domain link_fall
+  }
+  lappend flops [list $inst [distance $location $corner] {*}$location $domain \
+                   [[[$inst findITerm CLK] getNet] getName]]
+}
+set count [llength $flops]
+
+# TAILS
+# Each chain ends with a few clk flops next to the scan ports, so that no
+# port path spans the die.
+set flops [lsort -integer -index 1 $flops]
+set tail_length 8
+set tails {}
+set rest {}
+foreach flop $flops {
+  if {[llength $tails] < $chains * $tail_length && [lindex $flop 4] eq "clk"} {
+    lappend tails $flop
+  } else {
+    lappend rest $flop
+  }
+}
+set tails [lsort -integer -index 2 $tails]
+
+# REGIONS
+# The other flops are cut into one region a chain by halving the longer
+# side of each box at its median, so that every chain stays local.
+proc split_regions {members parts} {
+  if {$parts == 1} {
+    return [list $members]
+  }
+  set xs [lmap flop $members {lindex $flop 2}]
+  set ys [lmap flop $members {lindex $flop 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $members]
+  set cut [expr {[llength $sorted] / 2}]
+  set half [expr {$parts / 2}]
+  return [concat [split_regions [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+                 [split_regions [lrange $sorted $cut end] $half]]
+}
+set regions [split_regions $rest $chains]
+
+# Regions go to the nearest free chain head, closest pairs first.
+set pairs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set head [centre [[lindex $heads $chain] getBBox]]
+  for {set region 0} {$region < $chains} {incr region} {
+    set members [lindex $regions $region]
+    set middle [list [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / double([llength $members]))}] \
+                     [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 3}]] / double([llength $members]))}]]
+    lappend pairs [list $chain $region [distance $head $middle]]
+  }
+}
+set taken_chains {}
+set taken_regions {}
+foreach pair [lsort -integer -index 2 $pairs] {
+  lassign $pair chain region
+  if {$chain in $taken_chains || $region in $taken_regions} {
+    continue
+  }
+  set region_of($chain) $region
+  lappend taken_chains $chain
+  lappend taken_regions $region
+}
+
+# CHAIN ORDER
+# Each chain walks its region from the flop nearest its head to the nearest
+# unvisited flop. A step to a flop on another clock net costs 15 um more, so
+# a chain finishes the flops of one gated branch before the next, and shift
+# paths mostly join flops on one leaf of the tree.
+set gate_penalty [ord::microns_to_dbu 15.0]
+proc walk {members start} {
+  upvar gate_penalty gate_penalty
+  set order {}
+  set here $start
+  set here_net ""
+  while {[llength $members]} {
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach flop $members {
+      set cost [expr {abs([lindex $flop 2] - [lindex $here 0]) + abs([lindex $flop 3] - [lindex $here 1])}]
+      if {$here_net ne "" && [lindex $flop 5] ne $here_net} {
+        set cost [expr {$cost + $gate_penalty}]
+      }
+      if {$best < 0 || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set flop [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend order $flop
+    set here [lrange $flop 2 3]
+    set here_net [lindex $flop 5]
+  }
+  return $order
+}
+
+# CLOCK DOMAINS
+# In shift the link front end is clocked through the scan clock mux, whose
+# tree grows apart from clk's. Each chain runs its clk flops first and its
+# link clock flops last, with one lockup latch between them. The latch takes
+# the last clk flop's clock and is open while it is low, so the link flops
+# may be clocked up to half a shift period late. The link's falling-edge
+# flops follow the latch ahead of its rising-edge flops. A rising-edge flop
+# ahead of a falling-edge one would pass its bit on in the same cycle and
+# lose its captured value.
 set link_flops 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first {}
-  set last {}
-  foreach flop $order($chain) {
-    if {[clock_domain $flop] eq "link"} {
-      lappend last $flop
-    } else {
-      lappend first $flop
+  set members [lindex $regions $region_of($chain)]
+  set tail [lsort -integer -decreasing -index 1 [lrange $tails [expr {$chain * $tail_length}] \
+                                                      [expr {($chain + 1) * $tail_length - 1}]]]
+  set here [centre [[lindex $heads $chain] getBBox]]
+  set ordered [walk [lmap flop $members {if {[lindex $flop 4] ne "clk"} continue; set flop}] $here]
+  set ordered [concat $ordered $tail]
+  set first_link [llength $ordered]
+  foreach domain {link_fall link} {
+    if {[llength $ordered]} {
+      set here [lrange [lindex $ordered end] 2 3]
     }
+    set part [walk [lmap flop $members {if {[lindex $flop 4] ne $domain} continue; set flop}] $here]
+    set ordered [concat $ordered $part]
   }
-  set order($chain) [concat $first $last]
-  set link_start($chain) [expr {[llength $last] ? [llength $first] : -1}]
-  incr link_flops [llength $last]
+  set order($chain) [lmap flop $ordered {lindex $flop 0}]
+  set link_count [expr {[llength $ordered] - $first_link}]
+  set link_start($chain) [expr {$link_count ? $first_link : -1}]
+  incr link_flops $link_count
 }
 utl::info FLW 926 "$link_flops link clock flops placed last in their chains"
 

@@ -4,13 +4,14 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # FLOPS TO SCAN FLOPS
 # The flow's scan_replace crashes on this kit, so every DFFHQN becomes the
-# SDFH of the same drive and threshold here. Both give QN = !D with SE low.
+# SDFH of the same drive and threshold here, and every DFFLQN the SDFL. Each
+# pair gives QN = !D with SE low.
 # Synchronizer flops keep their plain cells and stay out of the chains.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive threshold]} {
+  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} $master -> edge drive threshold]} {
     continue
   }
   set name [$inst getName]
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
-  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$threshold"]
+  set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$threshold"]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
