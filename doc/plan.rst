@@ -304,6 +304,14 @@ The PHY delivers 128-bit words with ``rx_valid`` on ``rx_clk`` (312.5 MHz),
 launched 40 to 120 ps after that clock. A frame is a header word, zero to
 four payload words and a trailer word. The link has no flow control.
 
+The input register captures ``rx_data`` and ``rx_valid`` on the falling edge
+of ``rx_clk``, in the middle of the data eye. The earliest launch comes
+before any clock tree can reach a register 20 um past the keep-out, so a
+rising-edge capture needs a hold buffer chain on every bit (1,106 buffers in
+run 15). The falling edge leaves half a period for hold and for setup, and
+the CRC after the register is computed as parallel XOR terms to fit that
+half period.
+
 Frame words
 ~~~~~~~~~~~
 

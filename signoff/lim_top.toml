@@ -77,10 +77,51 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches in the scan chains between clk and the link clock, open while clk is low; they feed scan inputs only"
 
+[[allow]]
+what = "constant_output"
+names = ["probe_data[62]", "probe_data[63]"]
+reason = "upper bits of the probe word's tag in [63:60]; the tags in use, 1 for a probe pair and 2 for a PHY read, leave them 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.write_gray", "u_link_fifo.read_gray", "u_link_fifo.clear_request", "u_link_fifo.clear_ack",
+        "u_phy.reg_ack", "u_phy.rx_locked"]
+reason = "link FIFO Gray pointers and its clear handshake between the link and core clocks; the PHY's register acknowledge and lock status have no clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n"]
+to = ["u_reset.u_sync_core.meta", "u_reset.u_sync_link_core.meta", "u_reset.u_sync_link.meta", "u_reset.u_sync_core_link.meta"]
+reason = "each domain sees each reset through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.g_entry[*].entry_data"]
+to = ["u_link_fifo.read_data"]
+reason = "FIFO words are read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_phy.reg_rdata"]
+to = ["u_link_core.phy_read_data"]
+reason = "the PHY holds its read data while reg_ack is high; it is captured after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_link_rx.*", "u_link_fifo.*"]
+to = ["scan_out"]
+reason = "scan chains that end on link flops; scan_out is read only in shift, where those flops run on clk"
+
 # MACROS
+# The top is laid out with the tile's routing view, whose M5 obstructions
+# cover only bands along its long edges. The top blocks M5 over the rest of
+# each tile with routing blockages of its own, and DRC of the merged GDS
+# judges the tile's own M5 against the top's wires.
 [[macro]]
 name = "lim_tile"
-lef = "$tile_views/lim_tile.lef"
+lef = "$tile_views/lim_tile_route.lef"
 gds = "$tile/6_final.gds"
 lib = { slow = "$tile_views/lim_tile_slow.lib", typical = "$tile_views/lim_tile_typical.lib", fast = "$tile_views/lim_tile_fast.lib" }
 
