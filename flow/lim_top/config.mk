@@ -91,7 +91,11 @@ export PLACE_DENSITY          = 0.85
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # The link layer, sequencer and resets are placed first, alone in the
-# north-west block, and held there while the crossbar is placed.
+# north-west block, and held there while the crossbar is placed. Their cells
+# fill about 57% of the block. At the spine's density they were packed into
+# its west half, where 10 um windows held 76 to 88 um2 of cells (run 17), so
+# they get a density of their own near the block's average.
+export TOP_WEST_DENSITY      = 0.62
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/west_units.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/west_units_release.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/analog_ports.tcl

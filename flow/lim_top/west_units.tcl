@@ -147,10 +147,12 @@ foreach inst $west {
   set x [expr {$left + (($index / $rows) * ($right - $left - [dbu 1.0])) / $columns}]
   set y [expr {$bottom + ($index % $rows) * [dbu 0.27]}]
   $inst setLocation $x $y
+  # Unplaced cells start at the core's centre whatever their location.
+  $inst setPlacementStatus PLACED
   incr index
 }
 utl::info FLW 940 "[llength $west] cells of the link layer, sequencer and resets placed in the north-west block"
-global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+global_placement -skip_initial_place -density $::env(TOP_WEST_DENSITY)
 
 # The west units are legalized before they are fixed, because overlapping
 # fixed cells fill some bins past their area and the placer then diverges.
