@@ -2,14 +2,18 @@
 # spread over them. The platform's flat 0.25 left the spine's M6 overflowed
 # by 65,928 after one pass; the wide upper layers are derated less. M6 and M7
 # carry no cell pins, and over the tiles no via but at the spine's edge, so
-# they keep every track: with 0.05 on them and 0.15 on M5 the top's route
-# ended with 3,651 of overflow, at the edges of the spine where the buses
-# climb to M7 to spread over the tiles; with these values, 611 (run 13).
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.0
+# they keep every track (run 13).
+# The lower layers are derated by what the detailed router finds free
+# there. With 0.25, 0.20, 0.15 and 0.05 on M2 to M5 the global route ended
+# with 31 of overflow, but 85% of the detailed router's markers stood on M2
+# to M4 and it did not converge; with these values the global route ends
+# with 1,175 of overflow on M4 to M7 and the detailed route's first two
+# passes leave half as many markers (run 18).
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
 
 # TILE INTERIORS
