@@ -16,7 +16,7 @@ TOP_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/base
 FORCE:
 
 .PHONY: FORCE phy-views phy-check tile-abstract top-synth top-floorplan top-place top-cts top-global-route top-grid top-route top-final top-gds \
-        top-timing top-picture top-bumps
+        top-timing top-picture top-bumps top-eco
 
 # PHY VIEWS
 phy-views:
@@ -118,6 +118,31 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_t
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	test -s $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.gds
 	$(TOP_ORFS) do-gds
+
+# ECO
+# Timing repair on the routed top, in a flow variant of its own that starts
+# from a copy of the routed database and ends with its own GDS.
+TOP_ECO_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/eco
+TOP_ECO_ROUTE_PASSES ?= 64
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/eco.tcl
+	mkdir -p $(@D) $(TOP_MK_BUILD)/objects/asap7/lim_top/eco
+	cp $(TOP_RESULTS)/5_route.odb $(@D)/5_0_eco_start.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	cp -a $(TOP_MK_BUILD)/objects/asap7/lim_top/base/. $(TOP_MK_BUILD)/objects/asap7/lim_top/eco/
+	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_eco TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+	test -s $@
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/final_rc.tcl
+	$(TOP_ECO_ORFS) do-finish
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
+	test -s $(TOP_MK_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.gds
+	$(TOP_ECO_ORFS) do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/3_place.odb:
 	$(TOP_ORFS) place
