@@ -61,7 +61,7 @@ step tile_signoff signoff_level lim_tile
 step tile_views make tile-abstract
 
 # TOP
-step top_flow make top-gds
+step top_flow make top-eco
 step top_signoff signoff_level lim_top
 
 # OWN CHECKS

@@ -3,13 +3,15 @@ design = "designs/lim_top.json"
 
 [vars]
 top = "build/lim_top/results/asap7/lim_top/base"
+eco = "build/lim_top/results/asap7/lim_top/eco"
 tile = "build/lim_tile/results/asap7/lim_tile/base"
 tile_views = "build/lim_top/tile_abstract"
 
+# The final layout is the routed top after its timing ECO (make top-eco).
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$top/6_final.odb"
-gds = "$top/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 # SCAN
 [[inserted]]
