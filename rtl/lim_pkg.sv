@@ -46,28 +46,29 @@ package lim_pkg;
 
   // The CRC is linear in the seed and the data, so each result bit is the
   // parity of the {data, seed} bits that its mask selects. Written as 128
-  // serial steps, synthesis kept a chain of XORs about 128 deep.
-  function automatic logic [31:0][159:0] crc32_masks();
-    logic [31:0][159:0] masks;
-    logic [159:0]       unit;
-    logic [31:0]        column;
+  // serial steps, synthesis kept a chain of XORs about 128 deep. Mask j is
+  // bits [160j+159:160j].
+  function automatic logic [5119:0] crc32_masks();
+    logic [5119:0] masks;
+    logic [159:0]  unit;
+    logic [31:0]   column;
     masks = '0;
     for (int k = 0; k < 160; k++) begin
       unit = 160'd1 << k;
       column = crc32_serial(unit[31:0], unit[159:32]);
       for (int j = 0; j < 32; j++) begin
-        masks[j][k] = column[j];
+        masks[160 * j + k] = column[j];
       end
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][159:0] CRC32_MASKS = crc32_masks();
+  localparam logic [5119:0] CRC32_MASKS = crc32_masks();
 
   function automatic logic [31:0] crc32_word(input logic [31:0] seed, input logic [127:0] data);
     logic [31:0] crc;
     for (int j = 0; j < 32; j++) begin
-      crc[j] = ^({data, seed} & CRC32_MASKS[j]);
+      crc[j] = ^({data, seed} & CRC32_MASKS[160 * j +: 160]);
     end
     return crc;
   endfunction
