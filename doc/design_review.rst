@@ -73,11 +73,16 @@ First review
        SS.
      - serious
      - 40 ps clock-to-output in every view, 80 ps added to the setup
-       uncertainty of paths from ``rx_clk``.
+       uncertainty of paths from ``rx_clk``. The input register captures on
+       the falling edge of the link clock (run 16 on).
      - ``flow/phy/check_phy_views.py`` (seen to fail on a 120 ps view);
-       sign-off hold at SS and FF on the PHY input paths: first read on the
-       unfinished route of run 15, -73.5 ps at SS and -141.8 ps at FF on
-       ``u_phy/rx_data`` to ``u_link_rx/word`` (open).
+       sign-off hold at SS and FF on the PHY input paths: on the
+       unfinished route of run 15, with a rising-edge capture, -73.5 ps at
+       SS and -141.8 ps at FF on ``u_phy/rx_data`` to ``u_link_rx/word``;
+       with the falling-edge capture no PHY input path misses hold at FF
+       at global route (runs 17 and 18). On run 19's unfinished route no PHY input
+       path is among the ten worst hold paths at SS or FF; the full list
+       was not read (open).
    * - R8
      - LANES = 1 reached half the banks or needed a 33-bit op.
      - minor
@@ -102,8 +107,12 @@ First review
      - Top placement run 7 (spine 61 to 63% full, each station in its own
        tile's half of the spine, own paths +24.6 ps at SS). Open: at runs 14
        and 15 the spine's rows are about 80% full with the hold buffers, and
-       the detailed route does not converge there (runs 14 and 15); the
-       clocks check and flat timing have not run yet.
+       the detailed route does not converge there. With the falling-edge
+       link capture and local scan chains the spine's west half is 72.8%
+       full (run 18), but on the routed wires the west stations' registers
+       come about 70 ps after their tiles' (run 18 at global route), and
+       the route's last markers sit in the middle of the spine (run 19);
+       the clocks check on a finished route and flat timing have not run.
    * - R12
      - Four banks of 28 um filled the whole height of a 112 um tile.
      - minor
@@ -138,9 +147,10 @@ Second review
      - Every domain is reset synchronously through two-flop synchronizers,
        and no asynchronously reset flop feeds a pointer enable.
      - Crossings check of the sign-off run: first run on the top in run 15,
-       1,097 crossings have no ``[[crossing]]`` entry yet (open); bench runs
-       ``reset_core`` and ``reset_link``. RTL simulation cannot show the race
-       itself.
+       where 1,097 crossings had no ``[[crossing]]`` entry. The entries are
+       now in ``signoff/lim_top.toml``. On run 19's unfinished route the crossings
+       check passes (7 of 7 items). Bench runs ``reset_core``
+       and ``reset_link``. RTL simulation cannot show the race itself.
    * - S3
      - The two FIFO sides could disagree that both domains were in reset and
        clear only one pointer.

@@ -177,3 +177,49 @@ this file.
      - 98,187 after pass 1, 72,987 after pass 4; nets left unrouted
      - 6,348 hold buffers
      - ``15-top-dirty-pass.rst``
+   * - 16
+     - top
+     - global route at ``0b0d561`` with the falling-edge link capture and
+       the serial CRC; detailed route stopped in its first pass (scratch
+       variant, 6 threads)
+     - -51.5 (tree, placement estimates)
+     -
+     - +10.0 (tree, after repair)
+     - 28
+     - 61,270 at 80% of pass 1
+     - 1,183 hold buffers
+     - ``16-top-link-capture-and-chains.rst``
+   * - 17
+     - top
+     - global route at ``0b0d561`` with the parallel CRC; detailed route
+       stopped in its sixth pass, not converging
+     - 0.0 own paths, -2.6 into tiles (global route)
+     - -4.5
+     - -60.4 (global route)
+     - 27
+     - 52,810, 36,263, 35,059, 25,053, 22,021 after passes 1 to 5
+     - 1,791 hold buffers
+     - ``16-top-link-capture-and-chains.rst``
+   * - 18
+     - top
+     - global route at ``fa36e58`` (west units at 0.62); detailed route
+       stopped in its third pass
+     - -97.9 (global route)
+     - -505.4
+     - -70.9 (global route)
+     - 31
+     - 48,765, 31,160 after passes 1 and 2
+     - 1,537 hold buffers
+     - ``17-top-west-density-and-layers.rst``
+   * - 19
+     - top
+     - run 18's clock tree, global route with the derated lower layers at
+       ``9ef122f``, detailed route capped at twelve passes with the markers
+       kept, final report, GDS merged
+     - -210.4 (partial sign-off, extracted, unfinished route)
+     - -6,863
+     - -49.8 func FF, -175.5 shift SS
+     - 1,175
+     - 25,125 after pass 1, 2,059 after pass 12
+     - 1,537 hold buffers
+     - ``17-top-west-density-and-layers.rst``

@@ -11,35 +11,42 @@ receive layer, the step sequencer and the probe stream.
 
 The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
 its routed database, rebuilt from an empty build folder in runs 10, 11 and
-12 to the same figures). The top is not routed: a rule of the global
-router that halved M6 over the tiles was found and worked around (run 13:
-overflow 21,744 to 942, then 330 with the north-west block spread), but
-its detailed route does not converge (98,187 violations after the first
-pass and 72,987 after the fourth, with nets left unrouted, run 15), with
-the markers in the north-west block, among the hold buffers of the link
-logic, and in the 10 um spine, whose rows are about 80% full. A GDS of that
-unfinished route was merged to carry the pass on; the top's full sign-off,
-IR drop, flat timing on final databases and a complete `make signoff` run
-have not been done.
+12 to the same figures). The top's detailed route does not reach zero
+markers yet. Three changes removed most of its congestion (runs 16 to 19):
+the link's input register captures on the falling edge of the link clock,
+which took the tree's hold buffers from 6,348 to about 1,500; the top's
+scan chains stay local (shift wire 94,124 um to 15,684 um); and the global
+router derates M2 to M5 by what the detailed router finds there. The
+detailed route now falls from 25,125 markers after its first pass to about
+2,300 after its ninth, against 98,187 and 72,987 in run 15, but the rest
+sits in one place on M6 and M7, around the spine's crossing with the
+channel, among the crossbar's own nets. A GDS of run 19's route
+(2,059 markers kept after twelve passes) was merged, and a partial
+sign-off ran on it: placement, grid, structure, crossings and macros pass;
+setup misses by -210.4 ps, hold by -49.8 ps in func and -175.5 ps in
+shift, clock slew and routing fail.
 
-![top after four detailed-route passes, M1 to M7](doc/images/lim_top_5_route.png)
+![top after twelve detailed-route passes (run 19), M1 to M7](doc/images/lim_top_5_route.png)
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
 for the top's timing, and `status_link_up` held until the link FIFO is
 clear). From there on an RTL change needs a reason from a report, a review
-or a failing test, written in its commit.
+or a failing test, written in its commit. Since the freeze: the link input
+register on the falling edge and the CRC as parallel XOR masks (`cc29564`,
+from run 15's hold report), and the masks as one flat vector (`95339a5`,
+for the four-state simulation, which failed to build).
 
 ## Targets
 
-Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from runs 10 and 11 (`107d646`, `4bb5724`), the bench's from CI at `9e724c1`, the top's from run 9 at `107d646` and run 14 at `663efa4`.
+Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from runs 10 and 11 (`107d646`, `4bb5724`), the bench's from CI at `9e724c1`, the top's from run 9 at `107d646`, run 18 at `fa36e58` and run 19 at `9ef122f` (its crossbar partial sign-off on an unfinished route).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10, 11 |
 | hold at FF, tile | >= 0 | +10.7 ps | 6, 10, 11 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | +36.7 ps at the clock tree, placement estimates; -110.4 ps at global route | 9, 14 |
-| hold at FF, top | >= 0 | +5.0 ps at the clock tree, placement estimates; -86.0 ps at global route | 9, 14 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | +50.7 ps at the clock tree, placement estimates (18); -210.4 ps extracted on an unfinished route (19) | 18, 19 |
+| hold at FF, top | >= 0 | +9.0 ps at the clock tree, placement estimates (18); -49.8 ps func, -175.5 ps shift (SS) extracted on an unfinished route (19) | 18, 19 |
 | full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
 | capture to first probe | <= 360 cycles | 306 | bench `workload` |
 | capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
@@ -128,29 +135,34 @@ Closed:
 
 Open:
 
-* the top's detailed route: its global route now ends with 330 of overflow
-  (run 15), after the tiles' M6 was no longer halved by the router (run
-  13), but the detailed router leaves 72,987 violations after four passes
-  and unrouted nets, 53% of its markers in the north-west block (hold
-  buffers of the link logic, R7) and 43% in the spine (rows about 80% full,
-  the crossbar and the probe stream in 2,210 um2 of rows). The spine's
-  density is not solved: it needs the crossbar or the probe stream to give
-  up rows to the channel, which is 34% full, or fewer cells in the crossbar;
-* the first partial sign-off of the top, on the unfinished route of run 15
-  (placement, macros, grid, routing, slack, clocks, crossings, structure):
-  placement and grid pass; setup -205.4 ps, hold -141.8 ps at FF on the
-  PHY's input register (R7), `clk` port skew 87 ps against 44.4 ps, 1,097
-  crossings without a `[[crossing]]` entry (S2), two constant probe outputs
-  not listed, and `macros` finds the routing view's M5 obstructions
-  different from the tile's LEF, so the run-13 work-round does not pass
-  sign-off as it stands; no `signoff/pending` rows are written for the top
-  yet, since these figures describe a route with opens and shorts;
-* timing of the top at global route (run 14): setup -110.4 ps on the
-  crossbar's response paths from station 0, hold -86.0 ps on scan inputs
-  of the probe and -65.6 ps on the PHY's input register; no repair runs
-  after the clock tree in this flow, and no ECO stage exists yet;
-* the top's detailed route, GDS, sign-off, IR drop, flat timing and scan
-  shift on its final netlist, and a complete `make signoff` run;
+* the top's detailed route (run 19): about 2,300 markers are left after
+  nine passes, nearly all on M6, M7 and V6 in one area (x 120 to 190 um,
+  y 110 to 140 um) where the crossbar's middle logic sits at the spine's
+  crossing with the channel and its buses climb over the tile edges. Each
+  late pass removes only 4 to 6% of them. The crossbar's placement or
+  structure in the middle of the spine is the next cause to remove;
+* timing of the top on the routed wires: run 18's global route missed setup
+  by -97.9 ps on 14 endpoints and hold at FF by -70.9 ps on 195
+  tile-to-station endpoints, because the stations' registers came about
+  70 ps after the west tiles' registers once the wires were routed, where
+  the tree had balanced them on placement estimates. The ECO stage
+  (`make top-eco`, `flow/lim_top/eco.tcl`) re-balances the tile trunk and
+  repairs setup and hold on extracted parasitics; it has run on run 15's
+  route through the repair only, never through its own routing, since no
+  clean top route exists yet;
+* the cause of the clock spread at global route is not settled: placing
+  the leaf buffers back at their registers made it worse (run record 16);
+* the partial sign-off of run 19's unfinished route (run record 17): setup
+  -210.4 ps on 93 crossbar endpoints (station 2's responses into station
+  1); hold -49.8 ps at FF in func on 173 shift paths, and -175.5 ps in
+  shift from the lockup latch into the link's falling-edge input register,
+  a path that only the shift mode times, so the flow's repair never sees
+  it; clock slew up to 283 ps on 588 pins; routing fails on the 2,059
+  markers. No `signoff/pending` rows are written for the top, since these
+  figures describe a route with shorts;
+* the top's full sign-off in both modes, IR drop, flat timing and scan
+  shift on its final netlist, `signoff/pending` rows for the top, and a
+  complete `make signoff` run;
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
