@@ -82,8 +82,10 @@ Detailed route of run 17 on 12 threads::
     pass 1   52,810      (run 15: 98,187)
     pass 2   36,263      (run 15: 83,073)
     pass 3   35,059      (run 15: 85,064)
+    pass 4   25,053      (run 15: 72,987)
+    pass 5   22,021
 
-The route stalls. Cell area per 10 x 10 um window of run 17's global-route
+It was stopped in its sixth pass, falling too slowly to converge. Cell area per 10 x 10 um window of run 17's global-route
 database shows where: ten windows in the north-west block's west half
 (x 0 to 40 um, y 190 to 240 um) hold 76 to 88 um2 of cells, while the
 block as a whole is 57% full. The west units were placed at the spine's
