@@ -125,3 +125,21 @@ markers, so every routed figure describes this unfinished route only::
 
 The ECO stage did not run on run 19: its routing would start from 2,059
 markers and it stops on any that are left.
+
+Scan shift on run 19's netlist
+------------------------------
+
+``make scan-check-top SCAN_TOP_NETLIST=build/lim_top/results/asap7/lim_top/base/6_final.v``
+first failed on every chain with link flops: the tracer stopped at the
+lockup latches, which it counted as plain flops. With the tracer following
+a lockup latch from D to Q, 12 of 16 chains shift end to end, chains with
+rising-edge link flops behind a lockup among them::
+
+    PASS chain 5: 1141 flops (lim_top 1, u_tile_ne 854, lim_top 286), non-inverting, 1205 bits back after 1141 cycles
+    FAIL chain 0: 1140 flops traced (lim_top 1, u_tile_nw 853, lim_top 286), 610 of 1204 bits wrong, first at bit 0
+
+Chains 0, 1, 2 and 9 fail. They carry the link's falling-edge input
+register right after the lockup latch, which opens on the same falling
+edge, so the register takes the latch's new bit. Sign-off's hold in shift
+(-175.5 ps from ``scan_lockup_0/Q`` to ``u_link_rx/word[117]``) says the
+same for silicon. The register needs a rising-edge clock in shift.

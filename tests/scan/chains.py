@@ -12,6 +12,7 @@ CONSTANT = re.compile(r"(\d*)'([bBhHdDoO])([0-9a-fA-FxXzZ_]+)")
 
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
+LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -255,6 +256,11 @@ def reach(design, net, out_nets):
                 output = design.pin(index, "Y")
                 if output is not None:
                     stack.append((output, inversions + (1 if INVERTER.match(cell) else 0)))
+            elif pin == "D" and LATCH.match(cell):
+                # A lockup latch passes the chain on within the same cycle.
+                output = design.pin(index, "Q")
+                if output is not None:
+                    stack.append((output, inversions))
     return found
 
 
@@ -268,6 +274,9 @@ def source_of(design, net):
             return ("flop", index)
         if pin == "Y" and (BUFFER.match(cell) or INVERTER.match(cell)):
             net = design.pin(index, "A")
+            continue
+        if pin == "Q" and LATCH.match(cell):
+            net = design.pin(index, "D")
             continue
         return ("cell", index)
     return ("net", net)
@@ -374,9 +383,14 @@ def trace(design, scan_in, scan_out, chains, exclude, clock, top):
     for chain, paths in loose.items():
         results[chain]["problems"].append(f"{len(paths)} scan flops hang off it outside the chain ({paths[0]})")
 
-    # Only synchronizer flops may stay plain flops.
-    unscanned = [path for path, cell, _ in design.cells
-                 if PLAIN_FLOP.match(cell) and not fnmatch.fnmatchcase(path, exclude)]
+    # Only synchronizer flops may stay plain flops, and latches only as
+    # lockups inside a chain.
+    lockups = {index for index, (_, cell, _) in enumerate(design.cells)
+               if LATCH.match(cell) and design.pin(index, "Q") is not None
+               and reach(design, design.pin(index, "Q"), out_nets)}
+    unscanned = [path for index, (path, cell, _) in enumerate(design.cells)
+                 if PLAIN_FLOP.match(cell) and index not in lockups
+                 and not fnmatch.fnmatchcase(path, exclude)]
     return results, unchained, unscanned
 
 

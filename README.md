@@ -64,7 +64,7 @@ Figures from the runs named (run numbers as in `runs/README.rst`); the tile's fr
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | CI, `9e724c1` |
 | coverage, tile | 90% lines and branches | 100%, 100% | 10 |
 | tile port budgets, flat timing | hold and setup in all four placements | not run on final databases; development run without top parasitics misses hold (func FF -50.1 ps) | `make flat-timing` |
-| scan shift, every chain | shifts end to end | tile 8 chains; top 16 chains on the placed top | `make scan-check`, `scan-check-top` |
+| scan shift, every chain | shifts end to end | tile 8 chains; top 12 of 16 chains on run 19's netlist (4 fail at the link's falling-edge register) | `make scan-check`, `scan-check-top` |
 
 ## Use
 
@@ -127,7 +127,7 @@ Closed:
 * RTL freeze at `52e1a77`;
 * the tile placed, routed, signed off, and rebuilt from a clean checkout
   by `make signoff` to the same figures (run 10);
-* the project's own checks: scan shift through every chain at both levels,
+* the project's own checks: scan shift through every chain of the tile,
   four-state simulation of the top, flat timing over both levels, tile
   utilization, channel widths, SLVT share, gather round trip and the PHY's
   VDDA drop, each seen to fail on its bad case;
@@ -160,6 +160,16 @@ Open:
   it; clock slew up to 283 ps on 588 pins; routing fails on the 2,059
   markers. No `signoff/pending` rows are written for the top, since these
   figures describe a route with shorts;
+* scan shift through the top (run 19's netlist, `make scan-check-top
+  SCAN_TOP_NETLIST=.../base/6_final.v`): 12 of 16 chains shift end to end;
+  chains 0, 1, 2 and 9 fail (about half their bits wrong). They hold the
+  link's falling-edge input register right after a lockup latch that opens
+  on the same falling edge, so the register takes the latch's new bit in
+  the zero-delay simulation, as sign-off's shift hold of -175.5 ps says it
+  would in silicon. A rising-edge flop in shift is needed there, for
+  example a clock mux that gives the register an inverted `rx_clk` in
+  func and `clk` in shift. The tracer now follows lockup latches, which it
+  had counted as plain flops;
 * the top's full sign-off in both modes, IR drop, flat timing and scan
   shift on its final netlist, `signoff/pending` rows for the top, and a
   complete `make signoff` run;
