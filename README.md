@@ -18,7 +18,8 @@ which took the tree's hold buffers from 6,348 to about 1,500; the top's
 scan chains stay local (shift wire 94,124 um to 15,684 um); and the global
 router derates M2 to M5 by what the detailed router finds there. The
 detailed route now falls from 25,125 markers after its first pass to about
-2,300 after its ninth, against 98,187 and 72,987 in run 15, but the rest
+2,300 after its ninth (run 15: 98,187 after the first, 72,987 after the
+fourth), but the rest
 sits in one place on M6 and M7, around the spine's crossing with the
 channel, among the crossbar's own nets. A GDS of run 19's route
 (2,059 markers kept after twelve passes) was merged, and a partial
