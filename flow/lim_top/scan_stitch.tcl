@@ -190,12 +190,17 @@ proc walk {members start} {
 # CLOCK DOMAINS
 # In shift the link front end is clocked through the scan clock mux, whose
 # tree grows apart from clk's. Each chain runs its clk flops first and its
-# link clock flops last, with one lockup latch between them. The latch takes
-# the last clk flop's clock and is open while it is low, so the link flops
-# may be clocked up to half a shift period late. The link's falling-edge
-# flops follow the latch ahead of its rising-edge flops. A rising-edge flop
-# ahead of a falling-edge one would pass its bit on in the same cycle and
-# lose its captured value.
+# link clock flops last. The link's falling-edge flops come first among
+# them: a clk flop launches on the rising edge and a falling-edge flop
+# captures half a shift period later, so the two trees may differ by up to
+# half a period either way, and the falling-edge flops then launch half a
+# period ahead of the link's rising-edge flops. No latch stands there. A
+# lockup latch, open while clk is low, would pass the bit on at the very
+# falling edge that captures it: on the link input register that was a
+# shift hold miss of 175 ps at the slow corner, and four chains failed to
+# shift. Only a chain whose link part has no falling-edge flop gets the
+# lockup latch between the last clk flop and the first rising-edge link
+# flop, which may then be clocked up to half a shift period late.
 set link_flops 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $regions $region_of($chain)]
@@ -214,7 +219,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order($chain) [lmap flop $ordered {lindex $flop 0}]
   set link_count [expr {[llength $ordered] - $first_link}]
-  set link_start($chain) [expr {$link_count ? $first_link : -1}]
+  set link_start($chain) -1
+  if {$link_count && [lindex $ordered $first_link 4] eq "link"} {
+    set link_start($chain) $first_link
+  }
   incr link_flops $link_count
 }
 utl::info FLW 926 "$link_flops link clock flops placed last in their chains"
