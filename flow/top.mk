@@ -109,8 +109,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/gr
                            $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,route_layers.tcl tile_band.tcl)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
 
+# TOP_ROUTE_PASSES, when set, caps the detailed router's passes (its
+# default is 64). With TOP_KEEP_UNROUTED=1 as well, the route is kept with
+# the markers it has left (route_keep.tcl).
+TOP_ROUTE_PASSES ?=
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(if $(TOP_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/final_rc.tcl
 	$(TOP_ORFS) do-finish

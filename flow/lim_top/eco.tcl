@@ -133,7 +133,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env
   -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
-  utl::error FLW 991 "$markers router markers left after the repair"
+  # As in route_keep.tcl: with TOP_KEEP_UNROUTED=1 a route with markers
+  # left is kept, and sign-off's layout checks count them.
+  if {[info exists ::env(TOP_KEEP_UNROUTED)] && $::env(TOP_KEEP_UNROUTED) == 1} {
+    utl::warn FLW 994 "$markers router markers left after the repair; the database is kept (TOP_KEEP_UNROUTED=1)"
+  } else {
+    utl::error FLW 991 "$markers router markers left after the repair"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
