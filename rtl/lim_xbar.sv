@@ -176,30 +176,15 @@ module lim_xbar (
     end
 
     // RESPONSE OUTPUT (cycle 6)
-    // The 16:1 select is split by tile column: one half ORs the eight banks
-    // of the west tiles (0 and 2), the other those of the east tiles (1 and
-    // 3), and the two halves are kept as nets of their own. Each half can
-    // then stand next to its banks' response registers, and only its 24-bit
-    // result and its eight selects cross the channel. As one 16-input OR in
-    // port order, the tree alternated between the columns and was spread
-    // over the whole spine.
-    (* keep *) logic [23:0] gather_west [4];
-    (* keep *) logic [23:0] gather_east [4];
     logic [23:0] gather_select [4];
     logic [23:0] gather_data [4];
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
-        gather_west[i] = '0;
-        gather_east[i] = '0;
+        gather_select[i] = '0;
         for (int q = 0; q < 16; q++) begin
-          if ((q / 4) % 2 == 0) begin
-            gather_west[i] = gather_west[i] | ({24{served_select[i][q]}} & response_bus[q]);
-          end else begin
-            gather_east[i] = gather_east[i] | ({24{served_select[i][q]}} & response_bus[q]);
-          end
+          gather_select[i] = gather_select[i] | ({24{served_select[i][q]}} & response_bus[q]);
         end
-        gather_select[i] = gather_west[i] | gather_east[i];
       end
     end
 
