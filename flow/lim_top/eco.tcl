@@ -126,7 +126,10 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 990 "$rerouted nets changed by the repair lose their wires"
-global_route -end_incremental
+# The session has no global route of its own, so the incremental end routes
+# every net again. On a route that still has congestion it takes the main
+# flow's bounds (GLOBAL_ROUTE_ARGS), and does not stop on the overflow.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
 # ROUTING
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
