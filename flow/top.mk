@@ -131,11 +131,14 @@ TOP_ECO_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/eco
 TOP_ECO_ROUTE_PASSES ?= 64
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/eco.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,eco.tcl eco_extract.tcl)
 	mkdir -p $(@D) $(TOP_MK_BUILD)/objects/asap7/lim_top/eco
 	cp $(TOP_RESULTS)/5_route.odb $(@D)/5_0_eco_start.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	cp $(TOP_RESULTS)/route.guide $(@D)/route.guide
 	cp -a $(TOP_MK_BUILD)/objects/asap7/lim_top/base/. $(TOP_MK_BUILD)/objects/asap7/lim_top/eco/
+	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_extract
 	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_eco TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
 	test -s $@

@@ -4,14 +4,13 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Extracted from the routed wires, with the resistance of M8 and M9 that
-# the final report uses too, and read back so that both corners have them.
+# the final report uses too, by eco_extract.tcl in a session of its own,
+# and read here so that both corners have them.
 source [file join [file dirname [info script]] final_rc.tcl]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 
 proc extracted_slack {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -42,6 +41,11 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The session has no global route of its own. The base route's guides are
+# read back first, so that the incremental route takes only the nets that
+# the repair changes. Without them it routed every net again, and had not
+# ended after 25 minutes on run 19's route.
+read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 
 # TILE CLOCK TRUNK
@@ -126,8 +130,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 990 "$rerouted nets changed by the repair lose their wires"
-# The session has no global route of its own, so the incremental end routes
-# every net again. On a route that still has congestion it takes the main
+# On a route that still has congestion the incremental end takes the main
 # flow's bounds (GLOBAL_ROUTE_ARGS), and does not stop on the overflow.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
@@ -149,7 +152,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extracted_slack 5_route
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# The slack after the ECO, extracted once the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+extracted_slack 5_route
