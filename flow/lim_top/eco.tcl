@@ -130,9 +130,12 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 990 "$rerouted nets changed by the repair lose their wires"
-# On a route that still has congestion the incremental end takes the main
-# flow's bounds (GLOBAL_ROUTE_ARGS), and does not stop on the overflow.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion
+# The changed nets are routed with unbounded capacity, and the detailed
+# router then finds their tracks. With ten congestion iterations instead,
+# FastRoute's maze passes over the congested route (mazeRouteMSMD under
+# updateDirtyRoutes) had not ended after 20 minutes for 1,256 nets; with
+# -infinite_cap the incremental end took 1 s for 1,200 moved cells.
+global_route -end_incremental -infinite_cap -allow_congestion
 
 # ROUTING
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
