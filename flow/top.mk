@@ -110,11 +110,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/gr
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
 
 # TOP_ROUTE_PASSES, when set, caps the detailed router's passes (its
-# default is 64). With TOP_KEEP_UNROUTED=1 as well, the route is kept with
+# default is 64; the router counts its passes from 0). With TOP_KEEP_UNROUTED=1 as well, the route is kept with
 # the markers it has left (route_keep.tcl).
 TOP_ROUTE_PASSES ?=
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(if $(TOP_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)) \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(if $(TOP_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(shell echo $$(($(TOP_ROUTE_PASSES) - 1)))) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/final_rc.tcl
@@ -135,7 +135,6 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(addprefix $(TOP_MK_
 	mkdir -p $(@D) $(TOP_MK_BUILD)/objects/asap7/lim_top/eco
 	cp $(TOP_RESULTS)/5_route.odb $(@D)/5_0_eco_start.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
-	cp $(TOP_RESULTS)/route.guide $(@D)/route.guide
 	cp -a $(TOP_MK_BUILD)/objects/asap7/lim_top/base/. $(TOP_MK_BUILD)/objects/asap7/lim_top/eco/
 	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_extract

@@ -41,12 +41,6 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# The session has no global route of its own. The base route's guides are
-# read back first, so that the incremental route takes only the nets that
-# the repair changes. Without them it routed every net again, and had not
-# ended after 25 minutes on run 19's route.
-read_guides $::env(RESULTS_DIR)/route.guide
-global_route -start_incremental
 
 # TILE CLOCK TRUNK
 # The trunk was balanced against the stations on placement estimates. On
@@ -130,16 +124,20 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 990 "$rerouted nets changed by the repair lose their wires"
-# The changed nets are routed with unbounded capacity, and the detailed
-# router then finds their tracks. With ten congestion iterations instead,
-# FastRoute's maze passes over the congested route (mazeRouteMSMD under
-# updateDirtyRoutes) had not ended after 20 minutes for 1,256 nets; with
-# -infinite_cap the incremental end took 1 s for 1,200 moved cells.
-global_route -end_incremental -infinite_cap -allow_congestion
+# GLOBAL ROUTE
+# A new global route of every net, with the main flow's adjustments and
+# bounds; the detailed router keeps the wires that are left and routes the
+# changed nets along it. An incremental route did not end on run 19's
+# route: in this session it routed every net again, and with the base
+# route's guides read back (read_guides), with ten congestion iterations
+# or with -infinite_cap, FastRoute's maze passes (mazeRouteMSMD under
+# updateDirtyRoutes) ran over 20 minutes for the repair's 1,256 nets.
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -congestion_iterations 10 -allow_congestion -verbose
 
 # ROUTING
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1
+  -droute_end_iter [expr {$::env(TOP_ECO_ROUTE_PASSES) - 1}] -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   # As in route_keep.tcl: with TOP_KEEP_UNROUTED=1 a route with markers
