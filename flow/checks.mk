@@ -3,7 +3,7 @@ CHECKS_SCRIPTS := $(CHECKS_ROOT)/flow/checks
 CHECKS_CASES   := $(CHECKS_ROOT)/tests/cases
 CHECKS_BUILD   := $(CHECKS_ROOT)/build/checks
 CHECK_TILE_ODB ?= $(CHECKS_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.odb
-CHECK_TOP_ODB  ?= $(CHECKS_ROOT)/build/lim_top/results/asap7/lim_top/eco/6_final.odb
+CHECK_TOP_ODB  ?= $(CHECKS_ROOT)/build/lim_top/results/asap7/lim_top/base/6_final.odb
 CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECK_ODB_PYTHON = openroad -python -exit
 

@@ -13,7 +13,7 @@ fail() {
 # Netlists and SPEF come from the flow's final stage, or from a sign-off run
 # of either level when TILE_SIGNOFF or TOP_SIGNOFF names its folder.
 TILE_RESULTS=build/lim_tile/results/asap7/lim_tile/base
-TOP_RESULTS=build/lim_top/results/asap7/lim_top/eco
+TOP_RESULTS=${TOP_RESULTS:-build/lim_top/results/asap7/lim_top/base}
 TILE_SIGNOFF=${TILE_SIGNOFF:-}
 TOP_SIGNOFF=${TOP_SIGNOFF:-}
 if [ -n "$TILE_SIGNOFF" ]; then

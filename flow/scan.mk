@@ -28,7 +28,7 @@ scan-damaged:
 # goes along. The PHY is simulated from its Liberty as a black box. Damage
 # goes into the top's netlist only, and the mode case ties scan_mode low at
 # the link clock mux.
-SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/lim_top/results/asap7/lim_top/eco/6_final.v
+SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/lim_top/results/asap7/lim_top/base/6_final.v
 SCAN_TILE_NETLIST ?= $(SCAN_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.v
 SCAN_TOP = NETLIST="$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)" SCAN_BUILD=$(SCAN_ROOT)/build/scan_top \
   SCAN_MACRO_LIBS=$(SCAN_ROOT)/views/serdes_rx_phy_tt.lib

@@ -62,17 +62,16 @@ step tile_views make tile-abstract
 
 # TOP
 # The top's route does not converge yet (the run records give the marker
-# counts). A first full pass caps the detailed router at 6 passes and the
-# ECO's reroute at 3, and keeps the routes with the markers they have left,
-# so that the ECO, the GDS and every sign-off check run within a working
-# day; the layout checks then fail on the markers, and signoff/pending
-# lists them. Run 19 went from 25,125 markers after pass 1 to 2,654 after
-# pass 6 and 2,059 after pass 12. TOP_ROUTE_PASSES and
-# TOP_ECO_ROUTE_PASSES in the environment change the caps.
+# counts). A first full pass caps the detailed router at 6 passes and keeps
+# the route with the markers it has left, so that the GDS and every
+# sign-off check run within a working day; the layout checks then fail on
+# the markers, and signoff/pending lists them. Run 19 went from 25,125
+# markers after pass 1 to 2,654 after pass 6 and 2,059 after pass 12.
+# TOP_ROUTE_PASSES in the environment changes the cap. The timing ECO
+# (make top-eco) is left out: on a route with markers its detailed route
+# stops on a pin without access point (DRT-1231).
 TOP_ROUTE_PASSES=${TOP_ROUTE_PASSES:-6}
-TOP_ECO_ROUTE_PASSES=${TOP_ECO_ROUTE_PASSES:-3}
-step top_flow make top-eco TOP_KEEP_UNROUTED=1 TOP_ROUTE_PASSES="$TOP_ROUTE_PASSES" \
-  TOP_ECO_ROUTE_PASSES="$TOP_ECO_ROUTE_PASSES"
+step top_flow make top-gds TOP_KEEP_UNROUTED=1 TOP_ROUTE_PASSES="$TOP_ROUTE_PASSES"
 step top_signoff signoff_level lim_top
 
 # OWN CHECKS

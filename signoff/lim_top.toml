@@ -4,14 +4,18 @@ design = "designs/lim_top.json"
 [vars]
 top = "build/lim_top/results/asap7/lim_top/base"
 eco = "build/lim_top/results/asap7/lim_top/eco"
+final = "build/lim_top/results/asap7/lim_top/base"
 tile = "build/lim_tile/results/asap7/lim_tile/base"
 tile_views = "build/lim_top/tile_abstract"
 
-# The final layout is the routed top after its timing ECO (make top-eco).
+# The final layout is the routed top of the main flow (make top-gds). The
+# timing ECO (make top-eco) does not finish on a route that still has
+# markers yet (the run records say why); -D final=$eco signs off its
+# layout instead.
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$eco/6_final.odb"
-gds = "$eco/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # SCAN
 [[inserted]]
