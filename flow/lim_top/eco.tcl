@@ -128,16 +128,58 @@ utl::info FLW 990 "$rerouted nets changed by the repair lose their wires"
 # A new global route of every net, with the main flow's adjustments and
 # bounds; the detailed router keeps the wires that are left and routes the
 # changed nets along it. An incremental route did not end on run 19's
-# route: in this session it routed every net again, and with the base
-# route's guides read back (read_guides), with ten congestion iterations
-# or with -infinite_cap, FastRoute's maze passes (mazeRouteMSMD under
-# updateDirtyRoutes) ran over 20 minutes for the repair's 1,256 nets.
+# route: in this session it routes every net again (stopped after 30
+# minutes), and with the base route's guides read back (read_guides) its
+# maze passes (mazeRouteMSMD under updateDirtyRoutes) ran on for the
+# repair's 1,256 nets, with ten congestion iterations (stopped after 17
+# minutes) and with -infinite_cap (stopped after 5).
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -congestion_iterations 10 -allow_congestion -verbose
 
 # ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter [expr {$::env(TOP_ECO_ROUTE_PASSES) - 1}] -verbose 1
+# On run 19's route the first detailed route stopped with DRT-1231 on a
+# pin whose net kept its wire (u_link_core/g_frame[2].buffer[114]/SE). The
+# error names only its code, so the pin is read from this session's log.
+# The nets of that pin's cell lose their wires, get a global route, and
+# the detailed route starts again, up to four times.
+proc eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter [expr {$::env(TOP_ECO_ROUTE_PASSES) - 1}] -verbose 1
+}
+proc last_pin_without_access {} {
+  set pin ""
+  set log [file join $::env(LOG_DIR) 5_eco.log]
+  if {[file exists $log]} {
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin
+    }
+    close $file
+  }
+  return $pin
+}
+set tried {}
+for {set attempt 1} {[catch eco_route message]} {incr attempt} {
+  set pin [last_pin_without_access]
+  if {![string match *DRT-1231* $message] || $pin eq "" || $pin in $tried || $attempt > 4} {
+    utl::error FLW 989 "ECO detailed route stopped ($message), pin '$pin', attempt $attempt"
+  }
+  lappend tried $pin
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 988 "no cell for the pin $pin"
+  }
+  set released 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  utl::warn FLW 987 "DRT-1231 on $pin: $released nets of [$inst getName] lose their wires, route again"
+  global_route -congestion_iterations 10 -allow_congestion
+}
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   # As in route_keep.tcl: with TOP_KEEP_UNROUTED=1 a route with markers
