@@ -11,6 +11,7 @@ COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 CONSTANT = re.compile(r"(\d*)'([bBhHdDoO])([0-9a-fA-FxXzZ_]+)")
 
 SCAN_FLOP = re.compile(r"^SDF")
+FALLING_FLOP = re.compile(r"^SDFL")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -354,7 +355,13 @@ def trace(design, scan_in, scan_out, chains, exclude, clock, top):
             problems.append(f"passes {len(synchronizers)} synchronizer flops ({synchronizers[0]})")
         segments = runs([design.origin[index][2] or top for index in flops])
         clocks = [clock_root(design, design.pin(index, "CLK"), clock) for index in flops]
-        results.append({"chain": k, "flops": len(flops), "invert": inversions % 2,
+        # A falling-edge flop right after a rising-edge one takes the bit
+        # half a shift period after it, in the same cycle, so the pair
+        # holds the bit for one cycle only.
+        hops = sum(1 for before, after in zip(flops, flops[1:])
+                   if FALLING_FLOP.match(design.cells[after][1])
+                   and not FALLING_FLOP.match(design.cells[before][1]))
+        results.append({"chain": k, "flops": len(flops), "cycles": len(flops) - hops, "invert": inversions % 2,
                         "broken": error, "problems": problems, "segments": segments,
                         "clocks": sorted(Counter(clocks).items()), "clock_changes": len(runs(clocks)) - 1})
 
@@ -439,7 +446,7 @@ def describe(design, scan_out, item):
 # TESTBENCH HEADER
 def write_header(path, design, top, results, clock, holds, scan_in, scan_out):
     chains = len(results)
-    lengths = [0 if result["broken"] else result["flops"] for result in results]
+    lengths = [0 if result["broken"] else result["cycles"] for result in results]
     with open(path, "w") as handle:
         handle.write(f"localparam int CHAINS = {chains};\n")
         handle.write(f"localparam int MAX_LENGTH = {max(lengths + [1])};\n")
@@ -476,8 +483,9 @@ def verdict(results, unchained, unscanned, simulation):
     for result in results:
         k = result["chain"]
         length = result["flops"]
+        cycles = result["cycles"]
         polarity = "inverting" if result["invert"] else "non-inverting"
-        bits = length + 64
+        bits = cycles + 64
         problems = list(result["problems"])
         if result["broken"]:
             problems.insert(0, result["broken"])
@@ -493,7 +501,7 @@ def verdict(results, unchained, unscanned, simulation):
         parts = ", ".join(f"{name} {count}" for name, count in result["segments"])
         if problem is None:
             passed += 1
-            print(f"PASS chain {k}: {length} flops ({parts}), {polarity}, {bits} bits back after {length} cycles")
+            print(f"PASS chain {k}: {length} flops ({parts}), {polarity}, {bits} bits back after {cycles} cycles")
         else:
             failed += 1
             print(f"FAIL chain {k}: {length} flops traced ({parts}), {problem}")
