@@ -9,25 +9,35 @@ receive layer, the step sequencer and the probe stream.
 
 ![routed tile](doc/images/lim_tile.png)
 
-The block is **not signed off**. The tile signs off alone (`SIGNOFF PASS` on
-its routed database, rebuilt from an empty build folder in runs 10, 11 and
-12 to the same figures). The top's detailed route does not reach zero
-markers yet. Three changes removed most of its congestion (runs 16 to 19):
-the link's input register captures on the falling edge of the link clock,
-which took the tree's hold buffers from 6,348 to about 1,500; the top's
-scan chains stay local (shift wire 94,124 um to 15,684 um); and the global
-router derates M2 to M5 by what the detailed router finds there. The
-detailed route now falls from 25,125 markers after its first pass to about
-2,300 after its ninth (run 15: 98,187 after the first, 72,987 after the
-fourth), but the rest
-sits in one place on M6 and M7, around the spine's crossing with the
-channel, among the crossbar's own nets. A GDS of run 19's route
-(2,059 markers kept after twelve passes) was merged, and a partial
-sign-off ran on it: placement, grid, structure, crossings and macros pass;
-setup misses by -210.4 ps, hold by -49.8 ps in func and -175.5 ps in
-shift, clock slew and routing fail.
+The block is **not signed off**. One `make signoff` from a clean checkout
+of `e36bf9b` (run 23, record `runs/18-first-full-pass.rst`) took both
+levels to GDS and through `signoff run` in both modes, with flat timing
+and the project's own checks:
 
-![top after twelve detailed-route passes (run 19), M1 to M7](doc/images/lim_top_5_route.png)
+* the tile: `SIGNOFF PASS lim_tile` (setup +39.2 ps, hold +10.7 ps), the
+  same figures as runs 10 to 12. In the run itself the tile's sign-off
+  step failed before any check, on files that a `signoff` process of a
+  stopped earlier run had written into the new build folder; the folder
+  was emptied and the same command run by hand on the same build;
+* the top: `SIGNOFF FAIL lim_top`, 19 checks passed (placement, grid,
+  structure, crossings, macros, size, design, equiv, corners, bench,
+  gatesim, coverage, mutants, power, constrained, sdc, exceptions, levels,
+  goals). Its detailed route is capped at six passes and kept with 2,561
+  router markers, nearly all where the crossbar's spine nets climb to M6
+  and M7 over the tile edges, so routing, drc, lvs (88 shorts, VDD to VSS
+  among them) and ir fail, and the timing figures describe an unfinished
+  route: setup -294.7 ps, hold -105.5 ps in func and -141.3 ps in shift.
+  `rtl` finds 1,089 link registers whose next states differ from the RTL,
+  not yet explained. Every miss stands in `signoff/pending` with its
+  figure;
+* own checks: scan shift through every chain of the tile, four-state
+  simulation, utilization, channels, SLVT share, gather round trip and
+  VDDA drop pass; flat timing fails (pending); the top's scan shift failed
+  on 4 of 16 chains in the run, from a tracer that miscounted the cycles
+  of its mixed-edge chains, and passes on 16 of 16 with the tracer
+  corrected (`9c7c997`) on the same netlists.
+
+![top after six detailed-route passes, run 23, M1 to M7](doc/images/lim_top_6_final.png)
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
@@ -36,36 +46,42 @@ clear). From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit. Since the freeze: the link input
 register on the falling edge and the CRC as parallel XOR masks (`cc29564`,
 from run 15's hold report), and the masks as one flat vector (`95339a5`,
-for the four-state simulation, which failed to build).
+for the four-state simulation, which failed to build). The crossbar's
+gather select split by tile column (`22a36ee`, from run 19's route report)
+was reverted (`83d56d3`) once it had added half again to the crossbar's
+wire at placement (run 20).
 
 ## Targets
 
-Figures from the runs named (run numbers as in `runs/README.rst`); the tile's from runs 10 and 11 (`107d646`, `4bb5724`), the bench's from CI at `9e724c1`, the top's from run 9 at `107d646`, run 18 at `fa36e58` and run 19 at `9ef122f` (its crossbar partial sign-off on an unfinished route).
+Figures of run 23, the `make signoff` run from a clean checkout of
+`e36bf9b`, unless the row names another source (run numbers as in
+`runs/README.rst`; the bench's from CI and run 23 alike).
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | 6, 10, 11 |
-| hold at FF, tile | >= 0 | +10.7 ps | 6, 10, 11 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | +50.7 ps at the clock tree, placement estimates (18); -210.4 ps extracted on an unfinished route (19) | 18, 19 |
-| hold at FF, top | >= 0 | +9.0 ps at the clock tree, placement estimates (18); -49.8 ps func, -175.5 ps shift (SS) extracted on an unfinished route (19) | 18, 19 |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | run 23 |
+| hold at FF, tile | >= 0 | +10.7 ps | run 23 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -294.7 ps on 188 endpoints, extracted on a route with 2,561 markers; +56.7 ps at the clock tree on placement estimates | run 23 |
+| hold, top | >= 0 | func -105.5 ps (FF), shift -141.3 ps (FF), extracted on the unfinished route; +10.0 ps at the clock tree after repair | run 23 |
+| top layout | no routing, DRC or LVS error | 2,561 router markers, 161 DRC markers on 155 of 775 windows, 88 shorts | run 23 |
+| static IR drop | 0.5% tile, 1.5% top | tile within its bar (sign-off passes); top 60.5% VDD, 19.3% VSS on a grid shorted by the route | run 23 |
 | full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
 | capture to first probe | <= 360 cycles | 306 | bench `workload` |
 | capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather` |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 10 |
-| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um (placed top) | `make check-tile-channels` |
-| SLVT share | <= 35% of cells | tile 22.3%, top 20.1% (placed) | `make check-slvt-tile check-slvt-top` |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%, top not run | 6, 9 |
-| PHY VDDA drop | within the top's 1.5% | 0.18% (placed top's grid) at 15 mA | `make check-vdda` |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 23 |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 23 |
+| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um | `make check-tile-channels`, run 23 |
+| SLVT share | <= 35% of cells | tile 22.3%, top 18.1% | `make check-slvt-tile check-slvt-top`, run 23 |
+| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 23 |
 | PHY views | the sheet | checked by `make phy-check` (fails on a late-launch view) | CI |
-| tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | 1 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,245 at the first synthesis | 9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, `9e724c1` |
-| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 10 |
-| coverage, top | 90% lines and branches | 98.8%, 97.1% | CI, `9e724c1` |
-| coverage, tile | 90% lines and branches | 100%, 100% | 10 |
-| tile port budgets, flat timing | hold and setup in all four placements | not run on final databases; development run without top parasitics misses hold (func FF -50.1 ps) | `make flat-timing` |
-| scan shift, every chain | shifts end to end | tile 8 chains; top 12 of 16 chains on run 19's netlist (4 fail at the link's falling-edge register) | `make scan-check`, `scan-check-top` |
+| tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 23 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,226 after synthesis | run 23 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run 23 |
+| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | run 23 |
+| coverage, top | 90% lines and branches | 98.8%, 97.1% | run 23, and CI |
+| coverage, tile | 90% lines and branches | 100%, 100% | run 23, and CI |
+| tile port budgets, flat timing | hold and setup in all four placements | fails: setup -209.6 ps (NE), hold -88.5 ps (NW) at the tile ports; every session also stops on two analog nets without parasitics | `make flat-timing`, run 23 |
+| scan shift, every chain | shifts end to end | tile 8 of 8; top 16 of 16 with the corrected tracer (4 of 16 in run 23 itself) | `make scan-check`, `scan-check-top` |
 
 ## Use
 
@@ -95,7 +111,8 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
 | `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, SS and FF |
 | `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
-| `make signoff` | both levels from sources to GDS, `signoff run` at each level, and the project's own checks |
+| `make top-eco` | timing ECO on the routed top (extracted parasitics, tile trunk re-balance, setup and hold repair, reroute) in the flow variant `eco`; not yet part of `make signoff` |
+| `make signoff` | both levels from sources to GDS (the top's detailed route capped at 6 passes and kept with its markers), `signoff run` at each level, and the project's own checks; summary in `build/release/` |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator,
@@ -119,61 +136,77 @@ and is never committed.
 
 ## Status
 
+Figures from run 23 (`make signoff` at `e36bf9b`) unless named otherwise.
+
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
   schedule compiler and the twelve-run self-checking bench (with the
   `link_up` run chained to `reset_link`), passing at both levels, with
-  mutants and coverage above their bars in CI;
-* RTL freeze at `52e1a77`;
-* the tile placed, routed, signed off, and rebuilt from a clean checkout
-  by `make signoff` to the same figures (run 10);
-* the project's own checks: scan shift through every chain of the tile,
-  four-state simulation of the top, flat timing over both levels, tile
-  utilization, channel widths, SLVT share, gather round trip and the PHY's
-  VDDA drop, each seen to fail on its bad case;
-* the top's clock tree meets setup and hold at placement estimates (run 9).
+  mutants and coverage above their bars in CI and in run 23;
+* RTL freeze at `52e1a77`, with the changes since then listed above;
+* the tile placed, routed and signed off (`SIGNOFF PASS lim_tile`),
+  rebuilt from a clean checkout to the same figures in runs 10, 11, 12 and
+  23;
+* one `make signoff` from a clean checkout (run 23) that took both levels
+  to GDS and through `signoff run` in both modes, with flat timing and
+  every own check run on its final databases; each miss stands in
+  `signoff/pending` with its figure (the tile's sign-off step of that run
+  was run again by hand, see above);
+* the project's own checks, each seen to fail on its bad case: scan shift
+  through every chain of both levels (top 16 of 16 with the corrected
+  tracer; damaged top netlists fail), four-state simulation, tile
+  utilization, channel widths, SLVT share, gather round trip and VDDA drop
+  pass; flat timing runs and fails (pending).
 
 Open:
 
-* the top's detailed route (run 19): about 2,300 markers are left after
-  nine passes, nearly all on M6, M7 and V6 in one area (x 120 to 190 um,
-  y 110 to 140 um) where the crossbar's middle logic sits at the spine's
-  crossing with the channel and its buses climb over the tile edges. Each
-  late pass removes only 4 to 6% of them. The crossbar's placement or
-  structure in the middle of the spine is the next cause to remove;
-* timing of the top on the routed wires: run 18's global route missed setup
-  by -97.9 ps on 14 endpoints and hold at FF by -70.9 ps on 195
-  tile-to-station endpoints, because the stations' registers came about
-  70 ps after the west tiles' registers once the wires were routed, where
-  the tree had balanced them on placement estimates. The ECO stage
-  (`make top-eco`, `flow/lim_top/eco.tcl`) re-balances the tile trunk and
-  repairs setup and hold on extracted parasitics; it has run on run 15's
-  route through the repair only, never through its own routing, since no
-  clean top route exists yet;
-* the cause of the clock spread at global route is not settled: placing
-  the leaf buffers back at their registers made it worse (run record 16);
-* the partial sign-off of run 19's unfinished route (run record 17): setup
-  -210.4 ps on 93 crossbar endpoints (station 2's responses into station
-  1); hold -49.8 ps at FF in func on 173 shift paths, and -175.5 ps in
-  shift from the lockup latch into the link's falling-edge input register,
-  a path that only the shift mode times, so the flow's repair never sees
-  it; clock slew up to 283 ps on 588 pins; routing fails on the 2,059
-  markers. No `signoff/pending` rows are written for the top, since these
-  figures describe a route with shorts;
-* scan shift through the top (run 19's netlist, `make scan-check-top
-  SCAN_TOP_NETLIST=.../base/6_final.v`): 12 of 16 chains shift end to end;
-  chains 0, 1, 2 and 9 fail (about half their bits wrong). They hold the
-  link's falling-edge input register right after a lockup latch that opens
-  on the same falling edge, so the register takes the latch's new bit in
-  the zero-delay simulation, as sign-off's shift hold of -175.5 ps says it
-  would in silicon. A rising-edge flop in shift is needed there, for
-  example a clock mux that gives the register an inverted `rx_clk` in
-  func and `clk` in shift. The tracer now follows lockup latches, which it
-  had counted as plain flops;
-* the top's full sign-off in both modes, IR drop, flat timing and scan
-  shift on its final netlist, `signoff/pending` rows for the top, and a
-  complete `make signoff` run;
+* the top's detailed route: capped at six passes in `make signoff` and
+  kept with 2,561 markers (24,899 after pass 1), 2,509 of them at x 120 to
+  200 um, y 105 to 140 um, on M7, M6 and V6. There 767 to 811 crossbar
+  nets cross each cut of the spine (run 19's global route), where its 10
+  um hold about 408 horizontal tracks after the route's adjustments; the
+  rest climbs to M6 over the tile edges, where the top has M5 only in the
+  1 um band at each tile edge and reaches further M6 tracks through M7 and
+  V6. Two trials did not help: the gather select split by tile column
+  (more wire, run 20) and M6 and M7 derated over the tile edges (overflow
+  1,214 to 15,952, run 21). The causes left to remove are the M5 band (a
+  wider M5-free band along each tile's spine edge, a tile change) and the
+  spine's horizontal demand;
+* everything that follows from the unfinished route in run 23's sign-off:
+  drc (161 markers on the 155 windows drawn), lvs (88 shorts, VDD to VSS
+  among them), ir (60.5% VDD, 19.3% VSS on the shorted grid), electrical
+  (slew up to 1.021 ns), clocks (slew 346.6 ps, `clk` port skew 91.0 ps),
+  setup -294.7 ps (crossbar, station 0's responses into station 2), hold
+  -105.5 ps in func (crossbar shift paths) and -141.3 ps in shift (link
+  FIFO entries into `read_data` D, which the shift mode times across the
+  link and `clk` trees);
+* the timing ECO (`make top-eco`) is not part of `make signoff`: on run
+  19's route its incremental global route did not end, its full global
+  route did, and its detailed route stopped on a pin without access point
+  (`DRT-1231`), then restarted past it, but its first pass came out with
+  24,728 markers against the 2,059 it started from (run 22). Its repair
+  alone reached setup +0.1 ps with 95 resized cells and hold +8.7 ps
+  (against its 10 ps margin) with 546 buffers, on that route's
+  extracted parasitics and before any rerouting;
+* `rtl` (run 23): 1,089 of 4,569 registers' next states differ from the
+  RTL, 1,048 of them link FIFO entries and 36 in `link_rx`, and 19 tile
+  inputs are unmatched. The final netlist has `u_link_rx.state[2]` and
+  `[3]`, which the RTL has not, so synthesis likely recoded the link's
+  state machine; gate-level simulation and the synthesis equivalence pass,
+  but the cause is not proved;
+* `link_rx_p` and `link_rx_n`, the ports' nets to the PHY's analog inputs,
+  have no complete parasitics at sign-off and in flat timing; not
+  diagnosed;
+* flat timing (run 23) misses at the tile ports in all four placements:
+  setup -209.6 ps (NE) and hold -88.5 ps (NW);
+* the zero-delay shift simulation cannot see a hold race in a chain: it
+  also passes run 19's netlist, whose lockup latch opened at the falling
+  edge that the link input register captures on. Only sign-off's shift
+  timing judges that (run 19: -175.5 ps; run 23 has no such path);
+* `make signoff` does not notice a leftover process of a stopped run that
+  writes into a new build folder through the `build` link (run 23's tile
+  sign-off step);
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
