@@ -67,7 +67,11 @@ First review
        um spacing to a wide shape; supply pins on M8.
      - ``flow/phy/check_phy_views.py``; pin access of the top's global route
        completes on every PHY pin (run 9, record 10). At one track of
-       cut-back it had stopped on ``u_phy/rx_clk`` (run 8).
+       cut-back it had stopped on ``u_phy/rx_clk`` (run 8). In run 23's
+       route (six passes, markers kept) one of the 2,561 markers is on a
+       PHY net: a short of ``rx_data[6]`` on M6 at (58.2, 180.7) um, at the
+       north-west tile's west edge, away from the PHY's pins; ``link_rx_p``
+       and ``link_rx_n`` have no complete parasitics at sign-off (open).
    * - R7
      - PHY views split the launch window by corner and hid 40 ps of hold at
        SS.
@@ -80,9 +84,12 @@ First review
        unfinished route of run 15, with a rising-edge capture, -73.5 ps at
        SS and -141.8 ps at FF on ``u_phy/rx_data`` to ``u_link_rx/word``;
        with the falling-edge capture no PHY input path misses hold at FF
-       at global route (runs 17 and 18). On run 19's unfinished route no PHY input
-       path is among the ten worst hold paths at SS or FF; the full list
-       was not read (open).
+       at global route (runs 17 and 18). On run 23's final layout (the
+       first full pass, unfinished route), timed with sign-off's libraries,
+       database, parasitics and SDC by a scratch OpenSTA script that is not
+       kept, the 148 PHY outputs' worst hold slack in func is +1,227.0 ps
+       at SS and +1,373.0 ps at FF, into ``u_link_rx/word`` (falling-edge
+       capture, half a link period).
    * - R8
      - LANES = 1 reached half the banks or needed a 33-bit op.
      - minor
@@ -111,8 +118,12 @@ First review
        link capture and local scan chains the spine's west half is 72.8%
        full (run 18), but on the routed wires the west stations' registers
        come about 70 ps after their tiles' (run 18 at global route), and
-       the route's last markers sit in the middle of the spine (run 19);
-       the clocks check on a finished route and flat timing have not run.
+       the route's last markers sit in the middle of the spine (run 19).
+       Run 23 (first full pass): the route's 2,561 markers stand where the
+       crossbar's spine nets climb over the tile edges; sign-off's clocks
+       check fails on the unfinished route (slew 346.6 ps, ``clk`` port
+       skew 91.0 ps) and flat timing misses at the tile ports (setup
+       -209.6 ps NE, hold -88.5 ps NW). Open.
    * - R12
      - Four banks of 28 um filled the whole height of a 112 um tile.
      - minor

@@ -223,3 +223,53 @@ this file.
      - 25,125 after pass 1, 2,059 after pass 12
      - 1,537 hold buffers
      - ``17-top-west-density-and-layers.rst``
+   * - 20
+     - top
+     - global placement at ``22a36ee`` (gather select split by tile
+       column, variant ``xb``), stopped before the clock tree; RTL change
+       reverted
+     - not timed
+     -
+     -
+     -
+     - not run
+     - crossbar 12,086 cells; placer's HPWL 551,852 um (run 18: 460,366)
+     - ``18-first-full-pass.rst``
+   * - 21
+     - top
+     - global route from run 19's tree with M6 and M7 derated over the tile
+       edges (variant ``band``), not kept
+     - not timed
+     -
+     -
+     - 15,952
+     - not run
+     -
+     - ``18-first-full-pass.rst``
+   * - 22
+     - top
+     - ECO stage on run 19's route (variant ``ecotest``): repair, global
+       route, detailed route restarted after ``DRT-1231``; stopped in its
+       second pass
+     - -210.4 before, +0.1 after the repair (extracted, unfinished route)
+     - -6,863 before, 0 after
+     - -50.8 before; 546 hold buffers, +8.7 left against a 10 ps margin
+     - 2,187 (changed nets)
+     - 24,728 after the first pass (started from 2,059)
+     - 95 cells resized
+     - ``18-first-full-pass.rst``
+   * - 23
+     - both
+     - ``make signoff`` from a clean checkout of ``e36bf9b``: tile to GDS
+       and ``SIGNOFF PASS`` (its sign-off step run again by hand, see the
+       record); top to GDS with the detailed route capped at six passes
+       and kept, ``signoff run`` in func and shift, flat timing, own checks
+     - tile +39.2; top -294.7 (extracted, unfinished route)
+     - top -10,690
+     - tile +10.7; top -105.5 func FF, -141.3 shift FF
+     - top 1,214
+     - top 2,561 router markers; 161 DRC markers on 155 of 775 windows;
+       88 LVS shorts
+     - top 23,226 cells after synthesis, 4,065.7 um2 of top cells, 1,775
+       hold buffers at the tree
+     - ``18-first-full-pass.rst``
