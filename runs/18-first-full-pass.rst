@@ -243,3 +243,15 @@ Own checks (08:00 to 08:06):
 
 ``make signoff`` ended with ``failed: tile_signoff top_signoff flat_timing
 scan_top`` (exit 2) at 08:06, 2 hours 5 minutes after its start.
+
+Pending rows
+~~~~~~~~~~~~
+
+``signoff/pending`` lists every item that run 23's sign-off of the top
+failed. ``signoff run signoff/lim_top.toml --only
+slack,clocks,electrical,parasitics,routing,rtl,ir,lvs,drc`` on the same
+checkout and build, with the rows in place, gave ``OPEN`` for all nine
+checks (``SIGNOFF PARTIAL ... open: rtl, routing, ir, drc, lvs,
+parasitics, slack, clocks, electrical``). ``runs/signoff.csv`` now holds
+the top's row from a ``--record`` run of that build. CI at ``8b20f62``
+(fresh clone, empty HOME): ``ci: 15 passed, 0 failed``.
