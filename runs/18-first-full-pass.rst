@@ -135,7 +135,7 @@ Run 23: first full pass, ``make signoff`` from a clean checkout (``e36bf9b``)
 
 A fresh clone of ``e36bf9b`` with an empty build folder (a link to a new
 folder outside the checkout) and an empty HOME, ``make signoff``, started
-06:00:54 UTC. The three runs before it in the same session were stopped
+06:00:54 UTC. The three runs started before it that day were stopped
 once each ECO trial above showed the ECO would not end, and restarted
 from an empty build folder with the next commit.
 
