@@ -135,9 +135,10 @@ Run 23: first full pass, ``make signoff`` from a clean checkout (``e36bf9b``)
 
 A fresh clone of ``e36bf9b`` with an empty build folder (a link to a new
 folder outside the checkout) and an empty HOME, ``make signoff``, started
-06:00:54 UTC. The three runs started before it that day were stopped
-once each ECO trial above showed the ECO would not end, and restarted
-from an empty build folder with the next commit.
+06:00:54 UTC. Six runs started before it that day (from 04:06) were
+stopped when a commit changed what they would build (the crossbar's
+revert, then each ECO trial above); each new start began from an empty
+build folder.
 
 Tile
 ~~~~
