@@ -273,3 +273,17 @@ this file.
      - top 23,226 cells after synthesis, 4,065.7 um2 of top cells, 1,775
        hold buffers at the tree
      - ``18-first-full-pass.rst``
+   * - 24
+     - both
+     - ``make signoff`` from a clean checkout of ``ec998da``, uninterrupted,
+       ``failed: none``: tile to GDS and ``SIGNOFF PASS``; top to GDS with
+       the detailed route capped at six passes and kept, ``SIGNOFF OPEN``
+       (every failed item pending), flat timing (pending), own checks
+     - tile +39.2; top -294.7 (extracted, unfinished route)
+     - top -10,690
+     - tile +10.7; top -105.5 func FF, -141.3 shift FF
+     - top 1,214
+     - top 2,561 router markers; 161 DRC markers on 155 of 775 windows;
+       88 LVS shorts
+     - top 23,226 cells after synthesis, 4,065.7 um2 of top cells
+     - ``19-clean-release.rst``
