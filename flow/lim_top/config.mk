@@ -54,11 +54,6 @@ export SYNTH_CANONICALIZE_TCL  = $(TOP_FLOW)/synth_keep.tcl
 # tracks. The west column is rounded up and the east column down, so the
 # channel never exceeds its 10 um.
 export PHY_KEEPOUT  = 8.0
-# The PHY stands at the core's west edge, 1.08 um in from the die's. With
-# the PHY at the die's edge its rx_p and rx_n pins lay under the ports
-# link_rx_p and link_rx_n, so those nets had no wire, and extraction gave
-# them no parasitics (runs 19 to 23). The gap holds a short M4 wire each.
-export PHY_X        = 1.08
 export TILE_CHANNEL = 10.0
 export TILE_SPINE   = 10.0
 TILE_GRID = 0.432
@@ -66,7 +61,7 @@ TILE_GRID = 0.432
 macro_size = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
 TILE_SIZE := $(call macro_size,$(TILE_LEF))
 PHY_SIZE  := $(call macro_size,$(PHY_VIEWS).lef)
-export TILE_WEST_X := $(shell awk 'BEGIN {g = $(TILE_GRID); x = $(PHY_X) + $(word 1,$(PHY_SIZE)) + $(PHY_KEEPOUT); \
+export TILE_WEST_X := $(shell awk 'BEGIN {g = $(TILE_GRID); x = $(word 1,$(PHY_SIZE)) + $(PHY_KEEPOUT); \
                                           printf "%.3f", g * int(x / g + 0.999999)}')
 export TILE_EAST_X := $(shell awk 'BEGIN {g = $(TILE_GRID); x = $(TILE_WEST_X) + $(word 1,$(TILE_SIZE)) + $(TILE_CHANNEL); \
                                           printf "%.3f", g * int(x / g + 0.000001)}')

@@ -87,10 +87,9 @@ set channel_left [expr {$west_x + $tile_width}]
 set channel_right $east_x
 
 # PHY
-# Against the west edge, at the core's edge (PHY_X in config.mk gives why),
-# and centred on the spine. Its y stays on the M4 track grid, so its pins
-# line up with the top's tracks.
-set phy_x $::env(PHY_X)
+# Against the west edge and centred on the spine. Its y stays on the M4 track
+# grid, so its pins line up with the top's tracks.
+set phy_x 0.0
 set phy_y [snap_down [expr {$spine_centre - $phy_height / 2.0}] 0.048]
 place_macro $phy $phy_x $phy_y R0
 
