@@ -103,3 +103,43 @@ The first full pass is complete: both levels to GDS, ``signoff run`` in
 func and shift at each level, flat timing and every own check, from one
 clean checkout in one uninterrupted run, each miss in ``signoff/pending``.
 The open items are those of run 23 (README, Status).
+
+Runs 25 and 26: three fixes tried, and a route that got worse
+==============================================================
+
+Three changes were made for items that run 24 left open:
+
+* ``rtl``: a canonicalize hook (``flow/lim_top/synth_keep.tcl``) keeps the
+  link receiver's two-bit frame state from being re-encoded as one-hot,
+  and keeps ``cfg_target`` and ``engine_target`` from being merged. On a
+  synthesized top (the check run with ``--only rtl`` on ``1_synth.odb``)
+  the comparison then found 73 differing registers (crossbar station 3)
+  and 3 tile ``rst_n`` inputs, against 1,161 and 19 on run 22's routed
+  top. The hook stops synthesis if a selection matches nothing; it did so
+  once, on a selection whose spaces Tcl had kept inside one argument.
+* ``parasitics``: run 22's routed top has no wire at all on ``link_rx_p``
+  and ``link_rx_n`` (``getWire`` gives NULL): the PHY stood at the die's
+  edge, its ``rx_p`` and ``rx_n`` pins exactly under the ports, so the
+  router had nothing to join and extraction wrote no net. The PHY was
+  moved to the core's edge (x = 1.08 um), which moves the tiles 0.864 um
+  east; the bump feed points came out unchanged.
+* shift hold: the flow repaired hold in func only, where ``link_clk`` and
+  ``clk`` are crossings. A stage after the tree read the shift SDC alone
+  and repaired hold: ``shift hold before repair: 741 endpoints below
+  zero, worst -176.9 ps``, ``Inserted 1309 hold buffers``, none below zero
+  after.
+
+Run 25 took these on the working build through the clock tree (the figures
+above). Run 26 was ``make signoff`` from a clean checkout of ``b3bb3e9``
+with all three, started 12:33 UTC. The tile passed sign-off as before; the
+top's global route ended with ``Total 4277120 1422250 33.25% 18 / 16 /
+6607`` (run 24: 1,214 of overflow, 27.26% usage), and its detailed route
+reported ``Number of violations = 28044`` and ``25846`` after passes 3
+and 4 (run 24: 2,944 after pass 5). It was stopped in pass 5, at 14:40.
+
+Run 26's 4_cts.odb holds 2,764 hold buffers, about 1,000 more than run
+24's repair alone, most of them south and west of the PHY among the reset,
+scan and link logic. Which change raised the spine's overflow is not found:
+the buffers, the PHY's move or both. The PHY's move and the shift hold stage
+were taken out of the flow again (``1a20603``, ``d0108a0``); the synthesis
+hook stays, untried through routing. Each of the two needs a run of its own.

@@ -287,3 +287,26 @@ this file.
        88 LVS shorts
      - top 23,226 cells after synthesis, 4,065.7 um2 of top cells
      - ``19-clean-release.rst``
+   * - 25
+     - top
+     - clock tree on the working build with the synthesis hook, the PHY at
+       the core's edge and the shift hold stage
+     - shift +1,472.9 (placement estimates)
+     -
+     - func +9.2; shift -176.9 before the stage, 0 after 1,309 buffers
+     - not run
+     - not run
+     -
+     - ``19-clean-release.rst``
+   * - 26
+     - both
+     - ``make signoff`` from a clean checkout of ``b3bb3e9`` (the three
+       changes of run 25): tile ``SIGNOFF PASS``; top stopped in detailed
+       route pass 5; PHY move and shift stage taken out again
+     - not timed after the tree
+     -
+     - func +9.2 at the tree
+     - top 6,607
+     - 25,846 router violations after pass 4
+     - 2,764 hold buffers at the tree
+     - ``19-clean-release.rst``

@@ -31,6 +31,12 @@ figures equal run 23's (`e36bf9b`) in every row below:
   top 16 of 16), four-state simulation, utilization, channels, SLVT share,
   gather round trip and VDDA drop pass; flat timing fails and is pending.
 
+Since `ec998da` the top's synthesis keeps the link's state encoding and two
+registers apart (`flow/lim_top/synth_keep.tcl`, for `rtl`); that change has
+not been through `make signoff`. Two more changes, tried with it in run 26,
+made the top's route far worse and were taken out again (record
+`runs/19-clean-release.rst`).
+
 ![top after six detailed-route passes, runs 23 and 24 (the same picture), M1 to M7](doc/images/lim_top_6_final.png)
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
@@ -187,14 +193,20 @@ Open:
   (against its 10 ps margin) with 546 buffers, on that route's
   extracted parasitics and before any rerouting;
 * `rtl` (run 24): 1,161 of 4,569 registers' next states differ from the
-  RTL, most of them link FIFO entries and `link_rx` registers, and 19 tile
-  inputs are unmatched. The final netlist has `u_link_rx.state[2]` and
-  `[3]`, which the RTL has not, so synthesis likely recoded the link's
-  state machine; gate-level simulation and the synthesis equivalence pass,
-  but the cause is not proved;
-* `link_rx_p` and `link_rx_n`, the ports' nets to the PHY's analog inputs,
-  have no complete parasitics at sign-off and in flat timing; not
-  diagnosed;
+  RTL, and 19 tile inputs are unmatched. Yosys re-encoded `u_link_rx.state`
+  as one-hot and merged `cfg_target` with `engine_target`; with both kept
+  (`synth_keep.tcl`, since run 24) the check on a synthesized top finds 73
+  registers of crossbar station 3 and 3 tile `rst_n` inputs (the four tile
+  reset registers are still merged). Not yet run on a routed top;
+* `link_rx_p` and `link_rx_n` have no parasitics because they have no wire:
+  the PHY's `rx_p` and `rx_n` pins lie exactly under the ports at the die's
+  edge. Moving the PHY to the core's edge gives each a wire, but was taken
+  out again with run 26 (see the next item);
+* hold in shift mode: the flow repairs hold in func only. A stage that
+  repaired it in shift after the tree (1,309 buffers, run 25) went into run
+  26 with the PHY's move, and that run's global route ended with 6,607 of
+  overflow against 1,214; which change caused it is not found, and both are
+  out of the flow;
 * flat timing (run 24) misses at the tile ports in all four placements:
   setup -209.6 ps (NE) and hold -88.5 ps (NW);
 * the zero-delay shift simulation cannot see a hold race in a chain: it
