@@ -58,3 +58,7 @@ max = 360
 [[goal]]
 figure = "bench_capture_to_probe_spread"   # FIGURE capture_to_probe_spread: largest minus smallest over the steps of the run
 max = 0
+
+[[goal]]
+figure = "die_area_um2"           # four tiles at 53%, 10 um channel and spine, PHY with its 8 um keep-out: about 307.7 x 246.0 um
+max = 76000
