@@ -113,24 +113,84 @@ link down.
 Mutants and coverage
 --------------------
 
-The bench catches 29 of 30 mutants over all modules and 19 of 20 in control
-logic at the top (draw of commit ``9e724c1``, with the ``link_up`` run), and
-29 of 30 and 16 of 20 in the tile. It covers 98.8% of
-the lines and 97.1% of the branches of the whole RTL, and all of the tile's.
-The survivors of the last draw, and why no test catches them:
+The mutant check at commit ``e4abbdd`` (the default draw) catches 29 of 30
+mutants over all modules and 19 of 20 in control logic at the top, and 29 of
+30 and 16 of 20 in the tile. At the top the tool set one mutant of each draw
+aside and proved one more in control logic equivalent, and in the tile it
+proved one of each draw equivalent. The bench covers 98.8% of the lines and 97.1% of the
+branches of the whole RTL, and all of the tile's.
 
-* A lane that writes in every clocked cycle (top): the extra writes go to a
-  bank that the lane does not own, so no bank takes them.
-* The lane's control pipeline not cleared by reset (top and tile): ops in
-  flight finish after a core reset, which the interface allows, since a cut
-  step may leave memories partly updated.
-* The probe's even-slot register loading on odd slots too (top, earlier
-  draw; set aside by the tool in the latest): it is loaded again before it
-  is used.
-* A flush held high, or a held close finished a cycle after the flush
-  (tile): the write-back still lands inside the drain.
-* A probe read or a serve read in a cycle that the top never samples (tile):
-  the interface leaves those values unspecified.
+Seven mutants survive. The bench sees only the top's ports, and we found no
+input that the interface allows for which any of the seven changes a top
+port, so no check written from the interface can catch them here. The tile's
+mutants stand in all four tiles. We traced each one through the RTL, as
+below, and also ran the unmutated and mutated designs on scripts written by
+hand for the purpose: a held close left for the flush and probed in the
+first probe slot, and steps cut by core resets at 30 offsets across all
+phases, then read back through the probes. The probe words were the same
+word for word, also for core resets of 1 to 6 cycles, shorter than the
+interface allows. Those scripts are not kept, since the state that a cut
+step leaves is not specified.
+
+Tile:
+
+* ``rtl/lim_tile.sv:57``, ``flush_q`` stuck at 1. Every entry of the lane's
+  control pipeline then carries the flush bit, and the lane clock never
+  stops. The sequencer issues the node slots of a phase back to back and the
+  flush in the next cycle, so a held close already meets a slot or the flush
+  in every cycle in which one can be held. The extra lane clocks reload
+  registers that have settled to the same values. A node phase with a gap
+  between two slots, which only a bench on the tile's own pins can give,
+  would finish the held close early.
+* ``rtl/lim_lane.sv:288``, the flush bit inverted in the lane's ``slot``.
+  The close held over the last node slot finishes one cycle after the
+  flush. With the flush in the tile's port register at edge m, its
+  write-back lands at m+17 in place of m+16, and the first probe read of
+  the step latches its bank at m+18, so it still reads the new value.
+  Nothing else reads a node bank in between.
+* ``rtl/lim_lane.sv:133``, the last stage of the control pipeline not
+  cleared at the first edge of a tile reset (it takes the stage before it,
+  which is cleared then). The stale entry reaches only the node
+  accumulators and the held close register, which the next step's start and
+  the next hold load again before use, and the operand valid bit, which the
+  reset clears. The tile reset lasts at least the 24 cycles of ``rst_n``,
+  and the lane is clocked through it.
+* ``rtl/lim_tile.sv:321``, ``probe_read`` stuck at 1. ``prb_rsp_data``
+  then reloads in every cycle. The top takes a probe answer from the tile's
+  pins in the one cycle after the load that its request causes (request at
+  edge m, load at m+3, sample at m+4), so a reload at m+4 changes nothing it
+  takes. The interface does not say that the port holds its data.
+* ``rtl/lim_tile.sv:345``, ``srv_req_valid[0]`` stuck at 1 in the branch
+  serve of bank 0. Branch bank 0 is then read, and ``srv_rsp_data[23:0]``
+  loaded, in every cycle of the node phase and of the idle time after it.
+  The crossbar selects a bank's serve data only in the cycle after the load
+  for a granted request, probe and local reads come first in the bank's read
+  mux, and the interface leaves the port's data unspecified without a
+  valid request.
+
+Top:
+
+* ``rtl/lim_lane.sv:434``, ``write_valid`` of lane 1 in ``u_tile_nw`` stuck
+  at 1 outside reset, so the lane writes in every cycle. In a cycle without
+  a result the write-back registers hold bank 0, because the multiplier work
+  is all zero when nothing is selected, and the tile takes writes to bank 0
+  from lane 0 alone. The lane clock runs for the edge of the last real write
+  and one more, which load bank 0 again, and it runs through reset, which
+  fills the pipeline with zero work.
+* ``rtl/lim_lane.sv:133``, stage 9 of the control pipeline of lane 0 in
+  ``u_tile_ne`` not cleared at the first edge of a reset. The stale entry
+  loads only the lane's node, branch and coefficient data registers, which
+  every close or branch op loads again one stage before it uses them, and
+  stage 10 is cleared on the next edge.
+
+A bench on the tile's own pins could catch the first two with checks from
+the tile interface (a node phase with a gap, and a probe read timed against
+the flush write-back). The probe and serve mutants change data in cycles
+that the tile interface leaves open. By the RTL, the three mutants about
+reset could change a port only after a tile reset of a few cycles, which
+the top never gives (our runs with 1 to 6 cycles showed nothing). Such a
+bench would need runs of its own beyond the twelve, so we have not added
+one.
 
 The two compiler tests of ``tests/test_model.py`` that fail (the
 full-capacity circuit and a 1,024-node radial network) are kept as expected

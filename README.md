@@ -77,8 +77,8 @@ same figures in every row.
 | PHY views | the sheet | checked by `make phy-check` (fails on a late-launch view) | CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 24 |
 | top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,226 after synthesis | run 24 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run 24 |
-| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | run 24 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `e4abbdd` |
+| mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | mutant check at commit `e4abbdd` |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | run 24, and CI |
 | coverage, tile | 90% lines and branches | 100%, 100% | run 24, and CI |
 | tile port budgets, flat timing | hold and setup in all four placements | fails: setup -209.6 ps (NE), hold -88.5 ps (NW) at the tile ports; every session also stops on two analog nets without parasitics | `make flat-timing`, run 24 |
@@ -220,12 +220,17 @@ Open:
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
   (`model/lim_lattice.py`);
-* surviving mutants in run 24, above the bars but without a better test
-  yet: tile `rtl/lim_tile.sv:57` (`flush_q` stuck at 1), `:321`
-  (`probe_read` stuck at 1), `:345` (`srv_req_valid[0]` stuck at 1) and
-  `rtl/lim_lane.sv:133` (`control` shift stuck at 1); top
-  `rtl/lim_lane.sv:434` (`result_valid[14]` stuck at 1) and `:133`
-  (`u_tile_ne.reset` stuck at 0).
+* surviving mutants in the mutant check at commit `e4abbdd`, above the
+  bars: tile `rtl/lim_tile.sv:57` (`flush_q` stuck at 1), `:321`
+  (`probe_read` stuck at 1), `:345` (`srv_req_valid[0]` stuck at 1),
+  `rtl/lim_lane.sv:133` (the last control stage kept through the first
+  reset edge) and `:288` (flush bit inverted in `slot`); top
+  `rtl/lim_lane.sv:434` (`write_valid` of `u_tile_nw` lane 1 stuck at 1)
+  and `:133` (`u_tile_ne.reset` stuck at 0 in control stage 9). None of
+  them changes a top port under inputs that the interface allows, so the
+  top's bench cannot catch them; two of the tile's would need a bench on the
+  tile's own pins, with runs beyond the twelve. The reasons are in
+  `doc/verification.rst`.
 
 The SRAM views of the kit are typical only, so every timing figure through a
 memory is an estimate with a 10% derate.
