@@ -72,3 +72,9 @@ output_pct = [0, 60]
 [[timing.port]]
 name = ["scan_en", "scan_mode", "scan_in"]
 input_pct = [0, 50]
+
+# BENCH ON THE TILE PINS
+[[extra_bench]]
+top = "lim_tile_pins_tb"
+files = ["tests/tile/lim_tile_pins_tb.sv"]
+plusargs = ["+test=gap", "+test=flush"]
