@@ -5,7 +5,8 @@ The top-level testbench (``tb/lim_tb.sv``) is self-checking against the
 reference model (``model/``). It drives the PHY's behavioural model with
 link words, pulses ``step_trigger`` and compares every probe word and status
 with what the model predicts. The tile is tested where it stands, inside the
-top's bench, at instance ``dut.u_tile_nw``.
+top's bench, at instance ``dut.u_tile_nw``, and by a small bench on its own
+pins for what the top never drives.
 
 Reference model
 ---------------
@@ -110,44 +111,85 @@ differential pair, and the PHY model asserts ``rx_locked`` only while the two
 pins are complementary. A stuck or inverted serial pin therefore keeps the
 link down.
 
+Tile bench
+----------
+
+``tests/tile/lim_tile_pins_tb.sv`` drives ``lim_tile`` by its pins alone and
+checks only what the tile interface gives. Its nodes have no branches (one
+gather with valid clear and last set), so the gather data is tied to zero,
+as the top answers such a request, and no serve request is sent. A node's
+new V is then alpha * V, rounded and saturated, which the bench computes.
+The tile reset is held for 24 cycles, as long as the top's copy of
+``rst_n`` lasts at the least.
+
+=====  ==========================================================================
+run    what it shows
+=====  ==========================================================================
+gap    a close held over a cycle without a slot is still held at the next slot,
+       so a double close there drops its port 1 node, which keeps its V, with
+       one ``sts_sched_error`` pulse. Each lane does this once, in different
+       cycles, and all 16 nodes are read back
+flush  with the flush at edge m, the close that it finishes is in its bank for
+       a probe sampled at m+16, and slot 0's own close for one at m+15
+=====  ==========================================================================
+
+The checks rest on three readings of the tile interface. A held close is
+finished by the next slot or by the flush, so a cycle with neither leaves it
+held. The flush finishes the held close as a slot issued at its edge would,
+so the write-back is at m+16. A probe request enters its port register at
+edge p, so its bank is read after edge p and sees every write-back up to
+edge p.
+
+The tile's coverage and mutant checks run this bench beside the top's
+(``[[extra_bench]]`` in ``signoff/lim_tile.toml``). At a release the top's
+bench binds alone. ``sh tests/unit/run.sh`` runs it on the RTL and on two
+damaged copies, made by the sed scripts in ``tests/cases/tile_pins``, which
+must fail: ``flush_q`` stuck at 1 fails ``gap``, and the flush bit inverted
+in the ``slot`` of lane 0 fails both runs.
+
 Mutants and coverage
 --------------------
 
-The mutant check at commit ``e4abbdd`` (the default draw) catches 29 of 30
-mutants over all modules and 19 of 20 in control logic at the top, and 29 of
-30 and 16 of 20 in the tile. At the top the tool set one mutant of each draw
-aside and proved one more in control logic equivalent, and in the tile it
-proved one of each draw equivalent. The bench covers 98.8% of the lines and 97.1% of the
-branches of the whole RTL, and all of the tile's.
+The mutant check at commit ``92a15c7`` (the default draw, the same as at
+``e4abbdd``) catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic at the top, and 30 of 30 and 17 of 20 in the tile. By the
+top's bench alone, which is what binds at a release, the tile has 29 of 30
+and 16 of 20. At the top the tool set one mutant of each draw aside and
+proved one more in control logic equivalent, and in the tile it proved one
+of each draw equivalent. The bench covers 98.8% of the lines and 97.1% of
+the branches of the whole RTL, and all of the tile's, by the top's bench
+alone.
 
-Seven mutants survive. The bench sees only the top's ports, and we found no
-input that the interface allows for which any of the seven changes a top
-port, so no check written from the interface can catch them here. The tile's
-mutants stand in all four tiles. We traced each one through the RTL, as
-below, and also ran the unmutated and mutated designs on scripts written by
-hand for the purpose: a held close left for the flush and probed in the
-first probe slot, and steps cut by core resets at 30 offsets across all
-phases, then read back through the probes. The probe words were the same
-word for word, also for core resets of 1 to 6 cycles, shorter than the
-interface allows. Those scripts are not kept, since the state that a cut
-step leaves is not specified.
+The tile bench catches two mutants that the top's bench cannot see, both in
+run ``gap``:
+
+* ``rtl/lim_tile.sv:57``, ``flush_q`` stuck at 1. Every entry of the lane's
+  control pipeline then carries the flush bit, so a held close finishes in
+  the next cycle, slot or not. The top's sequencer issues the node slots of
+  a phase back to back and the flush right after them, so a held close
+  always meets a slot or the flush there. Over the gap of run ``gap`` the
+  held close finishes early, the next double close is no longer dropped and
+  ``sts_sched_error`` stays low.
+* ``rtl/lim_lane.sv:288``, the flush bit inverted in the ``slot`` of lane 0.
+  The flush cycle no longer counts as a slot and an empty cycle does. Lane
+  0 then finishes its held close in the gap of run ``gap``, as above. Run
+  ``flush`` catches it too: the close held for the flush writes back at
+  m+17, so the probe sampled at m+16 reads the old V. The top's first probe
+  read latches its bank at m+18 and still reads the new one.
+
+Five mutants survive. The top's bench sees only the top's ports, and we
+found no input that the interface allows for which any of the five changes
+a top port. The tile's mutants stand in all four tiles. We traced each one
+through the RTL, as below, and also ran the unmutated and mutated designs on
+scripts written by hand for the purpose: a held close left for the flush and
+probed in the first probe slot, and steps cut by core resets at 30 offsets
+across all phases, then read back through the probes. The probe words were
+the same word for word, also for core resets of 1 to 6 cycles, shorter than
+the interface allows. Those scripts are not kept, since the state that a
+cut step leaves is not specified.
 
 Tile:
 
-* ``rtl/lim_tile.sv:57``, ``flush_q`` stuck at 1. Every entry of the lane's
-  control pipeline then carries the flush bit, and the lane clock never
-  stops. The sequencer issues the node slots of a phase back to back and the
-  flush in the next cycle, so a held close already meets a slot or the flush
-  in every cycle in which one can be held. The extra lane clocks reload
-  registers that have settled to the same values. A node phase with a gap
-  between two slots, which only a bench on the tile's own pins can give,
-  would finish the held close early.
-* ``rtl/lim_lane.sv:288``, the flush bit inverted in the lane's ``slot``.
-  The close held over the last node slot finishes one cycle after the
-  flush. With the flush in the tile's port register at edge m, its
-  write-back lands at m+17 in place of m+16, and the first probe read of
-  the step latches its bank at m+18, so it still reads the new value.
-  Nothing else reads a node bank in between.
 * ``rtl/lim_lane.sv:133``, the last stage of the control pipeline not
   cleared at the first edge of a tile reset (it takes the stage before it,
   which is cleared then). The stale entry reaches only the node
@@ -183,14 +225,12 @@ Top:
   every close or branch op loads again one stage before it uses them, and
   stage 10 is cleared on the next edge.
 
-A bench on the tile's own pins could catch the first two with checks from
-the tile interface (a node phase with a gap, and a probe read timed against
-the flush write-back). The probe and serve mutants change data in cycles
-that the tile interface leaves open. By the RTL, the three mutants about
-reset could change a port only after a tile reset of a few cycles, which
-the top never gives (our runs with 1 to 6 cycles showed nothing). Such a
-bench would need runs of its own beyond the twelve, so we have not added
-one.
+The tile bench cannot catch the three tile survivors either. The probe and
+serve mutants change data only in cycles that the tile interface leaves
+open. By the RTL, the three mutants about reset could change a port only
+after a tile reset of a few cycles (our runs with 1 to 6 cycles showed
+nothing), and the tile's reset is the top's copy of ``rst_n``, which lasts
+at least 24 cycles.
 
 The two compiler tests of ``tests/test_model.py`` that fail (the
 full-capacity circuit and a 1,024-node radial network) are kept as expected
