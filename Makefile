@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 TILE_PLACED_NETLIST = build/lim_tile/placed.v
 
