@@ -258,6 +258,54 @@ foreach tile $tiles {
 }
 progress boundaries
 
+# PORT GROUPS
+# The worst path through each group of a tile's pins, and its arrival where
+# it crosses the tile's edge: at the first cell inside on the way in, at the
+# last one on the way out. The tile budget table is written from these.
+set port_groups {
+  reset rst_n
+  sequencer seq_*
+  gather_request gth_req_*
+  gather_response gth_rsp_data*
+  serve_request srv_req_*
+  serve_response srv_rsp_data*
+  configuration cfg_*
+  gate_vector gate_*
+  probe_request prb_req_*
+  probe_response prb_rsp_data*
+  status sts_*
+  scan_enable scan_en
+  scan_input scan_in*
+  scan_output scan_out*
+}
+set groups [open $out/${name}_groups.txt.new w]
+foreach tile $tiles {
+  foreach {group pattern} $port_groups {
+    set pins [get_pins $tile/$pattern]
+    if {![llength $pins]} {
+      error "flat_timing: no pin $tile/$pattern"
+    }
+    set direction [get_property [lindex $pins 0] direction]
+    set paths [find_timing_paths -through $pins -path_delay $delay_type -group_path_count 1 \
+                 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      puts $groups "$tile.$group = $direction unconstrained"
+      continue
+    }
+    set path [lindex $paths 0]
+    set inside [lmap point [get_property $path points] {
+      expr {[string first $tile/ [get_full_name [get_property $point pin]]] == 0 ? $point : [continue]}
+    }]
+    set edge [lindex $inside [expr {$direction eq "input" ? 0 : "end"}]]
+    puts $groups [format "%s.%s = %s slack %.1f edge_arrival %.1f edge_pin %s start %s end %s" $tile $group \
+      $direction [get_property $path slack] [get_property $edge arrival] [get_full_name [get_property $edge pin]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $groups
+file rename -force $out/${name}_groups.txt.new $out/${name}_groups.txt
+progress groups
+
 # SUMMARY
 set summary [open $out/$name.txt.new w]
 puts $summary "mode = $mode"

@@ -216,3 +216,32 @@ handoff-check-damaged:
 	grep -E '^CHECK handoff_gds FAIL: .*lim_tile.gds has 1 labels that .*lim_tile.lef has no pin for' $(HANDOFF_DAMAGED)/missing_pin.log
 	$(call handoff_damaged,dropped_net,lim_tile/lim_tile_ss.spef,tile_func,^CHECK handoff_tile_func FAIL: ss: 1 loaded nets without parasitics)
 	$(call handoff_damaged,unmatched_sdc,lim_tile/lim_tile_shift.sdc,tile_shift,^CHECK handoff_tile_shift FAIL: [0-9]+ unmatched objects$(HANDOFF_COMMA) first: .*u_no_such_cell/D)
+
+# TILE BUDGETS
+# doc/tile_budgets.rst is written from flat timing reports with the port
+# group figures. TILE_BUDGET_SOURCE names the run that gave them. A reference
+# folder of an earlier flat timing run of the same databases is checked
+# against them, tile by tile.
+TILE_BUDGET_FLAT ?= $(HANDOFF_FLAT)
+TILE_BUDGET_SOURCE ?=
+TILE_BUDGET_REFERENCE ?=
+TILE_BUDGET_REFERENCE_SOURCE ?=
+
+.PHONY: tile-budgets tile-budget-timing
+
+tile-budgets:
+	test -n "$(TILE_BUDGET_SOURCE)" || { echo "tile-budgets: TILE_BUDGET_SOURCE must name the run"; exit 1; }
+	python3 $(HANDOFF_ROOT)/flow/handoff/tile_budgets.py --sdc $(HANDOFF_ROOT)/constraints/lim_tile.sdc \
+	  --config $(HANDOFF_ROOT)/signoff/lim_tile.toml --flat $(TILE_BUDGET_FLAT) --source "$(TILE_BUDGET_SOURCE)" \
+	  $(if $(TILE_BUDGET_REFERENCE),--reference $(TILE_BUDGET_REFERENCE) --reference-source "$(TILE_BUDGET_REFERENCE_SOURCE)") \
+	  --out $(HANDOFF_ROOT)/doc/tile_budgets.rst
+
+# Flat timing again on the build folder's databases, into a folder of its
+# own. The run fails where the budgets are missed, so its verdict is left to
+# its log, and only its reports are required.
+tile-budget-timing:
+	mkdir -p $(HANDOFF)/budgets
+	-FLAT_OUT=$(HANDOFF)/budgets/flat $(HANDOFF_ROOT)/flow/flat_timing.sh > $(HANDOFF)/budgets/flat_timing.log 2>&1
+	for session in $(HANDOFF_FLAT_SESSIONS); do \
+	  test -s $(HANDOFF)/budgets/flat/$${session}_groups.txt || { echo "tile-budget-timing: no $${session}_groups.txt"; exit 1; }; \
+	done
