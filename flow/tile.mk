@@ -35,7 +35,7 @@ TILE_SECTIONS_synth     = SETUP SYNTHESIS
 TILE_SECTIONS_floorplan = FLOORPLAN
 TILE_SECTIONS_place     = PLACEMENT
 TILE_SECTIONS_cts       = CLOCK TREE REPAIR
-TILE_SECTIONS_grt       = REPAIR
+TILE_SECTIONS_grt       = REPAIR GLOBAL ROUTE
 
 $(TILE_BUILD)/settings/%.mk: $(TILE_FLOW)/config.mk
 	@mkdir -p $(@D)
@@ -63,7 +63,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/settings/ct
                            $(TILE_FLOW)/clock_tree.tcl $(TILE_FLOW)/clock_repair.tcl
 	$(TILE_ORFS) do-cts
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/settings/grt.mk
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/settings/grt.mk \
+                             $(TILE_FLOW)/spine_band.tcl $(TILE_ROOT)/flow/lim_top/tile_band.tcl
 	$(TILE_ORFS) do-5_1_grt
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb

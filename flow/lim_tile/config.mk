@@ -89,5 +89,9 @@ export SKIP_REPORT_METRICS = 1
 # over the 320 ps slew limit that repair had just met, so repair aims lower.
 export SLEW_MARGIN = 15
 
+# GLOBAL ROUTE
+# The tile leaves M5 along its spine edge to the top (spine_band.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/spine_band.tcl
+
 # REPORTS
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

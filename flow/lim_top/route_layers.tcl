@@ -18,19 +18,31 @@ set_global_routing_layer_adjustment M7 0.0
 
 # TILE INTERIORS
 # The tiles' routing view keeps its M5 obstructions only in the bands along
-# their long edges (tile_abstract.tcl says why). M5 over the rest of each
-# tile is blocked here, before the first route, and the blockage stays in
-# the database for detailed routing.
+# their long edges (tile_abstract.tcl says why), and the tile routes no signal
+# on M5 in the band along its spine edge. M5 over the rest of each tile is
+# blocked here, before the first route, and the blockage stays in the
+# database for detailed routing.
 source [file join [file dirname [info script]] tile_band.tcl]
 set m5 [[ord::get_db_tech] findLayer M5]
-set band [ord::microns_to_dbu $tile_m5_band]
+set far_band [ord::microns_to_dbu $tile_m5_band]
+set spine_band [ord::microns_to_dbu $tile_spine_band]
 set blocked 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "lim_tile"} {
     continue
   }
   set box [$inst getBBox]
-  set wanted [list [$box xMin] [expr {[$box yMin] + $band}] [$box xMax] [expr {[$box yMax] - $band}]]
+  switch [$inst getOrient] {
+    R0 {
+      set wanted [list [$box xMin] [expr {[$box yMin] + $spine_band}] [$box xMax] [expr {[$box yMax] - $far_band}]]
+    }
+    MX {
+      set wanted [list [$box xMin] [expr {[$box yMin] + $far_band}] [$box xMax] [expr {[$box yMax] - $spine_band}]]
+    }
+    default {
+      utl::error FLW 986 "tile [$inst getName] is placed [$inst getOrient], not R0 or MX"
+    }
+  }
   set present 0
   foreach obstruction [[ord::get_db_block] getObstructions] {
     set b [$obstruction getBBox]
@@ -46,7 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$blocked != 4} {
   utl::error FLW 982 "expected four tiles to block on M5, found $blocked"
 }
-utl::info FLW 983 "M5 blocked over the interiors of $blocked tiles"
+utl::info FLW 983 "M5 blocked over the interiors of $blocked tiles, short of the $tile_spine_band um spine band"
 
 # With the route congested, FastRoute gives up one clock net's double-spaced
 # rule at a time and starts its passes again, a round each. The rules are

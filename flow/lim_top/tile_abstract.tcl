@@ -58,58 +58,16 @@ write_abstract_lef -bloat_occupied_layers $out/lim_tile.lef
 # The abstract's own blockages stop at the core's edge and cover the M5 pins,
 # and they leave out whatever layer is still empty before routing. They are
 # replaced by M1 to M4 over the whole tile, and M5 over the whole tile but
-# for a margin around every pin, signal and supply alike. The margin is the
-# kit's M5 spacing to a shape wider than 0.025 um, which the obstruction is.
+# for a margin around every pin, signal and supply alike, and for the band
+# along the spine edge that the tile leaves to the top (tile_band.tcl).
+source [file join [file dirname [info script]] tile_band.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
-set margin 0.072
-set holes {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "M5"} {
-        utl::error FLW 951 "tile pin [$bterm getName] is on [[$box getTechLayer] getName], not M5"
-      }
-      lappend holes [list [expr {max(0.0, [ord::dbu_to_microns [$box xMin]] - $margin)}] \
-                          [expr {min($width, [ord::dbu_to_microns [$box xMax]] + $margin)}] \
-                          [expr {max(0.0, [ord::dbu_to_microns [$box yMin]] - $margin)}] \
-                          [expr {min($height, [ord::dbu_to_microns [$box yMax]] + $margin)}]]
-    }
-  }
-}
-
-# A VDD strap and its VSS neighbour share one hole.
-set merged {}
-foreach hole [lsort -real -index 0 $holes] {
-  lassign [lindex $merged end] left right bottom top
-  if {[llength $merged] && [lindex $hole 0] < $right} {
-    lset merged end [list $left [expr {max($right, [lindex $hole 1])}] \
-                          [expr {min($bottom, [lindex $hole 2])}] [expr {max($top, [lindex $hole 3])}]]
-  } else {
-    lappend merged $hole
-  }
-}
-
-set obstructions {}
-set x 0.0
-foreach hole $merged {
-  lassign $hole left right bottom top
-  if {$left > $x} {
-    lappend obstructions [list $x 0.0 $left $height]
-  }
-  if {$bottom > 0.0} {
-    lappend obstructions [list $left 0.0 $right $bottom]
-  }
-  if {$top < $height} {
-    lappend obstructions [list $left $top $right $height]
-  }
-  set x $right
-}
-if {$x < $width} {
-  lappend obstructions [list $x 0.0 $width $height]
-}
+set obstructions [tile_m5_free_of_pins $block $tile_spine_band $height]
+lappend obstructions {*}[tile_pin_access_rects $block $tile_pin_access]
+set holes [llength [$block getBTerms]]
 
 set text "  OBS\n"
 foreach layer {M1 M2 M3 M4} {
@@ -130,7 +88,7 @@ if {![regsub {  OBS\n.*?\n  END\nEND lim_tile} $lef $text lef]} {
 set file [open $out/lim_tile.lef w]
 puts -nonewline $file $lef
 close $file
-utl::info FLW 954 "tile LEF: [llength $holes] pin shapes, [llength $obstructions] M5 obstructions"
+utl::info FLW 954 "tile LEF: $holes pins, [llength $obstructions] M5 obstructions above the ${tile_spine_band} um spine band"
 
 # ROUTING VIEW
 # The global router halves M6 over every M5 obstruction of a macro that is
@@ -142,7 +100,6 @@ utl::info FLW 954 "tile LEF: [llength $holes] pin shapes, [llength $obstructions
 # long edges; the top's floorplan blocks M5 over the rest of each tile with a
 # routing blockage of its own, which the router honours without the halving.
 # This LEF stays the tile's view for sign-off.
-source [file join [file dirname [info script]] tile_band.tcl]
 set route_text "  OBS\n"
 foreach layer {M1 M2 M3 M4} {
   append route_text [format "    LAYER %s ;\n      RECT 0.000 0.000 %.3f %.3f ;\n" $layer $width $height]

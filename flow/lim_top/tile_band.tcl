@@ -3,3 +3,97 @@
 # the top stands in for them (tile_abstract.tcl, floorplan.tcl). It holds the
 # signal pins (0.312 um deep) and the ends of the supply straps (0.999 um).
 set tile_m5_band 1.0
+
+# The tile routes no signal on M5 within this distance of its spine edge, and
+# leaves that M5 to the top. The crossbar's spine nets climb there onto the M6
+# over the tile, which M7 alone could not serve: the global route of run 24
+# used 255 to 301 of the 274 free M7 tracks in every 20 um of x between 120
+# and 200 um across both tile edges. The band gives the climbs M5 as well.
+set tile_spine_band 20.0
+
+# The tile's router reaches a signal pin through an M5 landing that stands up
+# to 0.08 um above the pin (seen as shorts with a blockage that ended
+# 0.072 um above it), so a pin keeps its M5 up to this height.
+set tile_pin_access 0.6
+
+# M5 over the tile with room left for each pin, signal and supply alike, as
+# rectangles from y_low to y_high in the tile's own frame. A signal pin's room
+# reaches up to access. The margin is the kit's M5 spacing to a shape wider
+# than 0.025 um.
+proc tile_m5_free_of_pins {block y_low y_high {access 0.0}} {
+  set die [$block getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set margin 0.072
+  set holes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          utl::error FLW 951 "tile pin [$bterm getName] is on [[$box getTechLayer] getName], not M5"
+        }
+        set top [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+          set top [expr {max($top, $access)}]
+        }
+        lappend holes [list [expr {max(0.0, [ord::dbu_to_microns [$box xMin]] - $margin)}] \
+                            [expr {min($width, [ord::dbu_to_microns [$box xMax]] + $margin)}] \
+                            [expr {max($y_low, [ord::dbu_to_microns [$box yMin]] - $margin)}] \
+                            [expr {min($y_high, $top)}]]
+      }
+    }
+  }
+
+  # A VDD strap and its VSS neighbour share one hole.
+  set merged {}
+  foreach hole [lsort -real -index 0 $holes] {
+    lassign [lindex $merged end] left right bottom top
+    if {[llength $merged] && [lindex $hole 0] < $right} {
+      lset merged end [list $left [expr {max($right, [lindex $hole 1])}] \
+                            [expr {min($bottom, [lindex $hole 2])}] [expr {max($top, [lindex $hole 3])}]]
+    } else {
+      lappend merged $hole
+    }
+  }
+
+  set rects {}
+  set x 0.0
+  foreach hole $merged {
+    lassign $hole left right bottom top
+    if {$bottom >= $y_high || $top <= $y_low} {
+      continue
+    }
+    if {$left > $x} {
+      lappend rects [list $x $y_low $left $y_high]
+    }
+    if {$bottom > $y_low} {
+      lappend rects [list $left $y_low $right $bottom]
+    }
+    if {$top < $y_high} {
+      lappend rects [list $left $top $right $y_high]
+    }
+    set x $right
+  }
+  if {$x < $width} {
+    lappend rects [list $x $y_low $width $y_high]
+  }
+  return $rects
+}
+
+# Room above each signal pin where the tile may land its own M5, which the
+# top's router must treat as taken.
+proc tile_pin_access_rects {block access} {
+  set margin 0.072
+  set rects {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend rects [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] [ord::dbu_to_microns [$box yMax]] \
+                            [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] $access]
+      }
+    }
+  }
+  return $rects
+}
