@@ -88,8 +88,12 @@ set channel_right $east_x
 
 # PHY
 # Against the west edge and centred on the spine. Its y stays on the M4 track
-# grid, so its pins line up with the top's tracks.
-set phy_x 0.0
+# grid, so its pins line up with the top's tracks. It stands 0.3 um in from
+# the die's edge, so that link_rx_p and link_rx_n get a short M4 wire from
+# their ports. At the edge the PHY's rx_p and rx_n lay under the ports, the
+# nets had no wire and extraction gave them no parasitics. The tiles keep
+# their place, since 0.3 um fits in the rounding of the west column.
+set phy_x 0.3
 set phy_y [snap_down [expr {$spine_centre - $phy_height / 2.0}] 0.048]
 place_macro $phy $phy_x $phy_y R0
 
@@ -99,5 +103,8 @@ set keepout_box [list 0 [expr {$phy_y - $keepout}] [expr {$phy_x + $phy_width + 
                       [expr {$phy_y + $phy_height + $keepout}]]
 set blockage [odb::dbBlockage_create $block {*}[lmap value $keepout_box {dbu $value}]]
 puts "PHY keep-out [join $keepout_box { }]"
+if {[lindex $keepout_box 2] > $west_x} {
+  utl::error FLW 914 "the PHY's keep-out reaches [lindex $keepout_box 2] um, past the west tiles at $west_x um"
+}
 
 source [file join [file dirname [info script]] pins.tcl]
