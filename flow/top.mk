@@ -99,10 +99,13 @@ $(TOP_MK_BUILD)/settings/%.mk: $(TOP_MK_CONFIG)
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+# The tree and its functional repair, then hold repair in scan shift in a
+# session of its own (shift_hold.tcl), which rewrites 4_cts.odb.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/cts.mk \
-                          $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_repair.tcl) \
+                          $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_repair.tcl shift_hold.tcl) \
                           $(TOP_MK_ROOT)/constraints/lim_top.sdc
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 # Routing runs on 12 threads, a fixed count, so that a rebuild repeats it.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk \
