@@ -6,8 +6,9 @@ TOP_MK_CONFIG := $(TOP_MK_ROOT)/flow/lim_top/config.mk
 # list, so the addition goes on the command line. SDF* and ICG* stay usable,
 # so that repair can size the scan flops and the clock gates.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
-TOP_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 12
+TOP_THREADS ?= 6
+TOP_GRT_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 10
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_MK_CONFIG) WORK_HOME=$(TOP_MK_BUILD) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -105,12 +106,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/ct
                           $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_repair.tcl shift_hold.tcl) \
                           $(TOP_MK_ROOT)/constraints/lim_top.sdc
 	$(TOP_ORFS) do-cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
-# Routing runs on 12 threads, a fixed count, so that a rebuild repeats it.
+# Each stage runs on a fixed thread count, so that a rebuild repeats it: the
+# placer's result moves with the count, and the global route's overflow with
+# the placement (runs 28 to 31 gave 646 to 5,400 on near-equal inputs).
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_BUILD)/settings/grt.mk \
                            $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,route_layers.tcl tile_band.tcl)
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_GRT_THREADS) do-5_1_grt
 
 # TOP_ROUTE_PASSES, when set, caps the detailed router's passes (its
 # default is 64; the router counts its passes from 0). With TOP_KEEP_UNROUTED=1 as well, the route is kept with
