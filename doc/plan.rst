@@ -608,6 +608,42 @@ The 2% budget is split 0.5% to the tile and 1.5% to the top, since their
 drops add. Each SRAM draws 1.5 mW. The PHY draws 15 mA from VDDA and 5 mA
 from VDD.
 
+Spine cut budget
+~~~~~~~~~~~~~~~~
+
+The crossbar's buses are a broadcast: every station reads all sixteen
+requests and all sixteen responses, so the spine between the west and east
+stations carries about 560 bus bits both ways whatever the station layout.
+We count the nets that cross each cut in the global route
+(``flow/budget/cut_budget.py``, on the route guides of ``5_1_grt.odb``,
+buffers followed through to the nets they re-drive) against the tracks of
+each horizontal layer that the supply straps leave free, after the route's
+layer adjustments. From the global route of run 24:
+
+==============================  =======  ==========================================
+cut                             nets     by bus
+==============================  =======  ==========================================
+worst spine cut, x = 177 um     511      199 response bus, 195 crossbar logic,
+                                         65 request bus, 27 clock, 16 response
+                                         selects, 9 other
+channel crossing, x = 183 um    601      254 response bus, 224 crossbar logic,
+                                         64 request bus, 41 response selects,
+                                         18 other
+link logic above the PHY,       564      414 gate vector, 45 probe,
+x = 58 um, y 178 to 246 um               43 configuration, 62 other
+==============================  =======  ==========================================
+
+Crossbar logic is the stations' own select and compare nets, with a median
+span of 6.5 um. Free horizontal tracks across the worst spine cut are 102 on
+M2, 135 on M4 and 123 on M6 in the spine, and 98 and 102 on M6 in the 8 um
+band over each tile edge, 560 in all. The rest of the nets run on M6 over
+the tiles, where 1,361 tracks a tile are free, and reach it on M7, since the
+tile owns M1 to M5. M7 is the limit. Across each tile edge beside the spine
+the route used 255 to 301 M7 tracks in every 20 um of x from 120 to 200 um,
+against 274 free, and the detailed router's last markers stand exactly
+there (runs 17 to 24). The link logic's edge has room to spare (534 of 842
+M6 tracks).
+
 Budgets
 -------
 

@@ -62,15 +62,16 @@ step tile_views make tile-abstract
 
 # TOP
 # The top's route does not converge yet (the run records give the marker
-# counts). A first full pass caps the detailed router at 6 passes and keeps
+# counts). A full pass caps the detailed router and keeps
 # the route with the markers it has left, so that the GDS and every
 # sign-off check run within a working day; the layout checks then fail on
 # the markers, and signoff/pending lists them. Run 19 went from 25,125
 # markers after pass 1 to 2,654 after pass 6 and 2,059 after pass 12.
-# TOP_ROUTE_PASSES in the environment changes the cap. The timing ECO
+# TOP_ROUTE_PASSES in the environment changes the cap; ten passes here, since
+# a pass after the sixth took 2.5 minutes and removed 4 to 6% of the markers. The timing ECO
 # (make top-eco) is left out: on a route with markers its detailed route
 # stops on a pin without access point (DRT-1231).
-TOP_ROUTE_PASSES=${TOP_ROUTE_PASSES:-6}
+TOP_ROUTE_PASSES=${TOP_ROUTE_PASSES:-10}
 step top_flow make top-gds TOP_KEEP_UNROUTED=1 TOP_ROUTE_PASSES="$TOP_ROUTE_PASSES"
 step top_signoff signoff_level lim_top
 
@@ -85,6 +86,8 @@ own slvt_share_tile make check-slvt-tile
 own slvt_share_top make check-slvt-top
 own gather_round_trip make check-gather
 own vdda_drop make check-vdda
+own phy_check make phy-check
+own handoff sh -c 'make handoff && make handoff-check'
 
 # VERDICT
 echo "pending own checks:${missed:- none}"
