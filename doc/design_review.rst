@@ -71,7 +71,10 @@ First review
        route (six passes, markers kept) one of the 2,561 markers is on a
        PHY net: a short of ``rx_data[6]`` on M6 at (58.2, 180.7) um, at the
        north-west tile's west edge, away from the PHY's pins; ``link_rx_p``
-       and ``link_rx_n`` have no complete parasitics at sign-off (open).
+       and ``link_rx_n`` had no parasitics at sign-off up to run 24, because the
+       PHY's pins lay exactly under the ports and the nets had no wire; the
+       PHY now stands 0.3 um in from the edge (run 29), and run 32 gives the
+       result.
    * - R7
      - PHY views split the launch window by corner and hid 40 ps of hold at
        SS.

@@ -310,3 +310,59 @@ this file.
      - 25,846 router violations after pass 4
      - 2,764 hold buffers at the tree
      - ``19-clean-release.rst``
+   * - 27
+     - top
+     - global route from run 24's tree with M6 and M7 derated by 0.15 and
+       0.25 (measures the shortfall, not kept)
+     - not timed
+     -
+     -
+     - top 11,991
+     - not run
+     -
+     - ``20-spine-band.rst``
+   * - 28
+     - top
+     - shift hold stage alone on run 24's tree, global route
+     - not timed
+     -
+     - shift -150.0 before the stage (179 endpoints), 0 after 559 buffers
+     - top 1,358
+     - not run
+     -
+     - ``20-spine-band.rst``
+   * - 29
+     - top
+     - PHY 0.3 um in from the west edge alone, from run 24's synthesis to
+       global route
+     - not timed
+     -
+     -
+     - top 1,800
+     - not run
+     -
+     - ``20-spine-band.rst``
+   * - 30
+     - tile
+     - route from run 24's tree with M5 left to the top within 20 um of the
+       spine edge
+     - not timed
+     -
+     -
+     - 0
+     - 0 router violations after pass 9
+     -
+     - ``20-spine-band.rst``
+   * - 31
+     - top
+     - on run 30's tile views, from synthesis: band alone (31a) to global
+       route; band, PHY at 0.3 um and shift hold (31b) to global route and
+       six detailed route passes
+     - not timed
+     -
+     - shift -125.9 before the stage (229 endpoints), 0 after 610 buffers
+       (31b)
+     - top 5,400 (31a), 646 (31b)
+     - 31b: 1,349 router markers after pass 6 (M7 123, V6 42, M6 353)
+     -
+     - ``20-spine-band.rst``
