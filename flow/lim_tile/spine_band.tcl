@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] .. lim_top tile_band.tcl]
 set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
-set rects [tile_m5_free_of_pins $block 0.0 $tile_spine_band $tile_pin_access]
+set rects [tile_m5_free_of_pins $block 0.0 $tile_spine_band $tile_pin_access $tile_clock_column]
 foreach rect $rects {
   odb::dbObstruction_create $block $m5 {*}[lmap value $rect {ord::microns_to_dbu $value}]
 }

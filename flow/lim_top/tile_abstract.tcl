@@ -66,7 +66,7 @@ set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 set obstructions [tile_m5_free_of_pins $block $tile_spine_band $height]
-lappend obstructions {*}[tile_pin_access_rects $block $tile_pin_access]
+lappend obstructions {*}[tile_pin_access_rects $block $tile_pin_access $tile_clock_column $tile_spine_band]
 set holes [llength [$block getBTerms]]
 
 set text "  OBS\n"
@@ -97,7 +97,8 @@ utl::info FLW 954 "tile LEF: $holes pins, [llength $obstructions] M5 obstruction
 # spine buses half of the M6 over the tile's bank columns, where the M5
 # obstructions run between supply straps 1.5 um apart. The top's flow reads
 # this view, which keeps the M5 obstructions only in the band along the two
-# long edges; the top's floorplan blocks M5 over the rest of each tile with a
+# long edges (along the spine edge, the pins' access and the clock column
+# through the spine band); the top's floorplan blocks M5 over the rest of each tile with a
 # routing blockage of its own, which the router honours without the halving.
 # This LEF stays the tile's view for sign-off.
 set route_text "  OBS\n"
@@ -108,7 +109,7 @@ append route_text "    LAYER M5 ;\n"
 set kept 0
 foreach rect $obstructions {
   lassign $rect x1 y1 x2 y2
-  foreach {low high} [list $y1 [expr {min($y2, $tile_m5_band)}] [expr {max($y1, $height - $tile_m5_band)}] $y2] {
+  foreach {low high} [list $y1 [expr {min($y2, max($tile_m5_band, $tile_spine_band))}] [expr {max($y1, $height - $tile_m5_band)}] $y2] {
     if {$high > $low} {
       append route_text [format "      RECT %.3f %.3f %.3f %.3f ;\n" $x1 $low $x2 $high]
       incr kept
@@ -122,4 +123,4 @@ if {![regsub {  OBS\n.*?\n  END\nEND lim_tile} $lef $route_text route_lef]} {
 set file [open $out/lim_tile_route.lef w]
 puts -nonewline $file $route_lef
 close $file
-utl::info FLW 956 "tile routing view: $kept M5 obstructions in the ${tile_m5_band} um edge bands"
+utl::info FLW 956 "tile routing view: $kept M5 obstructions in the ${tile_spine_band} um spine band and the ${tile_m5_band} um far band"

@@ -16,11 +16,19 @@ set tile_spine_band 20.0
 # 0.072 um above it), so a pin keeps its M5 up to this height.
 set tile_pin_access 0.6
 
+# The clock pin keeps M5 through the whole band, this far to each side of the
+# pin. Without it the tile's memory clock trunk left the pin on M3 under the
+# band, and at sign-off of run 32 the slow corner read 0.3246 ns and
+# 0.3244 ns of slew at two trunk buffers (memory_clock_buffer_8/A and _9/A)
+# against 0.32 ns, in func and shift.
+set tile_clock_column 1.5
+
 # M5 over the tile with room left for each pin, signal and supply alike, as
 # rectangles from y_low to y_high in the tile's own frame. A signal pin's room
-# reaches up to access. The margin is the kit's M5 spacing to a shape wider
-# than 0.025 um.
-proc tile_m5_free_of_pins {block y_low y_high {access 0.0}} {
+# reaches up to access, and the clock pin's, widened by column on each side,
+# up to y_high when column is above zero. The margin is the kit's M5 spacing
+# to a shape wider than 0.025 um.
+proc tile_m5_free_of_pins {block y_low y_high {access 0.0} {column 0.0}} {
   set die [$block getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]
   set margin 0.072
@@ -32,11 +40,16 @@ proc tile_m5_free_of_pins {block y_low y_high {access 0.0}} {
           utl::error FLW 951 "tile pin [$bterm getName] is on [[$box getTechLayer] getName], not M5"
         }
         set top [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]
+        set side $margin
         if {[$bterm getSigType] ni {POWER GROUND}} {
           set top [expr {max($top, $access)}]
         }
-        lappend holes [list [expr {max(0.0, [ord::dbu_to_microns [$box xMin]] - $margin)}] \
-                            [expr {min($width, [ord::dbu_to_microns [$box xMax]] + $margin)}] \
+        if {[$bterm getName] eq "clk" && $column > 0.0} {
+          set top $y_high
+          set side [expr {$margin + $column}]
+        }
+        lappend holes [list [expr {max(0.0, [ord::dbu_to_microns [$box xMin]] - $side)}] \
+                            [expr {min($width, [ord::dbu_to_microns [$box xMax]] + $side)}] \
                             [expr {max($y_low, [ord::dbu_to_microns [$box yMin]] - $margin)}] \
                             [expr {min($y_high, $top)}]]
       }
@@ -80,18 +93,25 @@ proc tile_m5_free_of_pins {block y_low y_high {access 0.0}} {
 }
 
 # Room above each signal pin where the tile may land its own M5, which the
-# top's router must treat as taken.
-proc tile_pin_access_rects {block access} {
+# top's router must treat as taken: up to access, and for the clock pin,
+# widened by column on each side, up to band.
+proc tile_pin_access_rects {block access {column 0.0} {band 0.0}} {
   set margin 0.072
   set rects {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
+    set side $margin
+    set top $access
+    if {[$bterm getName] eq "clk" && $column > 0.0} {
+      set side [expr {$margin + $column}]
+      set top $band
+    }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend rects [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] [ord::dbu_to_microns [$box yMax]] \
-                            [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] $access]
+        lappend rects [list [expr {[ord::dbu_to_microns [$box xMin]] - $side}] [ord::dbu_to_microns [$box yMax]] \
+                            [expr {[ord::dbu_to_microns [$box xMax]] + $side}] $top]
       }
     }
   }
