@@ -10,30 +10,30 @@ is a rising edge of ``clk`` unless another clock is named.
 Top ports
 ---------
 
-=====================  =====  ======  ======  ================================================
-port                   dir    width   edge    description
-=====================  =====  ======  ======  ================================================
-``clk``                in     1       north   core clock, 888.8 ps (``func``), 5 ns (``shift``)
-``rst_n``              in     1       north   core reset, any time, synchronized
-``link_rst_n``         in     1       north   link front end and PHY reset, any time
-``step_trigger``       in     1       north   starts a step; sampled every edge
-``status_busy``        out    1       north   a step runs, capture to last probe word
-``status_link_up``     out    1       north   link ready: out of reset, PHY locked, FIFO clear
-``status_conflict``    out    1       north   sticky: two gathers met one bank in one cycle
-``status_sched_error`` out    1       north   sticky: a node close was dropped
-``status_overrun``     out    1       north   sticky: trigger while busy
-``status_frame_error`` out    1       north   sticky: a frame was dropped
-``status_fifo_overflow`` out  1       north   sticky: the FIFO overflowed
-``status_dropped_write`` out  1       north   sticky: a memory write or PHY access was dropped
-``probe_valid``        out    1       east    ``probe_data`` holds a word this cycle
-``probe_data``         out    64      east    probe or PHY read word
-``scan_en``            in     1       north   scan shift enable
-``scan_mode``          in     1       north   test mode: clocks every flop from ``clk``
-``scan_in``            in     16      north   chain inputs
-``scan_out``           out    16      north   chain outputs
-``link_rx_p``          in     1       west    serial input, analog, to the PHY
-``link_rx_n``          in     1       west    serial input, analog, to the PHY
-=====================  =====  ======  ======  ================================================
+============================  =====  ======  ======  =================================================
+port                          dir    width   edge    description
+============================  =====  ======  ======  =================================================
+``clk``                       in     1       north   core clock, 888.8 ps (``func``), 5 ns (``shift``)
+``rst_n``                     in     1       north   core reset, any time, synchronized
+``link_rst_n``                in     1       north   link front end and PHY reset, any time
+``step_trigger``              in     1       north   starts a step; sampled every edge
+``status_busy``               out    1       north   a step runs, capture to last probe word
+``status_link_up``            out    1       north   link ready: out of reset, PHY locked, FIFO clear
+``status_conflict``           out    1       north   sticky: two gathers met one bank in one cycle
+``status_sched_error`` out           1       north   sticky: a node close was dropped
+``status_overrun``            out    1       north   sticky: trigger while busy
+``status_frame_error`` out           1       north   sticky: a frame was dropped
+``status_fifo_overflow`` out         1       north   sticky: the FIFO overflowed
+``status_dropped_write`` out         1       north   sticky: a memory write or PHY access was dropped
+``probe_valid``               out    1       east    ``probe_data`` holds a word this cycle
+``probe_data``                out    64      east    probe or PHY read word
+``scan_en``                   in     1       north   scan shift enable
+``scan_mode``                 in     1       north   test mode: clocks every flop from ``clk``
+``scan_in``                   in     16      north   chain inputs
+``scan_out``                  out    16      north   chain outputs
+``link_rx_p``                 in     1       west    serial input, analog, to the PHY
+``link_rx_n``                 in     1       west    serial input, analog, to the PHY
+============================  =====  ======  ======  =================================================
 
 ``rst_n`` must be held low for at least 24 ``clk`` cycles, so that the FIFO's
 read side can discard up to 15 words and the tiles' reset pipeline can act,

@@ -16,14 +16,14 @@ budgets that the RTL, the reference model and the flow are built from.
 Levels and names
 ----------------
 
-=========================  ===========  ==========================================
-level                      module       instances
-=========================  ===========  ==========================================
-tile, hardened once        ``lim_tile`` ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``,
-                                        ``u_tile_se`` (tile numbers 0 to 3)
+=========================  =================  ============================================
+level                      module             instances
+=========================  =================  ============================================
+tile, hardened once        ``lim_tile``       ``u_tile_nw``, ``u_tile_ne``, ``u_tile_sw``,
+                                              ``u_tile_se`` (tile numbers 0 to 3)
 top                        ``lim_top``
 PHY, black box             ``serdes_rx_phy``  ``u_phy``
-=========================  ===========  ==========================================
+=========================  =================  ============================================
 
 ``LANES`` (lanes per tile) is a parameter of ``lim_tile`` with its default of
 2 set in the RTL. It is never overridden at instantiation. Step cycles scale

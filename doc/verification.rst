@@ -257,7 +257,7 @@ four-state                  ``tests/fourstate/run.sh`` (Icarus), every         t
 flat timing                 ``make flat-timing``: both final netlists, the     ``make flat-timing-damaged``: a tile SPEF with
                             top's SPEF and the tile's on each instance,        every 50th net cut
                             func and shift, SS and FF
-tile utilization            ``make check-tile-utilization``, against 53%      1,000 extra buffers in a copy of the tile
+tile utilization            ``make check-tile-utilization``, against 53%       1,000 extra buffers in a copy of the tile
 channel and spine           ``make check-tile-channels``, against 10 um        the west tiles moved 2 um west
 SLVT share                  ``make check-slvt-tile check-slvt-top``, 35%       LVT cells swapped to their SLVT twins
 gather round trip           ``make check-gather``, all 512 gathers, 12 cycles  three spine stations each way (13 cycles)

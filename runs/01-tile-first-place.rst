@@ -13,18 +13,18 @@ then derived at 53% (block plan, Sizes): 119.772 x 117.99 um.
 
 Placement reached the gate of the flow with scan flops and the 8 chains in.
 
-=====================  ===========  ==============
-figure                 value        bar
-=====================  ===========  ==============
-WNS at SS, flow        +37.6 ps     -44 ps
-WNS at SS, func        +130.0 ps    -44 ps
+=====================  ==================  ==============
+figure                 value               bar
+=====================  ==================  ==============
+WNS at SS, flow        +37.6 ps            -44 ps
+WNS at SS, func        +130.0 ps           -44 ps
 TNS at SS              0
-hold at FF (no tree)   -1.8 ps      repaired later
+hold at FF (no tree)   -1.8 ps             repaired later
 global route overflow  0 (24% use)
-utilization            50.1%        53%
-SLVT share             25.3%        35%
+utilization            50.1%               53%
+SLVT share             25.3%               35%
 scan chains            8 of 426-427 flops
-=====================  ===========  ==============
+=====================  ==================  ==============
 
 The flow times ``scan_en`` free, so its worst endpoints are the scan enable
 reaching 3,400 SE pins at the functional period; in each sign-off mode it is

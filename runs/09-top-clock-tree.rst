@@ -20,16 +20,16 @@ latency from its view) lie within 12 ps of its stations, the north-west block
 has a feed of its own, and the link input register is clocked straight off
 the scan clock mux.
 
-===================================  =========  =========  =========
-figure                               run 3      run 7      run 11
-===================================  =========  =========  =========
-own paths, setup at SS               -228.6 ps  -102.9 ps  -104.6 ps
-paths to and from tile pins, SS      -105.6 ps  -44.2 ps   -64.9 ps
-paths to and from the PHY, SS        -155.6 ps  -31.2 ps   -30.8 ps
-own paths, hold at FF                -89.0 ps   0 failing  -0.5 ps
-tiles' registers about stations, SS  +40 to +80 -46 to 0   -10.6 to +8.9 ps
-hold buffers                         not read   not read   2,932
-===================================  =========  =========  =========
+===================================  ==========  =========  ================
+figure                               run 3       run 7      run 11
+===================================  ==========  =========  ================
+own paths, setup at SS               -228.6 ps   -102.9 ps  -104.6 ps
+paths to and from tile pins, SS      -105.6 ps   -44.2 ps   -64.9 ps
+paths to and from the PHY, SS        -155.6 ps   -31.2 ps   -30.8 ps
+own paths, hold at FF                -89.0 ps    0 failing  -0.5 ps
+tiles' registers about stations, SS  +40 to +80  -46 to 0   -10.6 to +8.9 ps
+hold buffers                         not read    not read   2,932
+===================================  ==========  =========  ================
 
 The worst path is the core reset's synchronizer in the north-west driving
 the probe requests in the east spine (-104.6 ps), which needs a pipelined

@@ -1,5 +1,5 @@
 Top: scan lockup fix, two congestion trials, the ECO's routing, first full pass
-==============================================================================
+===============================================================================
 
 Scan chains: no lockup latch ahead of a falling-edge flop (``5d37e45``)
 -----------------------------------------------------------------------
@@ -55,7 +55,7 @@ That is where the markers stand (y 111 to 118 and 127 to 134 um, almost
 none inside the spine's rows).
 
 Run 21: M6 and M7 derated over the tile edges (variant ``band``), not kept
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 From run 19's clock tree, global route with
 ``set_global_routing_region_adjustment`` of 0.5 on M6 and M7 over the 8 um
@@ -131,7 +131,7 @@ is not known to keep their shapes; the flow's own final report writes its
 database before it extracts as well.
 
 Run 23: first full pass, ``make signoff`` from a clean checkout (``e36bf9b``)
----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 A fresh clone of ``e36bf9b`` with an empty build folder (a link to a new
 folder outside the checkout) and an empty HOME, ``make signoff``, started
