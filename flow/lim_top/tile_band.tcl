@@ -94,9 +94,24 @@ proc tile_m5_free_of_pins {block y_low y_high {access 0.0} {column 0.0}} {
 
 # Room above each signal pin where the tile may land its own M5, which the
 # top's router must treat as taken: up to access, and for the clock pin,
-# widened by column on each side, up to band.
+# widened by column on each side, up to band. The clock column leaves out
+# the supply pins it spans, with their margin, so that no obstruction covers
+# a pin of the tile.
 proc tile_pin_access_rects {block access {column 0.0} {band 0.0}} {
   set margin 0.072
+  set supplies {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supplies [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] \
+                               [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] \
+                               [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
   set rects {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -104,14 +119,43 @@ proc tile_pin_access_rects {block access {column 0.0} {band 0.0}} {
     }
     set side $margin
     set top $access
-    if {[$bterm getName] eq "clk" && $column > 0.0} {
+    set clock [expr {[$bterm getName] eq "clk" && $column > 0.0}]
+    if {$clock} {
       set side [expr {$margin + $column}]
       set top $band
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend rects [list [expr {[ord::dbu_to_microns [$box xMin]] - $side}] [ord::dbu_to_microns [$box yMax]] \
-                            [expr {[ord::dbu_to_microns [$box xMax]] + $side}] $top]
+        set bottom [ord::dbu_to_microns [$box yMax]]
+        set pieces [list [list [expr {[ord::dbu_to_microns [$box xMin]] - $side}] \
+                               [expr {[ord::dbu_to_microns [$box xMax]] + $side}]]]
+        if {$clock} {
+          foreach supply [lsort -real -index 0 $supplies] {
+            lassign $supply s_left s_right s_bottom s_top
+            if {$s_top <= $bottom || $s_bottom >= $top} {
+              continue
+            }
+            set kept {}
+            foreach piece $pieces {
+              lassign $piece left right
+              if {$s_right <= $left || $s_left >= $right} {
+                lappend kept $piece
+                continue
+              }
+              if {$s_left > $left} {
+                lappend kept [list $left $s_left]
+              }
+              if {$s_right < $right} {
+                lappend kept [list $s_right $right]
+              }
+            }
+            set pieces $kept
+          }
+        }
+        foreach piece $pieces {
+          lassign $piece left right
+          lappend rects [list $left $bottom $right $top]
+        }
       }
     }
   }
