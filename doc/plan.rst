@@ -644,6 +644,32 @@ against 274 free, and the detailed router's last markers stand exactly
 there (runs 17 to 24). The link logic's edge has room to spare (534 of 842
 M6 tracks).
 
+What the budget led to, and what it shows after (record
+``runs/20-spine-band.rst`` and ``runs/21-band-release.rst``):
+
+* The tile leaves its M5 to the top within 20 um of its spine edge (the
+  spine band), so that the climbs onto the M6 over the tiles have M5 as
+  well as M7. On the global route of run 33 (``make signoff`` at
+  ``a3c106e``) the M7 across the tile edges still reads 250 to 322 guides
+  against 274 free tracks in every 20 um from x = 120 to 200 um: the router
+  keeps climbing on M7 and uses the band's M5 for other wires. The detailed
+  route's markers on M7 and V6 fell by about nine tenths (runs 24 and 31b).
+* The spine itself is over its tracks on every layer at the worst cut in
+  run 33: 131 guides on 102 free M2 tracks, 143 on 135 of M4 and 127 on
+  123 of M6, with 247 of the 527 crossing nets the stations' own logic. The
+  crossbar fills the 10 um strip at about 77%, and a strip of logic that
+  thin sends nearly all its local wiring along its length. The markers that
+  remain stand there, on M6 and below.
+* The top's M6 straps within 8 um of the spine over the tiles (seven straps
+  and their 1,329 V5 and V6 vias) taken out in a trial on run 33's clock
+  tree gave the bands 37 more M6 tracks across the worst cut, and the
+  global route's overflow fell from 790 to 699; the record gives its
+  detailed route.
+
+What is left is demand in the spine, not room above it: a crossbar whose
+stations hold less logic in the spine, or a spine wider than the
+specification's 10 um. Neither is tried yet.
+
 Budgets
 -------
 

@@ -17,7 +17,7 @@ TOP_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/base
 FORCE:
 
 .PHONY: FORCE phy-views phy-check tile-abstract top-synth top-floorplan top-place top-cts top-global-route top-grid top-route top-final top-gds \
-        top-timing top-picture top-bumps top-eco
+        top-timing top-picture top-markers top-bumps top-eco
 
 # PHY VIEWS
 phy-views:
@@ -178,3 +178,7 @@ top-timing: $(TOP_RESULTS)/$(TOP_STAGE).odb
 
 top-picture: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	cd $(TOP_MK_BUILD) && TOP_PICTURE_STAGE=$(TOP_STAGE) openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/picture.tcl
+
+# The detailed router's markers over the die and the tiles, coloured by layer
+top-markers: $(TOP_RESULTS)/5_route.odb
+	cd $(TOP_MK_BUILD) && TOP_PICTURE_STAGE=5_route openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/marker_map.tcl

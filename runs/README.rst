@@ -366,3 +366,48 @@ this file.
      - 31b: 1,349 router markers after pass 6 (M7 123, V6 42, M6 353)
      -
      - ``20-spine-band.rst``
+   * - 32
+     - both
+     - ``make signoff`` at ``31ef599``, cut off by the machine's shutdown in
+       the top's third detailed route pass
+     - tile +42.4
+     -
+     - tile +3.2
+     - top 646
+     - tile signoff failed on clock slew (0.3246 ns against 0.32 ns)
+     - tile 14,132 um2
+     - ``21-band-release.rst``
+   * - 33
+     - both
+     - ``make signoff`` at ``a3c106e``: both levels to GDS and sign-off, own
+       checks, hand-off views
+     - tile +41.1, top -321.0 (extracted)
+     -
+     - tile +11.1, top -79.5 (extracted)
+     - top 790
+     - top: 678 router markers after ten passes, 58 DRC markers, 101 shorts
+     - tile 14,132 um2, top 75,686 um2
+     - ``21-band-release.rst``
+   * - 34
+     - top
+     - run 33's tree with the M6 straps within 8 um of the spine removed,
+       to global route and two detailed route passes
+     - not timed
+     -
+     -
+     - top 699
+     - 27,032 and 9,821 violations after passes 1 and 2 (run 33: 27,740,
+       9,547)
+     -
+     - ``21-band-release.rst``
+   * - 35
+     - top
+     - run 33's tile views with the west tiles mirrored (MY and R180), from
+       synthesis to global route and ten detailed route passes
+     - not timed
+     -
+     -
+     - top 629
+     - see the record
+     -
+     - ``21-band-release.rst``

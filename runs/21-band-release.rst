@@ -1,0 +1,156 @@
+Runs 32 and 33: make signoff on the spine band
+==============================================
+
+Run 32: make signoff at 31ef599 (cut off)
+-----------------------------------------
+
+``make signoff`` from a clean clone with an empty HOME, started at 18:47 on
+the configuration of trial 31b (band, PHY at 0.3 um, shift hold), with the
+fixed thread counts of ``23f5f95`` and ten detailed route passes. The
+machine it ran on was shut down while the top's detailed route was in its
+third pass, and its build folder was lost with it. What it had reached,
+from its log as read during the run:
+
+* ``tile_flow``: passed; the tile routed clean, as in run 30.
+* ``tile_signoff``: ``SIGNOFF FAIL lim_tile``, 27 checks passed, failed:
+  electrical. At SS, in func and in shift::
+
+      slew  memory_clock_buffer_8/A   0.3246 ns   limit 0.32 ns
+      slew  memory_clock_buffer_9/A   0.3244 ns   limit 0.32 ns
+
+  Setup +42.4 ps, hold +3.2 ps, die 14,132 um2, cell area 3,790 um2. The
+  memory clock trunk left the ``clk`` pin on M3 under the band, since the
+  band had taken its M5.
+* ``tile_views``: passed.
+* ``top_flow``: the global route gave an overflow of 646, the figure of
+  trial 31b, and the detailed route's first two passes left 28,211 and
+  10,472 violations, as 31b did: the fixed thread counts repeat the trial.
+
+Top sign-off and the project's own checks did not run.
+
+The tile's clock column
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin keeps its M5 through the whole band, 1.5 um to each side
+(``tile_clock_column`` in ``flow/lim_top/tile_band.tcl``), in the tile's
+own blockage and in both LEF views. Tried on a scratch clone from run 32's
+tile tree: the route was clean after five passes, and
+``signoff run signoff/lim_tile.toml --only electrical,timing,routing`` passed
+electrical 13 of 13 and slack 36 of 36 (setup +41.1 ps, hold +11.1 ps).
+That scratch clone was lost with the machine; the change was written again
+from its description and lands in ``a3c106e``, which run 33 builds.
+
+Run 33: make signoff at a3c106e
+-------------------------------
+
+``make signoff`` from a clean clone with an empty HOME, started at 20:41 and
+ended at 00:03 with ``failed: top_signoff handoff`` and ``pending own
+checks: flat_timing``. Steps and times::
+
+    tile_flow      20:41   PASS   38 min
+    tile_signoff   21:19   PASS    9 min   SIGNOFF PASS lim_tile: 28 passed
+    tile_views     21:28   PASS    1 min
+    top_flow       21:29   PASS  111 min   global route 790, ten detailed route passes
+    top_signoff    23:20   FAIL   28 min   failed: parasitics, slack, record
+    own checks     23:48   flat_timing MISS (pending), handoff FAIL, the rest PASS
+
+The tile
+~~~~~~~~
+
+With the clock column the tile signs off again::
+
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    setup +41.1 ps, hold +11.1 ps, die 14,132 um2, cell area 3,789.5 um2,
+    utilization 52.5%, IR drop 0.33%, 0 router violations, 0 DRC markers
+
+The top's route
+~~~~~~~~~~~~~~~
+
+Global route (``5_1_grt.log``)::
+
+    Layer   Resource   Demand    Overflow
+    M2       197,874    65,772       47
+    M3       302,582   120,137       17
+    M4       281,056   109,082      167
+    M5       430,463   169,519      194
+    M6     1,407,767   411,194      273
+    M7     1,700,934   345,026       92
+    total  4,320,676 1,220,730      790
+
+The placement differs from trial 31b's (overflow 646), since the tile's new
+views changed the timing that the placer reads. Detailed route, violations
+after each pass::
+
+    pass         1       2       3      4      5      6     7     8     9    10
+    run 31b 28,211  10,472  10,792  2,764  1,678  1,349
+    run 33  27,740   9,547   9,616  2,025  1,281  1,071   913   788   774   678
+
+Markers after pass 10 (``5_route_drc.rpt``): 274 shorts, 156 end-of-line
+keep-outs, 132 metal spacing, 77 cut spacing, 32 end-of-line spacing, 7 cut
+shorts; M6 226, M5 182, M7 110, V6 50, V5 25, M2 to M4 76, V3 and V4 9. All
+678 lie at x 120 to 200 um, y 105 to 140 um; by 20 um of x: 36 at 120, 377
+at 140, 117 at 160 and 148 at 180. The marker map
+(``doc/images/lim_top_markers.png``, drawn by ``make top-markers``) shows
+two clusters: along both west tiles' spine edges at x 130 to 165 um, which
+is the tile's east third, where its 128 ``gate_data`` pins, the probe pins
+and the gather and serve ports 2 and 3 stand, and along the channel's two
+edges within 15 um of the spine.
+
+Cut budget on this global route (``flow/budget/cut_budget.py``)::
+
+    worst spine cut, x = 177.3 um: 527 nets (247 crossbar logic, 150 response bus, 86 request bus, 33 clock)
+      spine          M2 131 / 102   M4 143 / 135   M6 127 / 123   (guides / free tracks)
+      edge bands     M6 103 / 98 (south), 106 / 102 (north)
+    channel crossing, x = 183.0 um: 604 nets (262 crossbar logic, 207 response bus, 73 request bus)
+    link logic above the PHY, x = 57.8 um: 565 nets (386 gate vector)
+    M7 across the tile edges, x 120 to 200 um: 250 to 322 guides against 274 free tracks per 20 um
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF FAIL lim_top (not signed off): 19 passed; failed: parasitics,
+slack, record; open: rtl, routing, ir, drc, lvs, clocks, electrical``.
+
+* parasitics passes: ``link_rx_p`` and ``link_rx_n`` have their wire to the
+  PHY (``510635c``), and the check fails only on the pending row that no
+  longer matches anything (``nothing fails under the pending row
+  lim_top:parasitics:*: remove the row``). The row is removed.
+* slack: setup -321.0 ps at SS (155 endpoints, step_trigger to
+  ``u_seq/trigger``), and a new miss at TT, -48.6 ps on 21 endpoints
+  (``scan_in[4]`` to ``scan_in_stage[4]``), which had no row; hold -72.7 ps
+  SS, -76.7 ps TT, -79.5 ps FF in func and shift, all on station 0's gather
+  shift paths (``gather_data[1][9]`` QN to ``gather_data[0][9]`` SI). The
+  shift hold stage removed run 24's -141.3 ps on the link FIFO.
+* record: the top's figures moved from run 24's in ``runs/signoff.csv``.
+* clocks: ``clk`` port skew 82.3 ps at SS (91.0 in run 24), clock slew
+  330.4 ps at TT on 933 pins.
+* routing 678 markers, lvs 101 shorts (VDD to VSS among them), drc 58
+  markers in 10 rules (161 in 8 in run 24), IR 40.5% VDD and 8.4% VSS on the
+  shorted grid (60.5% and 19.3%), electrical slew up to 1.205 ns on 3,041
+  pins.
+* rtl: 73 of 4,575 registers differ (1,161 in run 24), all in crossbar
+  station 3, and the ``rst_n`` inputs of three tiles, whose reset registers
+  synthesis merged into one. The link's state machine and ``cfg_target``
+  now pair (``synth_keep.tcl``).
+
+Own checks
+~~~~~~~~~~
+
+Scan shift through every chain (tile 8 of 8, top 16 of 16), four-state
+simulation, tile utilization, channels, SLVT share at both levels, gather
+round trip, VDDA drop and the PHY view check pass. Flat timing now runs to
+the end in all four sessions (run 24 stopped on the two nets without
+parasitics) and fails in three::
+
+    mode  corner  worst    failing  tile port budgets (ps)
+    func  ss     -338.8      222    NE -120.4  NW -55.5  SE -140.5  SW -62.1
+    func  ff      -79.4      208    NE  -35.5  NW -45.1  SE  -26.9  SW  +6.6
+    shift ss    +1414.6        0
+    shift ff      -79.4       47    NE  +35.3  NW -30.7  SE  -15.2  SW  +6.6
+
+The hand-off views were built from run 33's databases and eight of their
+nine checks pass; the ninth found that ``lim_tile.lef`` obstructs two of its
+own pins, VDD and VSS, under the clock column's M5 obstruction. The column
+is cut around the supply pins in ``c5d5431``; the slow abstract written from
+run 33's tile with that change has no covered pin, and it has not been
+through ``make signoff``.

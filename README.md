@@ -7,37 +7,39 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![routed tile](doc/images/lim_tile.png)
+![routed top of run 33, M1 to M7: the PHY and the link logic in the west, four tiles, the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. One uninterrupted `make signoff` from a
-clean checkout of `ec998da` (run 24, record `runs/19-clean-release.rst`)
-took both levels to GDS and through `signoff run` in both modes, with flat
-timing and the project's own checks, and ended with `failed: none`; its
-figures equal run 23's (`e36bf9b`) in every row below:
+The block is **not signed off**. The last full run is run 33: one
+uninterrupted `make signoff` from a clean checkout of `a3c106e` with an empty
+HOME (record `runs/21-band-release.rst`). It took both levels to GDS and
+through `signoff run` in both modes, ran flat timing and every own check on
+the final databases, and built the hand-off views from them:
 
-* the tile: `SIGNOFF PASS lim_tile` (setup +39.2 ps, hold +10.7 ps), the
-  same figures as runs 10 to 12 and 23;
-* the top: `SIGNOFF OPEN lim_top`, 20 checks passed (placement, grid,
-  size, structure, design, macros, crossings, corners, equiv, bench,
-  constrained, sdc, exceptions, gatesim, coverage, power, mutants, levels,
-  goals, record), and every failed item is in `signoff/pending`. Its
-  detailed route is capped at six passes and kept with 2,561 router
-  markers, nearly all where the crossbar's spine nets climb to M6 and M7
-  over the tile edges, so routing, drc, lvs (88 shorts, VDD to VSS among
-  them) and ir fail, and the timing figures describe an unfinished route:
-  setup -294.7 ps, hold -105.5 ps in func and -141.3 ps in shift. `rtl`
-  finds 1,161 registers whose next states differ from the RTL;
-* own checks: scan shift through every chain of both levels (tile 8 of 8,
-  top 16 of 16), four-state simulation, utilization, channels, SLVT share,
-  gather round trip and VDDA drop pass; flat timing fails and is pending.
+* the tile: `SIGNOFF PASS lim_tile` (setup +41.1 ps, hold +11.1 ps), and
+  `signoff run --release` on the same databases gives `SIGNOFF PASS
+  lim_tile: 28 passed`;
+* the top: `SIGNOFF FAIL lim_top`, 19 checks passed. Its detailed route is
+  capped at ten passes and kept with 678 router markers, all in the spine's
+  middle (x 120 to 200 um), so routing, drc, lvs (101 shorts, VDD to VSS
+  among them), ir, electrical, clocks and the timing figures describe an
+  unfinished route: setup -321.0 ps, hold -79.5 ps. Three items failed that
+  `signoff/pending` did not hold: a stale row (parasitics, which now pass),
+  a setup miss at TT (-48.6 ps on 21 port paths) and the record of figures.
+  `signoff/pending` has been brought up to date since;
+* own checks: scan shift through every chain of both levels, four-state
+  simulation, utilization, channels, SLVT share, gather round trip, VDDA
+  drop and the PHY view check pass; flat timing fails (pending); the
+  hand-off view check passes 8 of 9 (the tile LEF's clock column covered a
+  supply strap pair, mended in `c5d5431` after the run).
 
-Since `ec998da` the top's synthesis keeps the link's state encoding and two
-registers apart (`flow/lim_top/synth_keep.tcl`, for `rtl`); that change has
-not been through `make signoff`. Two more changes, tried with it in run 26,
-made the top's route far worse and were taken out again (record
-`runs/19-clean-release.rst`).
+Commits since `a3c106e` change documents, add the marker map
+(`make top-markers`) and mend the tile LEF's clock column (`c5d5431`,
+not yet through `make signoff`). Release 1.0 is not made: the top is not
+signed off.
 
-![top after six detailed-route passes, runs 23 and 24 (the same picture), M1 to M7](doc/images/lim_top_6_final.png)
+![markers of run 33's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+
+![routed tile of run 33](doc/images/lim_tile.png)
 
 RTL freeze is declared at commit `52e1a77`, the last RTL change, made for
 the reasons in its message (a probe reset stage and scan input registers
@@ -53,36 +55,36 @@ wire at placement (run 20).
 
 ## Targets
 
-Figures of run 24, the `make signoff` run from a clean checkout of
-`ec998da`, unless the row names another source (run numbers as in
-`runs/README.rst`; the bench's from CI and run 24 alike). Run 23 gave the
-same figures in every row.
+Figures of run 33, the `make signoff` run from a clean checkout of
+`a3c106e`, unless the row names another source (run numbers as in
+`runs/README.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +39.2 ps (extracted) | run 24 |
-| hold at FF, tile | >= 0 | +10.7 ps | run 24 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | -294.7 ps on 188 endpoints, extracted on a route with 2,561 markers; +56.7 ps at the clock tree on placement estimates | run 24 |
-| hold, top | >= 0 | func -105.5 ps (FF), shift -141.3 ps (FF), extracted on the unfinished route; +10.0 ps at the clock tree after repair | run 24 |
-| top layout | no routing, DRC or LVS error | 2,561 router markers, 161 DRC markers on 155 of 775 windows, 88 shorts | run 24 |
-| static IR drop | 0.5% tile, 1.5% top | tile within its bar (sign-off passes); top 60.5% VDD, 19.3% VSS on a grid shorted by the route | run 24 |
-| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload` |
-| capture to first probe | <= 360 cycles | 306 | bench `workload` |
-| capture to probe, spread | 0 | 0 over 130 steps | bench `workload` |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 24 |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 24 |
-| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um | `make check-tile-channels`, run 24 |
-| SLVT share | <= 35% of cells | tile 22.3%, top 18.1% | `make check-slvt-tile check-slvt-top`, run 24 |
-| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 24 |
-| PHY views | the sheet | checked by `make phy-check` (fails on a late-launch view) | CI |
-| tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 24 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,226 after synthesis | run 24 |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 33 |
+| hold, tile | >= 0 | +11.1 ps | run 33 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -321.0 ps on 155 endpoints (and -48.6 ps at TT on 21), extracted on a route with 678 markers | run 33 |
+| hold, top | >= 0 | -79.5 ps (FF) in func and shift, station 0's gather shift paths, extracted on the unfinished route | run 33 |
+| top layout | no routing, DRC or LVS error | 678 router markers, 58 DRC markers in 10 rules on the windows drawn, 101 shorts | run 33 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 40.5% VDD, 8.4% VSS on a grid shorted by the route | run 33 |
+| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 33 |
+| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 33 |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 33 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 33 |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 33 |
+| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um | `make check-tile-channels`, run 33 |
+| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 33 |
+| SLVT share | <= 35% of cells | tile 22.2%, top 18.2% | `make check-slvt-tile check-slvt-top`, run 33 |
+| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 33 |
+| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 33, CI |
+| tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 33 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,438 after synthesis | run 33 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `92a15c7` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (29 of 30, 16 of 20 by the top's bench alone, which binds at a release) | mutant check at commit `92a15c7` |
-| coverage, top | 90% lines and branches | 98.8%, 97.1% | run 24, and CI |
-| coverage, tile | 90% lines and branches | 100%, 100% | run 24, and CI |
-| tile port budgets, flat timing | hold and setup in all four placements | fails: setup -209.6 ps (NE), hold -88.5 ps (NW) at the tile ports; every session also stops on two analog nets without parasitics | `make flat-timing`, run 24 |
-| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 24 |
+| coverage, top | 90% lines and branches | 98.8%, 97.1% | run 33, and CI |
+| coverage, tile | 90% lines and branches | 100%, 100% | run 33, and CI |
+| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -338.8 ps (NE -120.4, SE -140.5 ps at the tile ports), func FF and shift FF -79.4 ps | `make flat-timing`, run 33 |
+| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 33 |
 
 ## Use
 
@@ -107,6 +109,7 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-views` | tile flow stages in `build/lim_tile/` |
 | `make tile-abstract` | the tile's LEF and Liberty (SS, TT, FF) from the routed tile, one corner a session |
 | `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-gds` | top flow stages in `build/lim_top/` |
+| `make top-picture TOP_STAGE=6_final`, `make top-markers` | the routed top's picture, and the detailed router's markers drawn over the die by layer |
 | `make top-bumps` | writes `signoff/lim_top.power.toml` (bump feed points) from the top's floorplan |
 | `make phy-views phy-check` | PHY views and their check against the sheet |
 | `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
@@ -116,7 +119,7 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make handoff` | the chip team's views of both levels and the PHY (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes) and the flat timing reports, into `build/handoff/` from the build folder that `make signoff` leaves |
 | `make handoff-check`, `handoff-check-damaged` | each hand-off view read back once by a tool that uses it, and damaged copies that must fail |
 | `make tile-budget-timing`, `tile-budgets` | flat timing with figures by tile port group, and `doc/tile_budgets.rst` written from it |
-| `make signoff` | both levels from sources to GDS (the top's detailed route capped at 6 passes and kept with its markers), `signoff run` at each level, and the project's own checks; summary in `build/release/` |
+| `make signoff` | both levels from sources to GDS (the top's detailed route capped at 10 passes and kept with its markers), `signoff run` at each level, and the project's own checks; summary in `build/release/` |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator,
@@ -140,85 +143,78 @@ and is never committed.
 
 ## Status
 
-Figures from run 24 (`make signoff` at `ec998da`, equal to run 23 at
-`e36bf9b`) unless named otherwise.
+Figures from run 33 (`make signoff` at `a3c106e`) unless named otherwise.
 
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
-  schedule compiler and the twelve-run self-checking bench (with the
-  `link_up` run chained to `reset_link`), passing at both levels, with
-  mutants and coverage above their bars in CI and in runs 23 and 24;
+  schedule compiler and the twelve-run self-checking bench, passing at both
+  levels, with mutants and coverage above their bars in CI and in run 33;
 * RTL freeze at `52e1a77`, with the changes since then listed above;
-* the tile placed, routed and signed off (`SIGNOFF PASS lim_tile`),
-  rebuilt from a clean checkout to the same figures in runs 10, 11, 12, 23
-  and 24;
-* one uninterrupted `make signoff` from a clean checkout (run 24, at
-  `ec998da`) that took both levels to GDS and through `signoff run` in
-  both modes, with flat timing and every own check run on its final
-  databases, and ended with `failed: none`; each miss stands in
-  `signoff/pending` with its figure;
+* the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in run
+  33 and under `signoff run --release` on its databases, with the spine
+  band (M5 left to the top within 20 um of the spine edge) and the clock
+  column (`a3c106e`), which mended run 32's clock slew of 0.3246 ns
+  against 0.32 ns;
+* one uninterrupted `make signoff` from a clean checkout (run 33) that took
+  both levels to GDS and through `signoff run`, with flat timing, every own
+  check and the hand-off views built on its final databases;
+* `link_rx_p` and `link_rx_n` have a wire to the PHY (`510635c`), and their
+  parasitics pass; flat timing now runs to the end in all four sessions;
+* hold repair in scan shift after the clock tree (`046cc4a`): run 24's
+  -141.3 ps on the link FIFO into `read_data` is gone;
 * the project's own checks, each seen to fail on its bad case: scan shift
-  through every chain of both levels (top 16 of 16 with the corrected
-  tracer; damaged top netlists fail), four-state simulation, tile
-  utilization, channel widths, SLVT share, gather round trip and VDDA drop
-  pass; flat timing runs and fails (pending).
+  through every chain of both levels, four-state simulation, tile
+  utilization, channel widths, SLVT share, gather round trip, VDDA drop and
+  the PHY views pass; flat timing runs and fails (pending); the hand-off
+  view check runs and fails on one item (below).
 
 Open:
 
-* the top's detailed route: capped at six passes in `make signoff` and
-  kept with 2,561 markers (24,899 after pass 1), 2,509 of them at x 120 to
-  200 um, y 105 to 140 um, on M7, M6 and V6. There 767 to 811 crossbar
-  nets cross each cut of the spine (run 19's global route), where its 10
-  um hold about 408 horizontal tracks after the route's adjustments; the
-  rest climbs to M6 over the tile edges, where the top has M5 only in the
-  1 um band at each tile edge and reaches further M6 tracks through M7 and
-  V6. Two trials did not help: the gather select split by tile column
-  (more wire, run 20) and M6 and M7 derated over the tile edges (overflow
-  1,214 to 15,952, run 21). The causes left to remove are the M5 band (a
-  wider M5-free band along each tile's spine edge, a tile change) and the
-  spine's horizontal demand;
-* everything that follows from the unfinished route in the sign-off of
-  runs 23 and 24:
-  drc (161 markers on the 155 windows drawn), lvs (88 shorts, VDD to VSS
-  among them), ir (60.5% VDD, 19.3% VSS on the shorted grid), electrical
-  (slew up to 1.021 ns), clocks (slew 346.6 ps, `clk` port skew 91.0 ps),
-  setup -294.7 ps (crossbar, station 0's responses into station 2), hold
-  -105.5 ps in func (crossbar shift paths) and -141.3 ps in shift (link
-  FIFO entries into `read_data` D, which the shift mode times across the
-  link and `clk` trees);
+* the top's detailed route: capped at ten passes in `make signoff` and kept
+  with 678 markers (27,740 after pass 1, 1,071 after pass 6, falling 12 to
+  15% a pass at the end). The marker map shows two clusters: along the west
+  tiles' spine edges at x 130 to 165 um, over the tiles' east third where
+  the 128 `gate_data` pins, the probe pins and gather and serve ports 2 and
+  3 stand, and along the channel's edges beside the spine. The cut budget
+  (the plan, section Spine cut budget) shows the spine over its tracks on
+  M2, M4 and M6 at the worst cut, with half the crossing nets the stations'
+  own logic. Three attempts are recorded: the spine band (runs 30 to 33:
+  markers after six passes from 2,561 to 1,071), the top's M6 straps taken
+  off the bands beside the spine (run 34: overflow 790 to 699, no gain in
+  the first detailed passes) and the west tiles mirrored so that their
+  gate pins face the link logic (run 35, record `runs/21-band-release.rst`).
+  `make signoff` does not yet run the route to convergence;
+* everything that follows from the unfinished route in run 33's sign-off:
+  drc (58 markers in 10 rules), lvs (101 shorts, VDD to VSS among them), ir
+  (40.5% VDD, 8.4% VSS on the shorted grid), electrical (slew up to
+  1.205 ns), clocks (slew 330.4 ps, `clk` port skew 82.3 ps against
+  44.4 ps), setup -321.0 ps at SS and -48.6 ps at TT, hold -79.5 ps in
+  func and shift (station 0's gather shift paths);
 * the timing ECO (`make top-eco`) is not part of `make signoff`: on run
-  19's route its incremental global route did not end, its full global
-  route did, and its detailed route stopped on a pin without access point
-  (`DRT-1231`), then restarted past it, but its first pass came out with
-  24,728 markers against the 2,059 it started from (run 22). Its repair
-  alone reached setup +0.1 ps with 95 resized cells and hold +8.7 ps
-  (against its 10 ps margin) with 546 buffers, on that route's
-  extracted parasitics and before any rerouting;
-* `rtl` (run 24): 1,161 of 4,569 registers' next states differ from the
-  RTL, and 19 tile inputs are unmatched. Yosys re-encoded `u_link_rx.state`
-  as one-hot and merged `cfg_target` with `engine_target`; with both kept
-  (`synth_keep.tcl`, since run 24) the check on a synthesized top finds 73
-  registers of crossbar station 3 and 3 tile `rst_n` inputs (the four tile
-  reset registers are still merged). Not yet run on a routed top;
-* `link_rx_p` and `link_rx_n` have no parasitics because they have no wire:
-  the PHY's `rx_p` and `rx_n` pins lie exactly under the ports at the die's
-  edge. Moving the PHY to the core's edge gives each a wire, but was taken
-  out again with run 26 (see the next item);
-* hold in shift mode: the flow repairs hold in func only. A stage that
-  repaired it in shift after the tree (1,309 buffers, run 25) went into run
-  26 with the PHY's move, and that run's global route ended with 6,607 of
-  overflow against 1,214; which change caused it is not found, and both are
-  out of the flow;
-* flat timing (run 24) misses at the tile ports in all four placements:
-  setup -209.6 ps (NE) and hold -88.5 ps (NW);
+  19's route its detailed route stopped on a pin without access point
+  (`DRT-1231`) and came out with 24,728 markers against 2,059 (run 22). It
+  waits for a route without markers;
+* `rtl`: 73 of 4,575 registers' next states differ from the RTL, all in
+  crossbar station 3, and the `rst_n` inputs of three tiles differ because
+  synthesis merged the four tile reset registers into one; the link's
+  state machine and `cfg_target` now pair (`synth_keep.tcl`);
+* flat timing misses at the tile ports in three of four sessions: func SS
+  -338.8 ps (NE -120.4, SE -140.5 ps), func FF -79.4 ps, shift FF -79.4 ps;
+* the hand-off view check: run 33's tile LEF obstructs its VDD and VSS pins
+  under the clock column; mended in `c5d5431` and checked on a slow
+  abstract from run 33's tile, not yet through `make signoff`;
+* `runs/signoff.csv` holds run 24's figures for the top; run 33's moved by
+  more than 2% (setup, hold, cell area, wire), so the record check fails
+  until a kept run is recorded;
+* release 1.0 (`signoff run --release`: tile PASS, top not signed off) is
+  not made;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
   edge that the link input register captures on. Only sign-off's shift
-  timing judges that (run 19: -175.5 ps; run 23 has no such path);
+  timing judges that;
 * `make signoff` does not notice a leftover process of a stopped run that
-  writes into a new build folder through the `build` link (run 23's tile
-  sign-off step; run 24 was started with no such process left);
+  writes into a new build folder through the `build` link;
 * the general schedule compiler cannot place the full-capacity circuit or a
   1,024-node radial network (two expected failures in `tests/test_model.py`);
   the workload's full-capacity circuit is built together with its schedule
