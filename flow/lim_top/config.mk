@@ -71,6 +71,10 @@ DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(word 2,$(TILE_SIZE)) + $(
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
 
+# The west tiles stand R0 and MX, as the plan places them. TOP_WEST_MIRROR=1
+# mirrors them about y (floorplan.tcl), a trial that is not in the flow.
+export TOP_WEST_MIRROR ?= 0
+
 # Top cells keep two rows from a tile, whose M1 to M4 are blocked to its edge.
 export TOP_TILE_HALO     = 0.54
 export MACRO_ROWS_HALO_X = $(TOP_TILE_HALO)

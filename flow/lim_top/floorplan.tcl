@@ -59,9 +59,22 @@ set west_x $::env(TILE_WEST_X)
 set east_x $::env(TILE_EAST_X)
 set south_y 0.0
 set north_y [expr {$south_y + $tile_height + $::env(TILE_SPINE)}]
-foreach x [list $west_x $east_x] {
-  if {abs($x / 0.048 - round($x / 0.048)) > 1e-6} {
-    utl::error FLW 913 "tile column at $x um is off the M5 track grid"
+# TOP_WEST_MIRROR=1 (the trial of run 35, off in the flow) mirrors the west
+# tiles about y (MY, and R180 in the south), so that their gate vector and
+# probe pins face the link logic in the west and the gather and
+# configuration pins stand beside the channel crossing. A mirrored tile's
+# pins land on the top's M5 tracks when its far edge, less one track offset
+# each side, is on the track grid, so its column moves east by up to one
+# track.
+set west_mirror [expr {[info exists ::env(TOP_WEST_MIRROR)] && $::env(TOP_WEST_MIRROR)}]
+if {$west_mirror} {
+  set west_shift [expr {0.012 - fmod($tile_width - 0.012, 0.048)}]
+  set west_x [expr {$west_x + ($west_shift < 0 ? $west_shift + 0.048 : $west_shift)}]
+}
+foreach {x mirrored} [list $west_x $west_mirror $east_x 0] {
+  set pin_x [expr {$mirrored ? $x + $tile_width - 0.024 : $x}]
+  if {abs($pin_x / 0.048 - round($pin_x / 0.048)) > 1e-6} {
+    utl::error FLW 913 "tile column at $x um puts its pins off the M5 track grid"
   }
 }
 if {$east_x + $tile_width > $die_width + 1e-6 || $north_y + $tile_height > $die_height + 1e-6} {
@@ -69,9 +82,9 @@ if {$east_x + $tile_width > $die_width + 1e-6 || $north_y + $tile_height > $die_
 }
 
 foreach {name x y orient} [list \
-    u_tile_nw $west_x $north_y R0 \
+    u_tile_nw $west_x $north_y [expr {$west_mirror ? "MY" : "R0"}] \
     u_tile_ne $east_x $north_y R0 \
-    u_tile_sw $west_x $south_y MX \
+    u_tile_sw $west_x $south_y [expr {$west_mirror ? "R180" : "MX"}] \
     u_tile_se $east_x $south_y MX] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst getMaster] ne $tile_master} {

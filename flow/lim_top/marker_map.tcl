@@ -12,11 +12,11 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $boxes] != 4} {
-  utl::error FLW 933 "expected four tiles, found [llength $boxes]"
+  utl::error FLW 944 "expected four tiles, found [llength $boxes]"
 }
 set report reports/asap7/lim_top/base/5_route_drc.rpt
 if {![file exists $report]} {
-  utl::error FLW 934 "no detailed route report $report"
+  utl::error FLW 945 "no detailed route report $report"
 }
 puts [exec python3 [file join [file dirname [info script]] marker_map.py] $report [file normalize lim_top_markers.png] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] {*}$boxes]

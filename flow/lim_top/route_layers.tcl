@@ -33,14 +33,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set box [$inst getBBox]
   switch [$inst getOrient] {
-    R0 {
+    R0 - MY {
       set wanted [list [$box xMin] [expr {[$box yMin] + $spine_band}] [$box xMax] [expr {[$box yMax] - $far_band}]]
     }
-    MX {
+    MX - R180 {
       set wanted [list [$box xMin] [expr {[$box yMin] + $far_band}] [$box xMax] [expr {[$box yMax] - $spine_band}]]
     }
     default {
-      utl::error FLW 986 "tile [$inst getName] is placed [$inst getOrient], not R0 or MX"
+      utl::error FLW 986 "tile [$inst getName] is placed [$inst getOrient], not R0, MY, MX or R180"
     }
   }
   set present 0
