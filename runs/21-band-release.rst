@@ -154,3 +154,94 @@ own pins, VDD and VSS, under the clock column's M5 obstruction. The column
 is cut around the supply pins in ``c5d5431``; the slow abstract written from
 run 33's tile with that change has no covered pin, and it has not been
 through ``make signoff``.
+
+Run 34: the top's M6 straps taken off the bands beside the spine (trial)
+------------------------------------------------------------------------
+
+The cut budget counts 98 and 102 free M6 tracks in the 8 um bands over the
+tile edges, of about 125, and the top's M6 straps with their V5 arrays to
+the tiles' M5 straps and V6 arrays to M7 take the rest. On a copy of run
+33's ``4_cts.odb``, ``flow/lim_top/spine_straps.tcl`` with
+``TOP_STRAP_BAND=8`` removed the straps that lie within 8 um of the spine
+over the tiles::
+
+    [INFO FLW-0932] M6 straps within 8 um of the spine removed: 7 straps, 1329 V5 and V6 vias
+
+(the message numbers were changed after the run). The placement is run
+33's, so the comparison is of the route alone. Global route, 4 threads::
+
+    Layer   run 33 overflow   run 34 overflow
+    M2             47               37
+    M3             17               23
+    M4            167              108
+    M5            194              204
+    M6            273              225
+    M7             92              102
+    total          790              699
+
+M6 resources rose by 15,294 (1.1%), the free M6 tracks in the bands from
+98 and 102 to 119 and 118, and the router filled them (126 and 117 guides).
+Detailed route on 5 threads, violations after each pass::
+
+    pass          1       2
+    run 33   27,740   9,547   (10 threads)
+    run 34   27,032   9,821   (5 threads)
+
+No gain after two passes, and the marker map of run 33 puts the markers at
+the tiles' pin rows rather than under the straps. The run was stopped after
+pass 2 to free the cores, and the IR drop without the straps was not
+judged. Not kept.
+
+Run 35: the west tiles mirrored (trial)
+---------------------------------------
+
+Run 33's marker map puts 377 of its 678 markers along the west tiles'
+spine edges at x 140 to 160 um. That is the tile's east third, where
+``flow/lim_tile/pins.tcl`` places the 128 ``gate_data`` pins, the probe
+pins and ``sts_sched_error``, beside gather and serve ports 2 and 3, and it
+lies next to the channel crossing, where the crossbar is densest. The gate
+vector comes from the link logic in the north-west. Mirrored about y, a
+west tile shows its gate and probe pins to the west, toward the link logic,
+and its configuration, scan and sequencer pins, which carry far fewer
+crossbar nets, to the channel. The tile and its views are unchanged.
+
+``TOP_WEST_MIRROR=1`` places ``u_tile_nw`` MY and ``u_tile_sw`` R180, at
+x = 58.332 um instead of 58.320 um, so that the mirrored pins stay on the
+top's M5 tracks; the channel is then 9.816 um. From run 33's synthesis and
+tile views, on 6 threads to the global route::
+
+    Placed u_tile_nw (lim_tile) at 58.332 127.990 MY
+    Placed u_tile_sw (lim_tile) at 58.332 0.000 R180
+
+    Layer   run 33 overflow   run 35 overflow
+    M2             47               30
+    M3             17               32
+    M4            167               64
+    M5            194              181
+    M6            273              259
+    M7             92               63
+    total          790              629
+    demand   1,220,730        1,188,248
+
+Detailed route on 10 threads, capped at ten passes as in ``make signoff``::
+
+    pass         1       2       3      4      5      6     7     8     9    10
+    run 33  27,740   9,547   9,616  2,025  1,281  1,071   913   788   774   678
+    run 35  22,998   7,342   7,548  1,224    499    299   219   190   169   148
+
+The 148 markers left (47 shorts, 40 end-of-line keep-outs, 22 metal
+spacing, 15 rechecks, 14 cut spacing; M2 to M4 86, M5 29, M7 12, M6 6) lie
+at x 100 to 150 um, along the west tiles' spine edges over their middle
+third and in the spine at x 117 um, with four on the channel's west edge
+(``doc/images/lim_top_markers_mirror.png``). The placement differs from run
+33's, and placement alone moved the overflow between 646 and 6,607 on
+near-equal inputs in runs 28 to 31, so a single trial does not separate the
+orientation from the placer's spread. The fall of the markers in every pass,
+by four to five times from pass 5 on, is beyond what the spread of runs 31b
+and 33 showed.
+
+The change departs from the plan, which places the north tiles R0 and the
+south tiles MX, so it stays an option until the plan's review has read it
+(``doc/design_review.rst``). Timing, the clock tree to the mirrored tiles'
+clock pins, flat timing over the mirrored placements and the sign-off
+checks were not run on this trial.
