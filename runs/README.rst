@@ -408,6 +408,6 @@ this file.
      -
      -
      - top 629
-     - see the record
+     - 148 router markers after ten passes (run 33: 678)
      -
      - ``21-band-release.rst``

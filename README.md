@@ -33,8 +33,9 @@ the final databases, and built the hand-off views from them:
   supply strap pair, mended in `c5d5431` after the run).
 
 Commits since `a3c106e` change documents, add the marker map
-(`make top-markers`) and mend the tile LEF's clock column (`c5d5431`,
-not yet through `make signoff`). Release 1.0 is not made: the top is not
+(`make top-markers`), add the trials of runs 34 and 35 as options that are
+off in the flow, and mend the tile LEF's clock column (`c5d5431`, not yet
+through `make signoff`). Release 1.0 is not made: the top is not
 signed off.
 
 ![markers of run 33's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
@@ -183,8 +184,11 @@ Open:
   markers after six passes from 2,561 to 1,071), the top's M6 straps taken
   off the bands beside the spine (run 34: overflow 790 to 699, no gain in
   the first detailed passes) and the west tiles mirrored so that their
-  gate pins face the link logic (run 35, record `runs/21-band-release.rst`).
-  `make signoff` does not yet run the route to convergence;
+  gate pins face the link logic (run 35: 148 markers after ten passes
+  against 678, record `runs/21-band-release.rst`). The mirror departs from
+  the plan's tile orientations and is an option (`TOP_WEST_MIRROR=1`), off
+  in the flow, until the plan's review has read it and a `make signoff` has
+  run with it. `make signoff` does not yet run the route to convergence;
 * everything that follows from the unfinished route in run 33's sign-off:
   drc (58 markers in 10 rules), lvs (101 shorts, VDD to VSS among them), ir
   (40.5% VDD, 8.4% VSS on the shorted grid), electrical (slew up to
