@@ -133,6 +133,16 @@ slack, record; open: rtl, routing, ir, drc, lvs, clocks, electrical``.
   synthesis merged into one. The link's state machine and ``cfg_target``
   now pair (``synth_keep.tcl``).
 
+``signoff run --release`` on run 33's databases, at each level with the
+pending file of ``a3c106e``::
+
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lim_top (not signed off): 19 passed; failed: rtl, routing, ir, drc, lvs,
+      parasitics, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+At a release an open item fails, so the top's pending rows count as
+failures. Release 1.0 is not made.
+
 Own checks
 ~~~~~~~~~~
 
