@@ -189,3 +189,70 @@ Second review
      - SumI at 32 bits, which holds 128 full-scale currents without
        saturation.
      - Bench run ``saturation``; model test of a 40-branch node.
+
+Review of the west tile mirror
+------------------------------
+
+The trial of run 35 places the west tiles MY and R180 (``TOP_WEST_MIRROR=1``)
+where the plan places every north tile R0 and every south tile MX. Its
+review read the specification, the plan, the change and run 35's logs, and
+queried the floorplan databases of runs 33 and 35. The option stays off in
+the flow until the serious finding is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - M1
+     - The tile port budgets are not measured in the mirrored placements,
+       and every port group of a west tile moves: ``gate_data[0]`` from x
+       138.7 to 97.7 um, ``cfg_data[0]`` from 81.5 to 155.0 um,
+       ``scan_in[0]`` from 70.2 to 166.2 um, the probe pins about 89 um
+       further from the probe stream's registers at the spine's east end,
+       and gather and serve ports 0 and 1 trade sides with 2 and 3. Groups
+       that already miss in a west placement (``cfg_data`` setup, serve
+       requests, gather and serve hold, ``scan_out`` hold) may get worse.
+     - serious
+     - None yet.
+     - ``make signoff`` with ``TOP_WEST_MIRROR=1``: slack, flat timing in
+       all four sessions and ``make tile-budgets``, no group worse than in
+       run 33. Not run.
+   * - M2
+     - The plan, the integration notes (channel 9.828 um; it becomes
+       9.816 um, and the ``clk`` port moves one track) and the pending
+       routing row describe the plan's orientations.
+     - minor
+     - To be rewritten with the run that turns the option on.
+     - Open.
+   * - M3
+     - ``route_layers.tcl`` accepted any of the four orientations for any
+       tile, and FLW 986 was the only check of orientation.
+     - minor
+     - A south tile must now be MX or R180 and a north tile R0 or MY.
+     - FLW 986 seen to stop a north tile placed MX on run 33's tree.
+   * - M4
+     - The 0.012 um shift leaves the west tiles off the 0.054 um site grid
+       (at x = 58.428 um both grids meet, with a 9.72 um channel). The kit's
+       deck does not check it.
+     - minor
+     - Kept on the track grid, which the pins need.
+     - Open.
+   * - M5
+     - The tile's LEF states no SYMMETRY, so an integrator's tools may warn
+       on an MY or R180 placement. The PHY's view states ``SYMMETRY X Y``.
+     - minor
+     - None yet.
+     - Open.
+   * - M6
+     - The markers of run 35 moved rather than vanished: of the last 148,
+       76 stand at x 115 to 120 um and 52 at x 130 to 140 um, around the
+       west tiles' clock pins and their gather and serve ports 0 and 1,
+       which now face the channel.
+     - minor
+     - Noted in the run record.
+     - ``runs/21-band-release.rst``.

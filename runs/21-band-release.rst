@@ -211,9 +211,12 @@ spine edges at x 140 to 160 um. That is the tile's east third, where
 pins and ``sts_sched_error``, beside gather and serve ports 2 and 3, and it
 lies next to the channel crossing, where the crossbar is densest. The gate
 vector comes from the link logic in the north-west. Mirrored about y, a
-west tile shows its gate and probe pins to the west, toward the link logic,
-and its configuration, scan and sequencer pins, which carry far fewer
-crossbar nets, to the channel. The tile and its views are unchanged.
+west tile shows its gate pins to the west, toward the link logic that drives
+them, and its configuration, scan and sequencer pins, which carry far fewer
+crossbar nets, to the channel. The probe pins move west too, away from the
+probe stream's registers at the spine's east end. The tile and its views are
+unchanged: the trial ran on a scratch clone of ``60cd013`` with run 33's tile
+views, which predate the LEF fix of ``c5d5431``.
 
 ``TOP_WEST_MIRROR=1`` places ``u_tile_nw`` MY and ``u_tile_sw`` R180, at
 x = 58.332 um instead of 58.320 um, so that the mirrored pins stay on the
@@ -243,15 +246,19 @@ The 148 markers left (47 shorts, 40 end-of-line keep-outs, 22 metal
 spacing, 15 rechecks, 14 cut spacing; M2 to M4 86, M5 29, M7 12, M6 6) lie
 at x 100 to 150 um, along the west tiles' spine edges over their middle
 third and in the spine at x 117 um, with four on the channel's west edge
-(``doc/images/lim_top_markers_mirror.png``). The placement differs from run
+(``doc/images/lim_top_markers_mirror.png``): 76 at x 115 to 120 um and 52
+at x 130 to 140 um, around the west tiles' clock pins and their gather and
+serve ports 0 and 1, which now face the channel. The markers moved as well
+as fell. The placement differs from run
 33's, and placement alone moved the overflow between 646 and 6,607 on
 near-equal inputs in runs 28 to 31, so a single trial does not separate the
 orientation from the placer's spread. The fall of the markers in every pass,
 by four to five times from pass 5 on, is beyond what the spread of runs 31b
-and 33 showed.
+and 33 showed (about a fifth); the overflow's fall, 790 to 629, is not.
 
 The change departs from the plan, which places the north tiles R0 and the
-south tiles MX, so it stays an option until the plan's review has read it
-(``doc/design_review.rst``). Timing, the clock tree to the mirrored tiles'
+south tiles MX, so it stays an option. The plan's review of it (``doc/design_review.rst``,
+section Review of the west tile mirror) found one serious gap: the tile port
+budgets are not measured in the mirrored placements. Timing, the clock tree to the mirrored tiles'
 clock pins, flat timing over the mirrored placements and the sign-off
 checks were not run on this trial.

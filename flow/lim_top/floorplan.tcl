@@ -60,9 +60,9 @@ set east_x $::env(TILE_EAST_X)
 set south_y 0.0
 set north_y [expr {$south_y + $tile_height + $::env(TILE_SPINE)}]
 # TOP_WEST_MIRROR=1 (the trial of run 35, off in the flow) mirrors the west
-# tiles about y (MY, and R180 in the south), so that their gate vector and
-# probe pins face the link logic in the west and the gather and
-# configuration pins stand beside the channel crossing. A mirrored tile's
+# tiles about y (MY, and R180 in the south), so that their gate vector pins
+# face the link logic in the west, which drives them, and their
+# configuration and scan pins stand beside the channel crossing. A mirrored tile's
 # pins land on the top's M5 tracks when its far edge, less one track offset
 # each side, is on the track grid, so its column moves east by up to one
 # track.

@@ -32,16 +32,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set box [$inst getBBox]
-  switch [$inst getOrient] {
-    R0 - MY {
-      set wanted [list [$box xMin] [expr {[$box yMin] + $spine_band}] [$box xMax] [expr {[$box yMax] - $far_band}]]
-    }
-    MX - R180 {
-      set wanted [list [$box xMin] [expr {[$box yMin] + $far_band}] [$box xMax] [expr {[$box yMax] - $spine_band}]]
-    }
-    default {
-      utl::error FLW 986 "tile [$inst getName] is placed [$inst getOrient], not R0, MY, MX or R180"
-    }
+  set south [expr {[$box yMin] == [[[ord::get_db_block] getDieArea] yMin]}]
+  set orient [$inst getOrient]
+  if {$south && $orient in {MX R180}} {
+    set wanted [list [$box xMin] [expr {[$box yMin] + $far_band}] [$box xMax] [expr {[$box yMax] - $spine_band}]]
+  } elseif {!$south && $orient in {R0 MY}} {
+    set wanted [list [$box xMin] [expr {[$box yMin] + $spine_band}] [$box xMax] [expr {[$box yMax] - $far_band}]]
+  } else {
+    utl::error FLW 986 "tile [$inst getName] is placed $orient, which does not face its spine edge to the spine"
   }
   set present 0
   foreach obstruction [[ord::get_db_block] getObstructions] {
