@@ -666,9 +666,17 @@ What the budget led to, and what it shows after (record
   global route's overflow fell from 790 to 699; the record gives its
   detailed route.
 
-What is left is demand in the spine, not room above it: a crossbar whose
-stations hold less logic in the spine, or a spine wider than the
-specification's 10 um. Neither is tried yet.
+* The markers of run 33 stand where the west tiles' gate vector pins meet
+  the channel crossing. With the west tiles mirrored about y (MY and R180,
+  a trial, run 35) those pins face the link logic instead, and the markers
+  after ten passes fell from 678 to 148. The mirror departs from the tile
+  orientations of this plan, and its review (design review, section Review
+  of the west tile mirror) asks for flat timing in the mirrored placements
+  before it is taken.
+
+What is left after that is demand in the spine, not room above it: a
+crossbar whose stations hold less logic in the spine, or a spine wider than
+the specification's 10 um. Neither is tried.
 
 Budgets
 -------
