@@ -221,7 +221,9 @@ the flow until the serious finding is covered.
      - None yet.
      - ``make signoff`` with ``TOP_WEST_MIRROR=1``: slack, flat timing in
        all four sessions and ``make tile-budgets``, no group worse than in
-       run 33. Not run.
+       run 33. Flat timing on run 35's capped route fails it: the sequencer
+       and configuration groups lose 120 to 360 ps at every tile (func SS
+       -568.9 ps against -338.8 ps). Open.
    * - M2
      - The plan, the integration notes (channel 9.828 um; it becomes
        9.816 um, and the ``clk`` port moves one track) and the pending

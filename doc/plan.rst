@@ -672,7 +672,8 @@ What the budget led to, and what it shows after (record
   after ten passes fell from 678 to 148. The mirror departs from the tile
   orientations of this plan, and its review (design review, section Review
   of the west tile mirror) asks for flat timing in the mirrored placements
-  before it is taken.
+  before it is taken. On run 35's route the sequencer and configuration
+  ports of every tile lost 120 to 360 ps, so it is not taken as it stands.
 
 What is left after that is demand in the spine, not room above it: a
 crossbar whose stations hold less logic in the spine, or a spine wider than

@@ -256,6 +256,34 @@ orientation from the placer's spread. The fall of the markers in every pass,
 by four to five times from pass 5 on, is beyond what the spread of runs 31b
 and 33 showed (about a fifth); the overflow's fall, 790 to 629, is not.
 
+Flat timing on the capped route, after the flow's finish stage
+(extraction) on the same scratch build and ``make flat-timing`` with run
+33's tile netlist and SPEF::
+
+    mode  corner   run 33    run 35
+    func  ss       -338.8    -568.9   (u_probe/request_tile[0] to u_link_fifo/read_data[85])
+    func  ff        -79.4     -51.5
+    shift ss      +1414.6    -325.7   (1 endpoint, u_link_rx/word[27] to scan_out[1])
+    shift ff        -79.4     -51.5
+
+    func SS tile port groups (ps)   NW      SW      NE      SE
+    sequencer, run 33             +128.2  +123.2   +65.6   +45.0
+    sequencer, run 35             -162.3  -161.5  -197.7  -197.2
+    configuration, run 33          -55.5   -62.1  -119.0  -140.5
+    configuration, run 35         -236.1  -234.9  -266.4  -265.9
+    gate vector, run 33             +7.8    +6.3  -120.4   -50.1
+    gate vector, run 35            +36.2    +7.5  -135.4   -91.1
+
+The gate vector gains at the west tiles, as intended, but the sequencer and
+configuration broadcasts, which reach all four tiles from the north-west
+block, lose 120 to 360 ps at every tile: their west-tile pins now stand 75
+to 95 um further east, and the nets and buffers that they share with the
+east tiles grew with them. The review's serious finding stands, with a
+figure: as it is, the mirror trades route markers for setup at the tile
+ports. A sequencer and configuration path with a register stage near the
+channel, or their pins kept in the tile's middle third, would be needed
+before the mirror can be taken.
+
 The change departs from the plan, which places the north tiles R0 and the
 south tiles MX, so it stays an option. The plan's review of it (``doc/design_review.rst``,
 section Review of the west tile mirror) found one serious gap: the tile port

@@ -403,8 +403,9 @@ this file.
    * - 35
      - top
      - run 33's tile views with the west tiles mirrored (MY and R180), from
-       synthesis to global route and ten detailed route passes
-     - not timed
+       synthesis to global route, ten detailed route passes, finish and
+       flat timing
+     - flat func SS -568.9 (run 33: -338.8)
      -
      -
      - top 629

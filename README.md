@@ -185,10 +185,11 @@ Open:
   off the bands beside the spine (run 34: overflow 790 to 699, no gain in
   the first detailed passes) and the west tiles mirrored so that their
   gate pins face the link logic (run 35: 148 markers after ten passes
-  against 678, record `runs/21-band-release.rst`). The mirror departs from
-  the plan's tile orientations and is an option (`TOP_WEST_MIRROR=1`), off
-  in the flow, until the plan's review has read it and a `make signoff` has
-  run with it. `make signoff` does not yet run the route to convergence;
+  against 678, record `runs/21-band-release.rst`), but its flat timing lost
+  120 to 360 ps on the sequencer and configuration ports of every tile
+  (func SS -568.9 ps against -338.8 ps), as the review of the mirror had
+  warned. It departs from the plan's tile orientations and stays an option
+  (`TOP_WEST_MIRROR=1`), off in the flow. `make signoff` does not yet run the route to convergence;
 * everything that follows from the unfinished route in run 33's sign-off:
   drc (58 markers in 10 rules), lvs (101 shorts, VDD to VSS among them), ir
   (40.5% VDD, 8.4% VSS on the shorted grid), electrical (slew up to
