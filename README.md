@@ -34,8 +34,9 @@ the final databases, and built the hand-off views from them:
 
 Commits since `a3c106e` change documents, add the marker map
 (`make top-markers`), add the trials of runs 34 and 35 as options that are
-off in the flow, and mend the tile LEF's clock column (`c5d5431`, not yet
-through `make signoff`). Release 1.0 is not made: the top is not
+off in the flow, let `route_layers.tcl` stop a tile whose spine edge does
+not face the spine, and mend the tile LEF's clock column (`c5d5431`). The
+last two have not been through `make signoff`. Release 1.0 is not made: the top is not
 signed off.
 
 ![markers of run 33's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
