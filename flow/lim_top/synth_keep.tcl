@@ -25,3 +25,26 @@ foreach wire {cfg_target engine_target} {
   keep_selection "link core register $wire" "lim_link_core*/w:$wire %ci1 c:* %i"
   setattr -set keep 1 lim_link_core*/w:$wire %ci1 c:* %i
 }
+
+# CROSSBAR SERVED SELECT
+# Each station's served_select is an array of four 16-bit words, which the
+# front end reads as a memory. In run 33 synthesis gave station 3's four
+# words one 64-bit write port and mapped them to one register,
+# served_select[0][0] to [63], while stations 0 to 2 kept a register a word
+# (served_select[i][j]). The comparison with the RTL then found 48
+# registers of the RTL without a partner and 73 whose next states differed.
+# The four memories are mapped to a register a word here, before the
+# memory passes can join their write ports.
+keep_selection "crossbar served_select memories" {lim_xbar*/m:*served_select}
+memory_collect lim_xbar*/m:*served_select
+memory_map {lim_xbar*/t:$mem_v2}
+
+# TILE RESETS
+# The four tile reset registers load the same value, and synthesis merged
+# them into one, which left three tiles' rst_n pins driven by a register
+# that the RTL does not give them (run 33). In a trial synthesis a keep on
+# the 4-bit register did not stop the merge of its bits, so it is split
+# into bit registers here and each is kept.
+keep_selection "tile reset registers" {lim_reset*/w:tile_reset_n %ci1 c:* %i}
+simplemap lim_reset*/w:tile_reset_n %ci1 c:* %i
+setattr -set keep 1 lim_reset*/w:tile_reset_n %ci1 c:* %i
