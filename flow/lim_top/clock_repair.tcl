@@ -292,6 +292,187 @@ utl::info FLW 979 "scan clock mux: $removed delay buffers without a load removed
 utl::info FLW 978 [format "scan clock mux: link tree %.1f ps deep, test input at %.1f ps for %.1f ps, moved up %d levels" \
   $link_depth [arrival $test_pin] $wanted $moved]
 
+# WEST CLOCK FEED
+# The builder balanced the west clock feed's branches with chains of delay
+# buffers against its own estimate. At sign-off in run 33 the sequencer
+# and most scan_in_stage registers, below the feed, came 130 to 160 ps
+# after the mean at SS; the port budgets count from the mean, so hold
+# repair gave the input paths of u_seq/trigger and scan_in_stage up to
+# 600 ps of delay cells and setup missed by up to 321 ps there, and the
+# port registers lay up to 82 ps from the mean against the bar of 44.4 ps.
+# Where a chain of delay buffers below the feed ends, the loads of its last
+# buffer are moved up the chain, past as many of its buffers as bring its
+# registers' mean to within 12 ps of the functional mean of clk's registers
+# without making it early by more than 6 ps, and the skipped buffers go.
+# Arrivals are the slow corner's, on placement estimates. In the trial on
+# the synthesis of c573518 (run 37) the branch was 30.7 ps late here and
+# one buffer went; the port registers were then within 38.2 ps of the
+# mean here, but at the end of the stage the estimate put the latest of
+# them (scan_in_stage, behind leaf buffers with long wires along the north
+# edge) about 100 ps later. The cause of that change was not found, and it
+# is not corrected.
+
+# The registers of clk in the functional mode, with their slow arrivals.
+# With scan_mode free in the flow, the link FIFO's entries, behind the scan
+# clock mux, are reached by clk as well as link_clk, and at about 200 ps
+# before the rest they took the mean 45 ps early; sign-off's func mode
+# clocks them by link_clk alone.
+proc functional_clk_registers {} {
+  set link [dict create]
+  foreach pin [all_registers -clock link_clk -clock_pins] {
+    dict set link [get_full_name $pin] 1
+  }
+  set found [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $link $name]} {
+      dict set found $name [get_property $pin arrival_max_rise]
+    }
+  }
+  return $found
+}
+proc delay_chain_ends {net} {
+  set ends {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {[string match delaybuf* [$inst getName]]} {
+      set chain_goes_on 0
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [string match delaybuf* [[$load getInst] getName]]} {
+          set chain_goes_on 1
+        }
+      }
+      if {!$chain_goes_on} {
+        lappend ends $inst
+      }
+    }
+    set ends [concat $ends [delay_chain_ends $out]]
+  }
+  return $ends
+}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set feed [$block findInst west_clock_feed]
+if {$feed eq "NULL"} {
+  utl::error FLW 974 "no west_clock_feed in the database"
+}
+set clk_registers [functional_clk_registers]
+set register_mean [mean [dict values $clk_registers]]
+foreach end [delay_chain_ends [[$feed findITerm Y] getNet]] {
+  set end_name [$end getName]
+  set out [[$end findITerm Y] getNet]
+  set registers [lmap iterm [gated_registers $out] {
+    if {![dict exists $clk_registers [get_full_name [get_pins [$iterm getName]]]]} continue
+    set iterm
+  }]
+  if {![llength $registers]} {
+    continue
+  }
+  set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $register_mean}]
+  set end_arrival [arrival [$end findITerm Y]]
+  set cut NULL
+  set saved 0.0
+  set candidate $end
+  set skipped 0
+  while {$late - $saved > 12.0 && [string match delaybuf* [$candidate getName]]} {
+    set gain [expr {$end_arrival - [arrival [$candidate findITerm A]]}]
+    if {$gain > $late + 6.0} {
+      break
+    }
+    set cut $candidate
+    set saved $gain
+    incr skipped
+    set upper [[$candidate findITerm A] getNet]
+    set driver [$upper getFirstOutput]
+    if {$driver eq "NULL" || [llength [input_loads $upper]] != 1} {
+      break
+    }
+    set candidate [$driver getInst]
+  }
+  if {$cut ne "NULL"} {
+    set upper [[$cut findITerm A] getNet]
+    foreach load [input_loads $out] {
+      $load disconnect
+      $load connect $upper
+    }
+    # The skipped buffers, from the chain's end up to the cut, now drive nothing.
+    set buffer $end
+    while 1 {
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      set last [expr {$buffer eq $cut}]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      if {$last} {
+        break
+      }
+      set buffer [[$input_net getFirstOutput] getInst]
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 969 [format "west feed chain ending at %s: %d registers %+.1f ps about the mean of %.1f ps, %d delay buffers skipped (%.1f ps)" \
+    $end_name [llength $registers] $late $register_mean $skipped $saved]
+}
+
+# PORT REGISTERS
+# Reported here, with the tree as it goes to repair: the registers that
+# the port groups of the SDC reach, against the mean of clk's functional
+# registers. A register of link_clk is left out.
+proc port_registers {} {
+  set found [dict create]
+  foreach port [get_ports {step_trigger scan_in*}] {
+    foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+      set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+      dict set found [$inst getName] $inst
+    }
+  }
+  foreach port [get_ports {status_* probe_* scan_out*}] {
+    foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set start [[[$path_end path] start_path] pin]
+      if {![$start is_top_level_port]} {
+        set inst [sta::sta_to_db_inst [$start instance]]
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+set clk_registers [functional_clk_registers]
+set register_mean [mean [dict values $clk_registers]]
+set port_offsets {}
+foreach inst [port_registers] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [dict exists $clk_registers [get_full_name [get_pins [$clock_pin getName]]]]} {
+    lappend port_offsets [expr {[arrival $clock_pin] - $register_mean}]
+  }
+}
+if {![llength $port_offsets]} {
+  utl::error FLW 975 "no port registers of clk found"
+}
+set port_offsets [lsort -real $port_offsets]
+set outside 0
+foreach offset $port_offsets {
+  if {abs($offset) > 44.4} {
+    incr outside
+  }
+}
+utl::info FLW 957 [format "port registers of clk: %d, from %+.1f to %+.1f ps about the mean of %.1f ps, %d beyond 44.4 ps" \
+  [llength $port_offsets] [lindex $port_offsets 0] [lindex $port_offsets end] $register_mean $outside]
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
