@@ -412,3 +412,26 @@ this file.
      - 148 router markers after ten passes (run 33: 678)
      -
      - ``21-band-release.rst``
+   * - 36
+     - top
+     - run 33's kept route, six more detailed route passes (stopped)
+     - not timed
+     -
+     -
+     -
+     - 678 router markers before, 644 after (the router started its
+       schedule again from pass 0)
+     -
+     - ``22-rtl-pairing-west-feed.rst``
+   * - 37
+     - top
+     - synthesis with the pairing hook (``c573518``), placement, the tree
+       with and without the west feed cut (``6f36fda``), global route
+     - port inputs -292.4 without, -273.3 with the cut (placement
+       estimates)
+     -
+     -
+     - top 2,329 without, 2,251 with the cut
+     - not run
+     -
+     - ``22-rtl-pairing-west-feed.rst``

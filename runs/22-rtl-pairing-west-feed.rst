@@ -1,0 +1,116 @@
+Runs 36 to 38: route continuation, register pairing and the west clock feed
+===========================================================================
+
+Run 36: the capped route continued (trial)
+------------------------------------------
+
+Run 33 kept its top route after ten passes with 678 markers, falling by 12
+to 15% a pass. The trial asked whether a further detailed route on the
+kept database ends the markers, without a new global route. On a scratch
+copy of run 33's ``5_2_route.odb``, one ``detailed_route`` with its guides
+and 30 passes allowed, on 6 threads::
+
+    pass          0      1      2      3      4      5
+    violations  678    678    678    677    645    644
+    minutes      13     13    0.6    2.1    1.8    1.8
+
+The router starts its schedule again from pass 0, which walks the whole die
+(13 minutes each for passes 0 and 1) and leaves the markers as they are;
+from pass 3 it repairs about 5% a pass, a third of the rate that run 33 had
+at passes 6 to 10. The trial was stopped after pass 5 to free the cores.
+A continuation on the kept route is no shorter way to zero markers than the
+uncapped route itself, which was not run.
+
+Run 37: synthesis hook and west clock feed, to global route (trial)
+-------------------------------------------------------------------
+
+Register pairing
+~~~~~~~~~~~~~~~~
+
+Run 33's ``rtl`` check failed on two causes that lie in synthesis, not in
+the layout (``signoff/lim_top/rtl/points.txt`` of that run)::
+
+    registers  73 of 4575 registers' next states differ from the RTL:
+               u_xbar.g_station[3].served_select[0], u_xbar.g_station[3].gather_data[1][0], ...
+    macros     3 of 1493 macro inputs differ from the RTL: u_tile_sw/rst_n, u_tile_se/rst_n, u_tile_ne/rst_n
+    notes      51 registers of the RTL have no partner: u_xbar.g_station[3].served_select[3][14], ...
+
+In run 33's netlist station 3's ``served_select`` was one register of 64
+bits (``g_station[3].served_select[0][0]`` to ``[63]``), while stations 0
+to 2 had four of 16 bits each: the front end reads the array as a memory,
+and synthesis gave station 3's four words one wide write port. The three
+other tile reset registers (``tile_reset_n[1]`` to ``[3]``) had been merged
+into ``tile_reset_n[0]``, with buffers to the tiles' pins.
+
+``flow/lim_top/synth_keep.tcl`` now maps the four ``served_select``
+memories to registers a word (``memory_collect`` and ``memory_map``) before
+the memory passes run, and splits the tile reset register into bits
+(``simplemap``) with a keep on each; a keep on the 4-bit register alone did
+not stop the merge in a trial. The synthesis of ``c573518``::
+
+    station 0: served_select[0..3][0..15]   (64 registers, as in run 33)
+    station 3: served_select[0..3][0..15]   (run 33: served_select[0][0..63])
+    tile_reset_n[0]$_DFF_P_ tile_reset_n[1]$_DFF_P_ tile_reset_n[2]$_DFF_P_ tile_reset_n[3]$_DFF_P_
+
+The netlist has 4,507 flops of the top's own against 4,504, and 23,287
+cells against 23,438. Whether the check now pairs every register is read
+from run 38.
+
+The same netlist placed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist above, placed with the flow's fixed thread counts (6 for
+placement and the tree, 4 for shift hold, 8 for global route) on run 33's
+tile views, gave a global route overflow of 2,329 against run 33's 790,
+with 1,296,867 of demand against 1,220,730. The congestion markers moved
+west, to x 100 to 140 um along the spine (361 in the 20 um square at x 100,
+y 120, against 71 in run 33). The netlist differs from run 33's by three
+flops and the names of 64, so this is the placement's spread on near-equal
+inputs, which runs 28 to 31 put between 646 and 6,607, not an effect of the
+change. It is the placement that run 38 builds.
+
+West clock feed
+~~~~~~~~~~~~~~~
+
+In run 33 at sign-off, ``u_seq/trigger`` and eleven ``scan_in_stage``
+registers, all below the west clock feed, were clocked 130 to 160 ps after
+the mean clock arrival at SS, against which the port budgets count. The
+flow's hold repair gave their input paths the delay that this asks for at
+FF, and at SS that delay broke setup: the worst setup paths of the top
+were these ports (sign-off's ``timing/func/SS``, run 33)::
+
+    -321.02 step_trigger to u_seq/trigger$_SDFF_PN0_/D
+    -319.41 scan_in[4] to scan_in_stage[4]$_DFF_P_/D
+    -308.51 scan_in[6] to scan_in_stage[6]$_DFF_P_/D
+
+The step_trigger path held eleven hold cells, eight at the top and three in
+``u_seq`` (hold8347 to hold10317), about 600 ps at SS; the hold slack of
+that path at FF was +145.9 ps at sign-off, so the cells outlast the need.
+The builder had balanced the feed's branch with seven delay buffers
+(``delaybuf_31_clk`` to ``delaybuf_37_clk`` in this build) against its own
+estimate.
+
+``flow/lim_top/clock_repair.tcl`` now cuts such a chain back before repair,
+to the mean of clk's functional registers (the link FIFO's entries, which
+the flow reaches from clk through the free scan clock mux, are left out of
+the mean; they took it 45 ps early), and logs the port registers' offsets.
+On the placement above::
+
+    [INFO FLW-0969] west feed chain ending at delaybuf_37_clk: 457 registers +30.7 ps about the mean of 560.1 ps, 1 delay buffers skipped (26.0 ps)
+    [INFO FLW-0957] port registers of clk: 95, from -27.0 to +38.2 ps about the mean of 556.8 ps, 0 beyond 44.4 ps
+
+At the end of the stage (``4_cts.odb``, placement estimates, slow corner)
+the port paths still missed setup, by a little less than without the cut::
+
+                                        without (c573518)   with (6f36fda)
+    latest port register's clock              729.0 ps          704.8 ps
+    worst port input setup                   -292.4 ps         -273.3 ps
+
+The latest registers, ``scan_in_stage[2]`` among them, sit behind leaf
+buffers whose long wires run along the north edge (``clkbuf_leaf_18_west_clock_regs``
+84.7 ps, against about 30 ps for a leaf elsewhere), and behind the 108 ps
+wire buffer from the clock root to the feed. Between the cut, where the
+estimate had them within 38.2 ps of the mean, and the end of the stage they
+came about 100 ps later; the cause was not found. The global route of this
+build gave an overflow of 2,251 (M6 721, M5 511, M4 487, M7 277, M2 223,
+M3 32).
