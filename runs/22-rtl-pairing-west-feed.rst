@@ -114,3 +114,37 @@ estimate had them within 38.2 ps of the mean, and the end of the stage they
 came about 100 ps later; the cause was not found. The global route of this
 build gave an overflow of 2,251 (M6 721, M5 511, M4 487, M7 277, M2 223,
 M3 32).
+
+Run 39: the timing ECO on run 33's route (trial)
+------------------------------------------------
+
+``make top-eco`` is not part of ``make signoff``. The trial ran its two
+scripts (``eco_extract.tcl``, then ``eco.tcl`` with 64 detailed route
+passes and ``TOP_KEEP_UNROUTED=1``) on a scratch copy of run 33's
+``5_route.odb``, on 5 threads, to see whether the ECO repairs the port and
+hold misses and goes on routing the markers. Its extraction and the tile
+trunk check ran::
+
+    worst slack max -357.9
+    worst slack min -76.1
+    [INFO FLW-0993] u_tile_nw: 0 delay buffers added, registers -1.5 ps about its stations' mean
+    [INFO FLW-0993] u_tile_ne: 0 delay buffers added, registers +67.6 ps about its stations' mean
+    [INFO FLW-0993] u_tile_sw: 0 delay buffers added, registers +11.6 ps about its stations' mean
+    [INFO FLW-0993] u_tile_se: 0 delay buffers added, registers +50.5 ps about its stations' mean
+    [INFO RSZ-0094] Found 155 endpoints with setup violations.
+
+and setup repair then ended the session with a segmentation fault, in
+three forms of the script:
+
+* as committed: in buffer removal (``UnbufferMove``, through
+  ``Resizer::makeBufferedNetGroute``);
+* with ``-skip_buffer_removal``: in the Vt swap's ``dbInst::swapMaster``,
+  through the global router's callback ``GRouteDbCbk::instItermsDirty`` and
+  ``GlobalRouter::addDirtyNet``;
+* with ``global_route -start_incremental`` ahead of the repair as well: the
+  same.
+
+The tile trunk check found NE and SE registers 67.6 and 50.5 ps after
+their stations' mean but adds buffers only when a tile comes early, so it
+added none. The ECO stays out of ``make signoff``; the crash is in the
+tool's repair on this database, and no form that runs was found.

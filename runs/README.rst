@@ -435,3 +435,14 @@ this file.
      - not run
      -
      - ``22-rtl-pairing-west-feed.rst``
+   * - 39
+     - top
+     - ``make top-eco``'s scripts on run 33's routed database (stopped by a
+       crash in setup repair)
+     - -357.9 (the ECO's own extraction)
+     -
+     - -76.1
+     -
+     - not reached
+     -
+     - ``22-rtl-pairing-west-feed.rst``
