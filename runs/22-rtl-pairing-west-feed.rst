@@ -91,29 +91,49 @@ The builder had balanced the feed's branch with seven delay buffers
 estimate.
 
 ``flow/lim_top/clock_repair.tcl`` now cuts such a chain back before repair,
-to the mean of clk's functional registers (the link FIFO's entries, which
-the flow reaches from clk through the free scan clock mux, are left out of
-the mean; they took it 45 ps early), and logs the port registers' offsets.
+to the mean of the registers of clk alone (the link FIFO's entries, which
+link_clk reaches as well, about 200 ps before the rest, are left out; with
+them the mean came 45 ps earlier), and logs the port registers' offsets.
 On the placement above::
 
     [INFO FLW-0969] west feed chain ending at delaybuf_37_clk: 457 registers +30.7 ps about the mean of 560.1 ps, 1 delay buffers skipped (26.0 ps)
     [INFO FLW-0957] port registers of clk: 95, from -27.0 to +38.2 ps about the mean of 556.8 ps, 0 beyond 44.4 ps
 
-At the end of the stage (``4_cts.odb``, placement estimates, slow corner)
-the port paths still missed setup, by a little less than without the cut::
+At the end of the stage (``4_cts.odb``), on placement estimates with the
+tree's wire model (``set_wire_rc -clock -layer M5``, as the flow has it),
+slow corner::
 
                                         without (c573518)   with (6f36fda)
-    latest port register's clock              729.0 ps          704.8 ps
-    worst port input setup                   -292.4 ps         -273.3 ps
+    latest port register's clock              619.2 ps          595.1 ps
+    worst port input setup                   -312.9 ps         -294.3 ps
 
-The latest registers, ``scan_in_stage[2]`` among them, sit behind leaf
-buffers whose long wires run along the north edge (``clkbuf_leaf_18_west_clock_regs``
-84.7 ps, against about 30 ps for a leaf elsewhere), and behind the 108 ps
-wire buffer from the clock root to the feed. Between the cut, where the
-estimate had them within 38.2 ps of the mean, and the end of the stage they
-came about 100 ps later; the cause was not found. The global route of this
-build gave an overflow of 2,251 (M6 721, M5 511, M4 487, M7 277, M2 223,
-M3 32).
+Port setup is still missed by about 300 ps there, after the flow's hold
+repair. The latest register, ``scan_in_stage[2]``, sits behind a leaf
+buffer whose wires run along the north edge (``clkbuf_leaf_18_west_clock_regs``),
+about 40 ps after its neighbours. A first version moved each late port
+register up its branch against the mean with the FIFO's entries (95 of 104
+moved) and stopped the stage's shift hold session with ``DPL-0036``; a
+second cut the chain against that mean, skipping four buffers (97.2 ps),
+but its log line read an instance it had destroyed, and the stage stopped.
+Neither was kept.
+
+Whether the estimate can be trusted for these offsets was read on run 33's
+routed top, against the mean of all registers of clk at SS::
+
+                      estimate (M5 wires)   extracted (sign-off's SPEF)
+    mean                    489.7                 534.7
+    u_seq/trigger          +143.2                +143.7
+    scan_in_stage[2]       +134.6                +146.6
+    status_busy            +134.0                +133.4
+
+The offsets agree within 12 ps, so the estimate at the tree stage predicts
+the port registers' place at sign-off. (An estimate with the platform's
+default clock wires, 51 ohm/um, put them 59 to 69 ps later about its own mean; it is not the
+flow's.) On that reading, against the same mean, this build's tree puts
+``u_seq/trigger`` at +66.4 ps and ``scan_in_stage[2]`` at +106.6 ps, where
+run 33 had +143.2 and +134.6; the placement differs too, so the cut's own
+share is the 24 ps above. The global route of this build gave an overflow of 2,251
+(M6 721, M5 511, M4 487, M7 277, M2 223, M3 32).
 
 Run 39: the timing ECO on run 33's route (trial)
 ------------------------------------------------

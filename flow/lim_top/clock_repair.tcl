@@ -302,21 +302,20 @@ utl::info FLW 978 [format "scan clock mux: link tree %.1f ps deep, test input at
 # port registers lay up to 82 ps from the mean against the bar of 44.4 ps.
 # Where a chain of delay buffers below the feed ends, the loads of its last
 # buffer are moved up the chain, past as many of its buffers as bring its
-# registers' mean to within 12 ps of the functional mean of clk's registers
+# registers' mean to within 12 ps of the mean of the registers of clk alone
 # without making it early by more than 6 ps, and the skipped buffers go.
-# Arrivals are the slow corner's, on placement estimates. In the trial on
-# the synthesis of c573518 (run 37) the branch was 30.7 ps late here and
-# one buffer went; the port registers were then within 38.2 ps of the
-# mean here, but at the end of the stage the estimate put the latest of
-# them (scan_in_stage, behind leaf buffers with long wires along the north
-# edge) about 100 ps later. The cause of that change was not found, and it
-# is not corrected.
+# Arrivals are the slow corner's, on placement estimates with the tree's
+# wire model (M5). In the trial on the synthesis of c573518 (run 37) the
+# branch was 30.7 ps late here and one buffer went, and the port registers
+# were then within 38.2 ps of that mean. On run 33's routed top the same
+# estimate gave the port registers the offsets that extraction gave
+# (u_seq/trigger +143.2 against +143.7 ps about the mean of all registers
+# of clk).
 
-# The registers of clk in the functional mode, with their slow arrivals.
-# With scan_mode free in the flow, the link FIFO's entries, behind the scan
-# clock mux, are reached by clk as well as link_clk, and at about 200 ps
-# before the rest they took the mean 45 ps early; sign-off's func mode
-# clocks them by link_clk alone.
+# The registers of clk alone, with their slow arrivals. The link FIFO's
+# entries are reached by link_clk as well, about 200 ps before the rest,
+# and with them the mean came 45 ps earlier than that of the registers of
+# clk alone, to which the branch is balanced.
 proc functional_clk_registers {} {
   set link [dict create]
   foreach pin [all_registers -clock link_clk -clock_pins] {
