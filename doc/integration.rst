@@ -7,7 +7,7 @@ a black box in this project. The chip team gets the views of all three,
 built by ``make handoff`` into ``build/handoff/`` from the build folder that
 ``make signoff`` leaves, and read back by ``make handoff-check``.
 
-Its figures are from run 33, at commit ``a3c106e`` (the last complete
+Its figures are from run 38, at commit ``6f36fda`` (the last complete
 ``make signoff``, whose build folder the hand-off views of that run were
 made from), unless another source is named. The block is not signed off,
 and the known limits at the end apply to every view. The notes will be
@@ -91,11 +91,11 @@ Supplies and bumps
   y 71.168 to 168.768 um), fed by four bumps at x 25 um and y 81.718,
   109.218, 136.718 and 164.218 um. It is never joined to ``VDD``.
 * The static IR budget is 2%, split 0.5% to the tile and 1.5% to the top,
-  since their drops add. The tile meets its share (0.33% in run 33). The
-  top's figure in run 33, 40.5% on ``VDD`` and 8.4% on ``VSS``, describes a
+  since their drops add. The tile meets its share (0.33% in run 38). The
+  top's figure in run 38, 66.4% on ``VDD`` and 8.4% on ``VSS``, describes a
   grid shorted by the unfinished route and is not a figure of the design.
   The ``VDDA`` drop is 0.18% at the PHY's 15 mA (``make check-vdda``, run
-  33).
+  38).
 
 Clocks and resets
 -----------------
@@ -110,10 +110,11 @@ clock         source                    period                              doma
 
 ``clk`` and ``rx_clk`` are asynchronous, and every crossing goes through a
 two-flop synchronizer or is qualified by one. The chip must supply ``clk``
-with at most 27 ps of setup and 8 ps of hold uncertainty. In run 33 the
-sign-off gives the mean clock arrival at the top's registers as 573.3 ps
-after the ``clk`` port at SS, 436.2 ps at TT and 360.0 ps at FF, and the
-skew at the port registers as 82.3 ps at SS.
+with at most 27 ps of setup and 8 ps of hold uncertainty. In run 38 the
+sign-off gives the mean clock arrival at the top's registers as 579.1 ps
+after the ``clk`` port at SS, 442.4 ps at TT and 367.1 ps at FF, and the
+skew at the port registers as 41.0 ps at SS and 41.7 ps at FF, within the
+bar of 44.4 ps.
 
 Both resets are active low and may be asserted at any time. Each domain
 synchronizes each reset on its own. ``rst_n`` must be held low for at least
@@ -214,24 +215,16 @@ Known limits
 ------------
 
 * The top is not signed off. Its detailed route is capped at ten passes
-  and kept with 678 router markers, and run 33 found 58 DRC markers and 101
-  shorts (``VDD`` to ``VSS`` among them). Its timing on that route is setup
-  -321.0 ps at SS and -48.6 ps at TT, hold -79.5 ps in func and shift, clock
-  slew up to 330.4 ps and port skew 82.3 ps.
+  and kept with 3,440 router markers, and run 38 found 363 DRC markers and
+  148 shorts (``VDD`` to ``VSS`` among them). Its timing on that route is
+  setup -487.6 ps at SS and -73.1 ps at TT, hold -63.5 ps at SS and
+  -51.3 ps at FF in func and shift, and clock slew up to 339.8 ps.
 * Flat timing misses the tile budgets in three of four sessions (func SS
-  -338.8 ps with the SE tile's ports at -140.5 ps, func FF and shift FF
-  -79.4 ps). The tile budget table gives the figures by port group of run
-  24; it is not yet written again from run 33.
+  -487.6 ps with the NE tile's configuration ports at -237.3 ps, func FF
+  and shift FF -51.3 ps). The document Tile port budgets gives the
+  figures by port group of run 38.
 * ``link_rx_p`` and ``link_rx_n`` have a wire to the PHY since the PHY
-  stands 0.3 um in from the edge, and their parasitics pass in run 33.
-* In run 33 ``make handoff-check`` passes 8 of 9 checks: the tile LEF's
-  clock column covered the VDD and VSS strap pair beside ``clk``. The
-  column is cut around them since ``c5d5431``, not yet through ``make
-  signoff``.
-* The sign-off's ``rtl`` check finds 73 registers whose next states differ
-  from the RTL in the routed top of run 33, all in crossbar station 3, and
-  the ``rst_n`` inputs of three tiles, whose reset registers synthesis
-  merged.
+  stands 0.3 um in from the edge, and their parasitics pass in run 38.
 
 Building the views
 ------------------

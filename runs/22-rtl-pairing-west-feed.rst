@@ -135,6 +135,120 @@ run 33 had +143.2 and +134.6; the placement differs too, so the cut's own
 share is the 24 ps above. The global route of this build gave an overflow of 2,251
 (M6 721, M5 511, M4 487, M7 277, M2 223, M3 32).
 
+Run 38: make signoff at 6f36fda
+-------------------------------
+
+``make signoff`` from a clean clone with an empty HOME, started at 03:29,
+on the pairing hook of ``c573518`` and the west feed cut of ``6f36fda``,
+with the fixed thread counts and ten detailed route passes. Steps::
+
+    tile_flow      03:29   PASS   34 min
+    tile_signoff   04:03   PASS    7 min   SIGNOFF PASS lim_tile, as run 33
+    tile_views     04:10   PASS    1 min
+    top_flow       04:11   PASS  159 min   global route 2,240, ten detailed route passes
+    top_signoff    06:50   FAIL   25 min   failed: rtl, clocks (stale pending rows); open: routing, ir, drc, lvs, slack, electrical, record
+    own checks     07:15   flat_timing MISS (pending), the rest PASS
+    handoff        07:22   PASS    3 min   handoff-check: 9 passed, 0 failed
+
+and ended at 07:25 with ``failed: top_signoff`` and ``pending own checks:
+flat_timing``. The hand-off view check passes all nine checks: the tile's
+LEF no longer obstructs its own supply pins (``c5d5431``).
+
+The tile is run 33's: setup +41.1 ps, hold +11.1 ps, IR 0.33%, die
+14,132 um2. The top's tree repeats run 37 (the same placement)::
+
+    [INFO FLW-0969] west feed chain ending at delaybuf_37_clk: 457 registers +30.7 ps about the mean of 560.1 ps, 1 delay buffers skipped (26.0 ps)
+    [INFO FLW-0957] port registers of clk: 95, from -27.0 to +38.2 ps about the mean of 556.8 ps, 0 beyond 44.4 ps
+
+Global route, 8 threads (run 37 on run 33's tile views gave 2,251; the
+tile's LEF here has the supply pins cut out of its clock column)::
+
+    Layer   run 33   run 38
+    M2          47      206
+    M3          17       27
+    M4         167      432
+    M5         194      551
+    M6         273      761
+    M7          92      263
+    total      790    2,240
+    demand 1,220,730  1,300,456
+
+Detailed route, 10 threads, violations after each pass::
+
+    pass         1       2       3      4      5      6      7      8      9     10
+    run 33  27,740   9,547   9,616  2,025  1,281  1,071    913    788    774    678
+    run 38  32,261  14,424  15,699  7,527  5,801  5,037  4,190  3,842  3,795  3,440
+
+The placement of this netlist leaves the spine with three times run 33's
+overflow, and the route ends far from clean. The placement is not steered
+by the change (three flops and 64 register names, run 37), so the run
+shows the spread again rather than the effect of either change on the
+route.
+
+The top's sign-off, ``SIGNOFF FAIL lim_top (not signed off): 20 passed;
+failed: rtl, clocks; open: routing, ir, drc, lvs, slack, electrical,
+record``. The two failures are pending rows with nothing left under them:
+
+* ``rtl``: every register and every macro input now pairs with the RTL
+  (run 33: 73 registers of station 3 and three tile ``rst_n`` inputs). The
+  points left are the 32 CRC registers that the prover leaves undecided and
+  the four scan lockup latches, which only the netlist has, as in run 33::
+
+      rtl  pending/* fail nothing fails under the pending row lim_top:rtl:*: remove the row
+
+* ``clocks``: the ``clk`` port skew is within its bar at every corner::
+
+      port_skew/func/SS/clk pass 0.04103 ns (at most 0.04444), u_probe/probe_data[49]$_SDFFE_PN0P_/CLK at 0.538, mean 0.5791; 0 of 95 port registers over
+      port_skew/func/FF/clk pass 0.041673 ns (at most 0.04444), ...; 0 of 95 port registers over
+
+  The latest port registers are no longer the west feed's; the bound is
+  now an early probe register. The clock slew stays open (339.8 ps at TT
+  on 605 pins, station 0's gather registers under the markers).
+
+The rest follows from the route, which ended five times further from clean
+than run 33's::
+
+    item                     run 33              run 38
+    router markers           678                 3,440
+    DRC markers              58 in 10 rules      363 in 13 rules
+    LVS shorts               101                 148
+    IR drop VDD / VSS        40.5% / 8.4%        66.4% / 8.4%   (shorted grid)
+    setup SS                 -321.0 ps, 155      -487.6 ps, 557 endpoints
+    setup TT                 -48.6 ps, 21        -73.1 ps, 11
+    hold FF                  -79.5 ps, 167       -51.3 ps, 209
+    clock slew TT            330.4 ps            339.8 ps
+    port skew SS             82.3 ps             41.0 ps
+    rtl                      73 registers, 3 macro inputs differ   all pair
+
+The worst setup path is now a crossbar path through the markers' area
+(``u_xbar/g_station[1].response[1][14]`` to
+``g_station[3].gather_data[2][14]``), not a port path. Flat timing
+(``make flat-timing`` on the final databases)::
+
+    session     run 33     run 38
+    func ss     -338.8     -487.6
+    func ff      -79.4      -51.3
+    shift ss   +1414.6    +1401.2
+    shift ff     -79.4      -51.3
+
+and at the tile ports at func SS, NE: configuration -237.3, gate vector
+-205.6, probe request -131.6, serve request -97.5 ps; NW: gate vector
+-114.4, configuration -67.2 ps; the sequencer group now passes at NW
+(+102.3) and misses by 15.0 ps at NE. The own checks passed: scan shift
+through every chain of both levels, four-state simulation, tile
+utilization 52.5%, channels, SLVT share (tile 22.2%, top 19.1%), gather
+round trip (7 cycles), VDDA drop (0.18%) and the PHY views.
+
+The routed top and its markers are ``doc/images/lim_top_6_final.png`` and
+``doc/images/lim_top_markers.png`` (``make top-picture TOP_STAGE=6_final``,
+``make top-markers``)::
+
+    marker_map: 3440 markers (M2-M4 1430, M5 621, M6 709, M7 325, V2-V4 158, V5 102, V6 95)
+
+The markers stand in the spine over the west tiles (x 89 to 160 um), with
+M2 to M4 ones inside the spine's rows, and at the channel's edges beside the
+spine; east of the channel the spine holds one.
+
 Run 39: the timing ECO on run 33's route (trial)
 ------------------------------------------------
 

@@ -435,6 +435,18 @@ this file.
      - not run
      -
      - ``22-rtl-pairing-west-feed.rst``
+   * - 38
+     - both
+     - ``make signoff`` at ``6f36fda``: both levels to GDS and sign-off, own
+       checks, hand-off views
+     - tile +41.1, top -487.6 (extracted)
+     -
+     - tile +11.1, top -51.3 (extracted)
+     - top 2,240
+     - top: 3,440 router markers after ten passes, 363 DRC markers, 148
+       shorts; rtl pairs, port skew 41.0 ps
+     - tile 14,132 um2, top 75,686 um2
+     - ``22-rtl-pairing-west-feed.rst``
    * - 39
      - top
      - ``make top-eco``'s scripts on run 33's routed database (stopped by a

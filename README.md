@@ -7,39 +7,38 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![routed top of run 33, M1 to M7: the PHY and the link logic in the west, four tiles, the spine and the channel](doc/images/lim_top_6_final.png)
+![routed top of run 38, M1 to M7: the PHY and the link logic in the west, four tiles, the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. The last full run is run 33: one
-uninterrupted `make signoff` from a clean checkout of `a3c106e` with an empty
-HOME (record `runs/21-band-release.rst`). It took both levels to GDS and
-through `signoff run` in both modes, ran flat timing and every own check on
-the final databases, and built the hand-off views from them:
+The block is **not signed off**. The last full run is run 38: one
+uninterrupted `make signoff` from a clean checkout of `6f36fda` with an
+empty HOME (record `runs/22-rtl-pairing-west-feed.rst`). It took both
+levels to GDS and through `signoff run` in both modes, ran flat timing and
+every own check on the final databases, and built the hand-off views from
+them:
 
-* the tile: `SIGNOFF PASS lim_tile` (setup +41.1 ps, hold +11.1 ps), and
-  `signoff run --release` on the same databases gives `SIGNOFF PASS
-  lim_tile: 28 passed`;
-* the top: `SIGNOFF FAIL lim_top`, 19 checks passed. Its detailed route is
-  capped at ten passes and kept with 678 router markers, all in the spine's
-  middle (x 120 to 200 um), so routing, drc, lvs (101 shorts, VDD to VSS
-  among them), ir, electrical, clocks and the timing figures describe an
-  unfinished route: setup -321.0 ps, hold -79.5 ps. Three items failed that
-  `signoff/pending` did not hold: a stale row (parasitics, which now pass),
-  a setup miss at TT (-48.6 ps on 21 port paths) and the record of figures.
-  `signoff/pending` has been brought up to date since;
+* the tile: `SIGNOFF PASS lim_tile` (setup +41.1 ps, hold +11.1 ps), the
+  same tile as in run 33, whose databases gave `SIGNOFF PASS lim_tile: 28
+  passed` under `signoff run --release`;
+* the top: `SIGNOFF FAIL lim_top`, 20 checks passed. `rtl` now pairs every
+  register and macro input with the RTL, and the `clk` port skew is within
+  its bar (41.0 ps against 44.4 ps); both "failed" only because their
+  pending rows had nothing left under them, and the rows are gone since.
+  The detailed route is capped at ten passes and kept with 3,440 router
+  markers, five times run 33's 678: this netlist's placement gave a global
+  route overflow of 2,240 against run 33's 790, a spread that the
+  placement has shown before on near-equal inputs. Routing, drc, lvs (148
+  shorts, VDD to VSS among them), ir, electrical, clock slew and the timing
+  figures describe that unfinished route: setup -487.6 ps, hold -63.5 ps;
 * own checks: scan shift through every chain of both levels, four-state
   simulation, utilization, channels, SLVT share, gather round trip, VDDA
   drop and the PHY view check pass; flat timing fails (pending); the
-  hand-off view check passes 8 of 9 (the tile LEF's clock column covered a
-  supply strap pair, mended in `c5d5431` after the run).
+  hand-off views are built and read back, 9 of 9 checks (the tile LEF's
+  supply pins are no longer covered, `c5d5431`).
 
-Commits since `a3c106e` change documents, add the marker map
-(`make top-markers`), add the trials of runs 34 and 35 as options that are
-off in the flow, let `route_layers.tcl` stop a tile whose spine edge does
-not face the spine, and mend the tile LEF's clock column (`c5d5431`). The
-last two have not been through `make signoff`. Release 1.0 is not made: the top is not
-signed off.
+Commits since `6f36fda` change records, documents and one comment. Release
+1.0 is not made: the top is not signed off.
 
-![markers of run 33's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+![markers of run 38's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
 ![routed tile of run 33](doc/images/lim_tile.png)
 
@@ -57,36 +56,37 @@ wire at placement (run 20).
 
 ## Targets
 
-Figures of run 33, the `make signoff` run from a clean checkout of
-`a3c106e`, unless the row names another source (run numbers as in
+Figures of run 38, the `make signoff` run from a clean checkout of
+`6f36fda`, unless the row names another source (run numbers as in
 `runs/README.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 33 |
-| hold, tile | >= 0 | +11.1 ps | run 33 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | -321.0 ps on 155 endpoints (and -48.6 ps at TT on 21), extracted on a route with 678 markers | run 33 |
-| hold, top | >= 0 | -79.5 ps (FF) in func and shift, station 0's gather shift paths, extracted on the unfinished route | run 33 |
-| top layout | no routing, DRC or LVS error | 678 router markers, 58 DRC markers in 10 rules on the windows drawn, 101 shorts | run 33 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 40.5% VDD, 8.4% VSS on a grid shorted by the route | run 33 |
-| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 33 |
-| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 33 |
-| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 33 |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 33 |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 33 |
-| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um | `make check-tile-channels`, run 33 |
-| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 33 |
-| SLVT share | <= 35% of cells | tile 22.2%, top 18.2% | `make check-slvt-tile check-slvt-top`, run 33 |
-| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 33 |
-| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 33, CI |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 38 |
+| hold, tile | >= 0 | +11.1 ps | run 38 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -487.6 ps on 557 endpoints (and -73.1 ps at TT on 11), crossbar paths, extracted on a route with 3,440 markers | run 38 |
+| hold, top | >= 0 | -63.5 ps (SS) and -51.3 ps (FF) in func and shift, the link FIFO's read data and station 0's response shift paths, extracted on the unfinished route | run 38 |
+| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 41.0 ps at SS, 41.7 ps at FF | run 38 |
+| top layout | no routing, DRC or LVS error | 3,440 router markers, 363 DRC markers in 13 rules on the windows drawn, 148 shorts | run 38 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 66.4% VDD, 8.4% VSS on a grid shorted by the route | run 38 |
+| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 38 |
+| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 38 |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 38 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 38 |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 38 |
+| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um | `make check-tile-channels`, run 38 |
+| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 38 |
+| SLVT share | <= 35% of cells | tile 22.2%, top 19.1% | `make check-slvt-tile check-slvt-top`, run 38 |
+| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 38 |
+| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 38, CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 33 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,438 after synthesis | run 33 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,287 after synthesis | run 38 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `92a15c7` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (29 of 30, 16 of 20 by the top's bench alone, which binds at a release) | mutant check at commit `92a15c7` |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | run 33, and CI |
 | coverage, tile | 90% lines and branches | 100%, 100% | run 33, and CI |
-| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -338.8 ps (NE -120.4, SE -140.5 ps at the tile ports), func FF and shift FF -79.4 ps | `make flat-timing`, run 33 |
-| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 33 |
+| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -487.6 ps (at the tile ports NE configuration -237.3, gate vector -205.6 ps), func FF and shift FF -51.3 ps | `make flat-timing`, run 38 |
+| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 38 |
 
 ## Use
 
@@ -117,7 +117,7 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
 | `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, SS and FF |
 | `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
-| `make top-eco` | timing ECO on the routed top (extracted parasitics, tile trunk re-balance, setup and hold repair, reroute) in the flow variant `eco`; not yet part of `make signoff` |
+| `make top-eco` | timing ECO on the routed top (extracted parasitics, tile trunk re-balance, setup and hold repair, reroute) in the flow variant `eco`; not part of `make signoff`, and on run 33's route its setup repair crashes (run 39) |
 | `make handoff` | the chip team's views of both levels and the PHY (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes) and the flat timing reports, into `build/handoff/` from the build folder that `make signoff` leaves |
 | `make handoff-check`, `handoff-check-damaged` | each hand-off view read back once by a tool that uses it, and damaged copies that must fail |
 | `make tile-budget-timing`, `tile-budgets` | flat timing with figures by tile port group, and `doc/tile_budgets.rst` written from it |
@@ -145,22 +145,30 @@ and is never committed.
 
 ## Status
 
-Figures from run 33 (`make signoff` at `a3c106e`) unless named otherwise.
+Figures from run 38 (`make signoff` at `6f36fda`) unless named otherwise.
 
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
   schedule compiler and the twelve-run self-checking bench, passing at both
-  levels, with mutants and coverage above their bars in CI and in run 33;
+  levels, with mutants and coverage above their bars in CI and in run 38;
 * RTL freeze at `52e1a77`, with the changes since then listed above;
-* the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in run
-  33 and under `signoff run --release` on its databases, with the spine
+* the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
+  33 and 38 and under `signoff run --release` on run 33's databases, with the spine
   band (M5 left to the top within 20 um of the spine edge) and the clock
   column (`a3c106e`), which mended run 32's clock slew of 0.3246 ns
   against 0.32 ns;
-* one uninterrupted `make signoff` from a clean checkout (run 33) that took
-  both levels to GDS and through `signoff run`, with flat timing, every own
-  check and the hand-off views built on its final databases;
+* one uninterrupted `make signoff` from a clean checkout (run 38, as run 33
+  before it) that took both levels to GDS and through `signoff run`, with
+  flat timing, every own check and the hand-off views built on its final
+  databases;
+* `rtl` on the routed top: every register and macro input pairs with the
+  RTL in run 38. The synthesis hook (`flow/lim_top/synth_keep.tcl`, run by
+  `make signoff`) maps each crossbar station's `served_select` to a register
+  a word and keeps the four tile reset registers apart (`c573518`);
+* the `clk` port skew at the top's 95 port registers: 41.0 ps against
+  44.4 ps at SS (run 33: 82.3 ps), with the west clock feed's delay chain cut
+  back to the mean before repair (`6f36fda`) on a new placement;
 * `link_rx_p` and `link_rx_n` have a wire to the PHY (`510635c`), and their
   parasitics pass; flat timing now runs to the end in all four sessions;
 * hold repair in scan shift after the clock tree (`046cc4a`): run 24's
@@ -174,47 +182,38 @@ Closed:
 Open:
 
 * the top's detailed route: capped at ten passes in `make signoff` and kept
-  with 678 markers (27,740 after pass 1, 1,071 after pass 6, falling 12 to
-  15% a pass at the end). The marker map shows two clusters: along the west
-  tiles' spine edges at x 130 to 165 um, over the tiles' east third where
-  the 128 `gate_data` pins, the probe pins and gather and serve ports 2 and
-  3 stand, and along the channel's edges beside the spine. The cut budget
-  (the plan, section Spine cut budget) shows the spine over its tracks on
-  M2, M4 and M6 at the worst cut, with half the crossing nets the stations'
-  own logic. Three attempts are recorded: the spine band (runs 30 to 33:
-  markers after six passes from 2,561 to 1,071), the top's M6 straps taken
-  off the bands beside the spine (run 34: overflow 790 to 699, no gain in
-  the first detailed passes) and the west tiles mirrored so that their
-  gate pins face the link logic (run 35: 148 markers after ten passes
-  against 678, record `runs/21-band-release.rst`), but its flat timing lost
-  120 to 360 ps on the sequencer and configuration ports of every tile
-  (func SS -568.9 ps against -338.8 ps), as the review of the mirror had
-  warned. It departs from the plan's tile orientations and stays an option
-  (`TOP_WEST_MIRROR=1`), off in the flow. `make signoff` does not yet run the route to convergence;
-* everything that follows from the unfinished route in run 33's sign-off:
-  drc (58 markers in 10 rules), lvs (101 shorts, VDD to VSS among them), ir
-  (40.5% VDD, 8.4% VSS on the shorted grid), electrical (slew up to
-  1.205 ns), clocks (slew 330.4 ps, `clk` port skew 82.3 ps against
-  44.4 ps), setup -321.0 ps at SS and -48.6 ps at TT, hold -79.5 ps in
-  func and shift (station 0's gather shift paths);
+  with 3,440 markers in run 38 (32,261 after pass 1, 3,842 after pass 8,
+  falling 9 to 10% a pass at the end), in the spine over the west tiles at
+  x 89 to 160 um and at the channel's edges beside the spine. Run 38's
+  netlist differs from run 33's by three flops and 64 register names, yet
+  its placement gave a global route overflow of 2,240 against 790 (runs 28
+  to 31 spread between 646 and 6,607): the spine is over its tracks (the
+  plan, section Spine cut budget), and the placement decides how far.
+  Attempts recorded: the spine band (runs 30 to 33), the top's M6 straps
+  off the bands beside the spine (run 34), the west tiles mirrored (run 35:
+  148 markers against 678, but flat timing lost 120 to 360 ps on the
+  sequencer and configuration ports; an option, off), and a further
+  detailed route on run 33's kept route (run 36: 678 to 644 in six passes,
+  the router's schedule starting again). `make signoff` does not yet run
+  the route to convergence;
+* everything that follows from the unfinished route in run 38's sign-off:
+  drc (363 markers in 13 rules), lvs (148 shorts, VDD to VSS among them),
+  ir (66.4% VDD, 8.4% VSS on the shorted grid), electrical (slew up to
+  1.123 ns), clock slew (339.8 ps), setup -487.6 ps at SS and -73.1 ps at
+  TT on crossbar paths, hold -63.5 ps at SS and -51.3 ps at FF in func and
+  shift;
 * the timing ECO (`make top-eco`) is not part of `make signoff`: on run
-  19's route its detailed route stopped on a pin without access point
-  (`DRT-1231`) and came out with 24,728 markers against 2,059 (run 22). It
-  waits for a route without markers;
-* `rtl`: 73 of 4,575 registers' next states differ from the RTL, all in
-  crossbar station 3, and the `rst_n` inputs of three tiles differ because
-  synthesis merged the four tile reset registers into one; the link's
-  state machine and `cfg_target` now pair (`synth_keep.tcl`);
+  33's route its setup repair ended the session with a segmentation fault,
+  in buffer removal and, with that left out, in the Vt swap, through the
+  global router's callbacks (run 39); on run 19's route its detailed route
+  had stopped on a pin without access point (run 22);
 * flat timing misses at the tile ports in three of four sessions: func SS
-  -338.8 ps (NE -120.4, SE -140.5 ps), func FF -79.4 ps, shift FF -79.4 ps;
-* the hand-off view check: run 33's tile LEF obstructs its VDD and VSS pins
-  under the clock column; mended in `c5d5431` and checked on a slow
-  abstract from run 33's tile, not yet through `make signoff`;
-* `runs/signoff.csv` holds run 24's figures for the top; run 33's moved by
+  -487.6 ps (NE configuration -237.3, gate vector -205.6 ps), func FF
+  -51.3 ps, shift FF -51.3 ps;
+* `runs/signoff.csv` holds run 24's figures for the top; run 38's moved by
   more than 2% (setup, hold, cell area, wire), so the record check fails
   until a kept run is recorded;
-* release 1.0 (`signoff run --release`: tile PASS, top not signed off) is
-  not made;
+* release 1.0 is not made: the top is not signed off;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
   edge that the link input register captures on. Only sign-off's shift
