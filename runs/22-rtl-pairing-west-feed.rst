@@ -154,6 +154,13 @@ and ended at 07:25 with ``failed: top_signoff`` and ``pending own checks:
 flat_timing``. The hand-off view check passes all nine checks: the tile's
 LEF no longer obstructs its own supply pins (``c5d5431``).
 
+``signoff run --release`` on the same databases, each level with its own
+folder: ``SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults`` and ``SIGNOFF FAIL lim_top (not signed
+off): 20 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks,
+electrical, record`` (a release counts an open pending row as failed, and
+the checkout still held the rtl and port skew rows).
+
 The tile is run 33's: setup +41.1 ps, hold +11.1 ps, IR 0.33%, die
 14,132 um2. The top's tree repeats run 37 (the same placement)::
 

@@ -17,8 +17,8 @@ every own check on the final databases, and built the hand-off views from
 them:
 
 * the tile: `SIGNOFF PASS lim_tile` (setup +41.1 ps, hold +11.1 ps), the
-  same tile as in run 33, whose databases gave `SIGNOFF PASS lim_tile: 28
-  passed` under `signoff run --release`;
+  same tile as in run 33, and `signoff run --release` on run 38's
+  databases gives `SIGNOFF PASS lim_tile: 28 passed`;
 * the top: `SIGNOFF FAIL lim_top`, 20 checks passed. `rtl` now pairs every
   register and macro input with the RTL, and the `clk` port skew is within
   its bar (41.0 ps against 44.4 ps); both "failed" only because their
@@ -28,7 +28,9 @@ them:
   route overflow of 2,240 against run 33's 790, a spread that the
   placement has shown before on near-equal inputs. Routing, drc, lvs (148
   shorts, VDD to VSS among them), ir, electrical, clock slew and the timing
-  figures describe that unfinished route: setup -487.6 ps, hold -63.5 ps;
+  figures describe that unfinished route: setup -487.6 ps, hold -63.5 ps.
+  `signoff run --release` on the same databases gives `SIGNOFF FAIL lim_top
+  (not signed off): 20 passed`, with every open row counted as failed;
 * own checks: scan shift through every chain of both levels, four-state
   simulation, utilization, channels, SLVT share, gather round trip, VDDA
   drop and the PHY view check pass; flat timing fails (pending); the
@@ -154,7 +156,7 @@ Closed:
   levels, with mutants and coverage above their bars in CI and in run 38;
 * RTL freeze at `52e1a77`, with the changes since then listed above;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
-  33 and 38 and under `signoff run --release` on run 33's databases, with the spine
+  33 and 38 and under `signoff run --release` on the databases of both, with the spine
   band (M5 left to the top within 20 um of the spine edge) and the clock
   column (`a3c106e`), which mended run 32's clock slew of 0.3246 ns
   against 0.32 ns;
