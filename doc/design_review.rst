@@ -218,19 +218,30 @@ the flow until the serious finding is covered.
        that already miss in a west placement (``cfg_data`` setup, serve
        requests, gather and serve hold, ``scan_out`` hold) may get worse.
      - serious
-     - None yet.
+     - The registers that drive the tiles' sequencer, configuration and
+       gate pins are left to the main placement (``west_units.tcl``,
+       FLW 959), so that they move towards the tiles' pins, which with the
+       mirror stand beside the channel crossing at all four tiles. The
+       option is on from run 40.
      - ``make signoff`` with ``TOP_WEST_MIRROR=1``: slack, flat timing in
        all four sessions and ``make tile-budgets``, no group worse than in
        run 33. Flat timing on run 35's capped route fails it: the sequencer
        and configuration groups lose 120 to 360 ps at every tile (func SS
-       -568.9 ps against -338.8 ps). Open.
+       -568.9 ps against -338.8 ps). On run 40's global route every group
+       of every tile has positive setup slack at SS (sequencer +120.6 to
+       +163.7, configuration +52.8 to +120.1, gate vector +52.5 to
+       +284.6 ps); run 38's route read -49 ps at the NE configuration and
+       -138 ps at its gate vector. Flat timing on extracted parasitics is
+       read from run 43 (``runs/23-west-mirror-broadcast.rst``).
    * - M2
      - The plan, the integration notes (channel 9.828 um; it becomes
        9.816 um, and the ``clk`` port moves one track) and the pending
        routing row describe the plan's orientations.
      - minor
-     - To be rewritten with the run that turns the option on.
-     - Open.
+     - The plan is rewritten with the change (section Spine cut budget);
+       the integration notes and the pending rows take the figures of the
+       first full run with it.
+     - Plan: done. Integration notes and pending: with run 43.
    * - M3
      - ``route_layers.tcl`` accepted any of the four orientations for any
        tile, and FLW 986 was the only check of orientation.

@@ -543,7 +543,9 @@ held by the floorplan check.
   middle third, the clock at the centre. Tiles route M1 to M5 with power pins
   on M5.
 * Die: four tile instances from one abstract, north tiles R0 with their spine
-  edge facing south, south tiles MX, with a 10 um channel between west and
+  edge facing south, south tiles MX, and the west tiles mirrored about y
+  besides (MY in the north, R180 in the south; see Spine cut budget), with a
+  10 um channel between west and
   east tiles and a 10 um spine. The PHY sits against the west edge, centred on
   the spine, with 8 um free of cells around it and no signal over it. The
   crossbar stations are spread along each tile's half of the spine. The top
@@ -673,7 +675,21 @@ What the budget led to, and what it shows after (record
   orientations of this plan, and its review (design review, section Review
   of the west tile mirror) asks for flat timing in the mirrored placements
   before it is taken. On run 35's route the sequencer and configuration
-  ports of every tile lost 120 to 360 ps, so it is not taken as it stands.
+  ports of every tile lost 120 to 360 ps, so it was not taken as it stood.
+
+* The sequencer, configuration and gate load registers broadcast to all
+  four tiles, and with the mirror all four tiles' sequencer and
+  configuration pins stand beside the channel crossing. Those registers,
+  with the inverters and buffers between them and the pins, are now left to
+  the main placement instead of being held in the north-west block
+  (``west_units.tcl``), so they move towards the tiles. With both changes
+  (run 40) the global route needed 1,169,960 of demand against 1,300,456 in
+  run 38 and ended with an overflow of 928 against 2,240, and every tile
+  port group had positive setup slack at SS on the global route's
+  parasitics (the configuration ports +52.8 to +120.1 ps, against -49 ps
+  at the NE tile in run 38). The same free registers in the plan's
+  orientation (run 41) gave 1,499,111 and 5,084. The mirror is taken from
+  run 40 on; the record is ``runs/23-west-mirror-broadcast.rst``.
 
 What is left after that is demand in the spine, not room above it: a
 crossbar whose stations hold less logic in the spine, or a spine wider than

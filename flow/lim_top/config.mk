@@ -71,9 +71,16 @@ DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(word 2,$(TILE_SIZE)) + $(
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - 1.08, $(DIE_HEIGHT) - 1.08}')
 
-# The west tiles stand R0 and MX, as the plan places them. TOP_WEST_MIRROR=1
-# mirrors them about y (floorplan.tcl), a trial that is not in the flow.
-export TOP_WEST_MIRROR ?= 0
+# The west tiles are mirrored about y (MY in the north, R180 in the south),
+# so that their gate vector pins face the link logic that drives them and
+# their sequencer and configuration pins stand beside the channel crossing,
+# next to the east tiles' (floorplan.tcl). With the broadcast registers left
+# to the main placement (west_units.tcl), the global route of run 40 needed
+# 1,169,960 of demand with an overflow of 928, against 1,499,111 and 5,084
+# in the plan's orientation (run 41) and 1,300,456 and 2,240 in run 38, and
+# every tile port group had positive setup slack at SS on its parasitics.
+# TOP_WEST_MIRROR=0 places them R0 and MX, as the block plan first did.
+export TOP_WEST_MIRROR ?= 1
 
 # Top cells keep two rows from a tile, whose M1 to M4 are blocked to its edge.
 export TOP_TILE_HALO     = 0.54

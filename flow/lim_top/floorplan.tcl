@@ -40,8 +40,8 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
 # TILES
-# North tiles R0 with the spine edge facing south, south tiles mirrored about
-# the x axis. The columns come from config.mk, on the grid where the tile
+# North tiles R0 (MY in the west) with the spine edge facing south, south
+# tiles mirrored about the x axis (R180 in the west). The columns come from config.mk, on the grid where the tile
 # pins meet the M5 tracks.
 set tiles [instances_of lim_tile]
 set phys [instances_of serdes_rx_phy]
@@ -59,9 +59,9 @@ set west_x $::env(TILE_WEST_X)
 set east_x $::env(TILE_EAST_X)
 set south_y 0.0
 set north_y [expr {$south_y + $tile_height + $::env(TILE_SPINE)}]
-# TOP_WEST_MIRROR=1 (the trial of run 35, off in the flow) mirrors the west
-# tiles about y (MY, and R180 in the south), so that their gate vector pins
-# face the link logic in the west, which drives them, and their
+# TOP_WEST_MIRROR=1 (config.mk, on since run 40) mirrors the west tiles
+# about y (MY, and R180 in the south), so that their gate vector pins face
+# the link logic in the west, which drives them, and their sequencer,
 # configuration and scan pins stand beside the channel crossing. A mirrored tile's
 # pins land on the top's M5 tracks when its far edge, less one track offset
 # each side, is on the track grid, so its column moves east by up to one

@@ -131,10 +131,66 @@ lappend blockages [odb::dbBlockage_create $block {*}$south]
 # The gate vector's frame buffers stay free, so that the main placement can
 # take each quarter to its own tile. Held here, their 512 wires crossed the
 # die from the north-west, and global routing overflowed over the PHY.
+# BROADCAST REGISTERS
+# The registers that drive the tiles' seq_, cfg_ and gate_ pins, with the
+# inverters and buffers between them and the pins, stay free as well, so that
+# the main placement takes them towards the four tiles. All but the gate
+# data are broadcast to every tile. Held here, their nets crossed the die
+# from the north-west: in the flat timing of run 38 the configuration ports
+# missed their budget by 67 to 237 ps, the gate vector's (at gate_load) by
+# 114 to 206 ps and the sequencer's by up to 15 ps.
+proc broadcast_drivers {block} {
+  set found {}
+  foreach name {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![regexp {^(seq|cfg|gate)_} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || [$driver isBlock]} {
+          break
+        }
+        dict set found [$driver getName] $driver
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(INV|BUF|HB)} $master]} {
+          break
+        }
+        set net "NULL"
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            set net [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set broadcast [broadcast_drivers $block]
+set flops 0
+foreach inst $broadcast {
+  if {[regexp {^(DFF|SDF|ASYNC)} [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+# 12 sequencer, 80 configuration and 513 gate registers
+if {$flops < 605} {
+  utl::error FLW 958 "found $flops registers driving the tiles' seq_, cfg_ and gate_ pins, expected at least 605"
+}
+utl::info FLW 959 "[llength $broadcast] cells driving the tiles' seq_, cfg_ and gate_ pins ($flops registers) left to the main placement"
+set broadcast_names [lmap inst $broadcast {$inst getName}]
+
 set west {}
 foreach pattern {u_link_* u_seq/* u_reset/*} {
   foreach inst [movable_cells $pattern] {
-    if {![string match u_link_core/g_frame* [$inst getName]]} {
+    if {![string match u_link_core/g_frame* [$inst getName]] && [$inst getName] ni $broadcast_names} {
       lappend west $inst
     }
   }

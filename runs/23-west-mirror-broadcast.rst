@@ -1,0 +1,123 @@
+Runs 40 to 43: the west tiles mirrored, with the broadcast registers free
+=========================================================================
+
+Run 38's flat timing put the configuration ports of every tile 67 to
+237 ps over their budget and the gate vector's 114 to 206 ps, and its
+global route ended with an overflow of 2,240 on a demand of 1,300,456.
+The worst paths into the tiles start at registers of the link core and the
+sequencer that ``west_units.tcl`` holds in the north-west block while the
+rest is placed: ``u_link_core/cfg_data[40]`` (NE, -237.3 ps),
+``u_link_core/gate_load`` (NE, -205.6 ps) and ``u_seq/seq_slot[1]``
+(NE, -15.0 ps), each broadcast to all four tiles (flat timing of run 38,
+``func_ss_groups.txt``)::
+
+    u_tile_ne.configuration = input slack -237.3 ... start u_link_core/cfg_data[40]$_DFF_P_/QN end u_tile_ne/u_cfg/write_data[40]$_DFF_P_/D
+    u_tile_ne.gate_vector = input slack -205.6 ... start u_link_core/gate_load$_SDFF_PN0_/QN end u_tile_ne/u_gate/load_q$_SDFF_PP0_/D
+    u_tile_ne.sequencer = input slack -15.0 ... start u_seq/seq_slot[1]$_SDFF_PN0_/QN end u_tile_ne/slot_q[1]$_DFF_P_/D
+
+Run 35 had mirrored the west tiles (``TOP_WEST_MIRROR=1``) on run 33's
+inputs: the detailed route's markers after ten passes fell from 678 to 148,
+but the sequencer and configuration ports lost 120 to 360 ps, since their
+west-tile pins then stand beside the channel crossing, 75 to 95 um further
+from the north-west block. With the mirror, the sequencer and configuration
+pins of all four tiles stand within about 50 um of the channel crossing, so
+the registers that drive them can serve all four from one place.
+
+The change
+----------
+
+``west_units.tcl`` now finds the cells that drive the tiles' ``seq_``,
+``cfg_`` and ``gate_`` pins, walking back from each pin through inverters
+and buffers to the register, and leaves them out of the north-west block,
+as the gate vector's frame buffers already were. The main placement then
+takes them towards the tiles. It stops (FLW 958) if it finds fewer than
+the 605 registers (12 sequencer, 80 configuration, 512 gate data and the
+gate load). In both runs below::
+
+    [INFO FLW-0959] 1210 cells driving the tiles' seq_, cfg_ and gate_ pins (605 registers) left to the main placement
+    [INFO FLW-0940] 7810 cells of the link layer, sequencer and resets placed in the north-west block
+
+Both runs start from run 38's synthesis and tile views (the RTL and the
+synthesis scripts are unchanged since ``6f36fda``), on scratch clones, with
+the flow's thread counts for placement and the tree (6) and shift hold (4),
+and 7 threads for the global route (the flow uses 8).
+
+Run 40: mirror and free broadcast registers, to global route
+------------------------------------------------------------
+
+::
+
+    Placed u_tile_nw (lim_tile) at 58.332 127.990 MY
+    Placed u_tile_ne (lim_tile) at 187.920 127.990 R0
+    Placed u_tile_sw (lim_tile) at 58.332 0.000 R180
+    Placed u_tile_se (lim_tile) at 187.920 0.000 MX
+
+Run 41: free broadcast registers in the plan's orientation, to global route
+---------------------------------------------------------------------------
+
+The same change with ``TOP_WEST_MIRROR=0``.
+
+Global route
+------------
+
+Final congestion reports (overflow by layer)::
+
+    layer    run 38   run 40   run 41
+    M2          206       50      656
+    M3           27       66      159
+    M4          432       70    1,269
+    M5          551      263      842
+    M6          761      392    1,748
+    M7          263       87      410
+    total     2,240      928    5,084
+    demand  1,300,456 1,169,960 1,499,111
+    wire (um) 849,379  768,326  965,603
+
+Run 40's demand is the lowest of any top placement so far (run 33:
+1,220,730; run 35: 1,188,248). Run 41's placement spread 114 um2 of the
+crossbar outside the spine and the channel (run 40: 0.2 um2), which its
+wire length follows; placement alone has moved the overflow between 646
+and 6,607 on near-equal inputs before (runs 28 to 31), so run 41 does not
+show that the free registers harm the plan's orientation, only that they
+do not rescue it.
+
+Worst setup slack at SS into each tile pin group, on the global route's
+parasitics (``estimate_parasitics -global_routing``, the flow's SDC, in ps)::
+
+    tile  group           run 38   run 40   run 41
+    NW    sequencer       +198.4   +163.7   +365.7
+          configuration    +83.2   +119.3    +47.2
+          gate vector      -37.6   +208.9    +99.7
+          probe request   +129.9   +415.6    +57.1
+    NE    sequencer       +108.8   +120.7   +223.8
+          configuration    -48.9    +52.8   -105.7
+          gate vector     -137.7    +85.7    -27.2
+          probe request    -79.6   +178.6    -89.0
+    SW    sequencer       +197.4   +163.7   +367.0
+          configuration    +83.0   +120.1    +51.5
+          gate vector      -37.8   +284.6    -15.9
+          probe request   +129.6   +357.3    +57.3
+    SE    sequencer       +131.3   +120.6   +223.9
+          configuration    -25.8    +53.1   -105.7
+          gate vector     -114.6    +52.5     -5.9
+          probe request    -56.4   +178.2    -89.0
+
+    whole design: WNS  run 38 -390.3, run 40 -367.7, run 41 -225.1
+                  TNS  run 38 -19,164.0, run 40 -11,304.5, run 41 -15,506.5
+
+Every group of every tile is positive in run 40. The worst paths left are
+the crossbar's own, from a station's response register to a gather
+register, on nets that the shift-mode hold repair buffered at the driver::
+
+    u_xbar/g_station[2].response[0][23]$_DFF_P_/QN (SDFHx1)  fanout 5, 57.7 fF, slew 741.3 ps
+    hold8845/Y (HB4xp67)                                      fanout 3, 15.3 fF, 536.5 ps
+    ...
+    u_xbar/g_station[2].gather_data[3][23]$_DFF_P_/D          slack -367.7 ps
+
+After the tree's functional repair run 40 read a worst setup slack of
++74.0 ps on placement parasitics; the shift-mode hold repair that follows
+(205 endpoints, worst -149.9 ps before) puts hold buffers on nets that the
+functional paths share, and no setup repair sees the design after it.
+
+The mirror is taken (``TOP_WEST_MIRROR ?= 1`` in ``config.mk``), with the
+free broadcast registers.
