@@ -119,5 +119,61 @@ After the tree's functional repair run 40 read a worst setup slack of
 (205 endpoints, worst -149.9 ps before) puts hold buffers on nets that the
 functional paths share, and no setup repair sees the design after it.
 
+Detailed route of run 40
+------------------------
+
+Ten passes on 7 threads from run 40's global route, as ``make signoff``
+caps them (``DETAILED_ROUTE_END_ITERATION=9``), 75 minutes, 17.9 GB at
+peak::
+
+    pass         1       2       3      4      5      6     7     8     9    10
+    run 33  27,740   9,547   9,616  2,025  1,281  1,071   913   788   774   678
+    run 35  22,998   7,342   7,548  1,224    499    299   219   190   169   148
+    run 38  32,261  14,424  15,699  7,527  5,801  5,037 4,190 3,842 3,795 3,440
+    run 40  22,852   7,658   7,665  1,510    749    493   337   238   210   107
+
+The 107 markers left are the fewest of any top route so far.
+
 The mirror is taken (``TOP_WEST_MIRROR ?= 1`` in ``config.mk``), with the
-free broadcast registers.
+free broadcast registers, at ``0aa8633``.
+
+Run 42: repair on a trial global route, then a new global route (trial)
+-----------------------------------------------------------------------
+
+The flow skips repair after the global route (``SKIP_INCREMENTAL_REPAIR``)
+since run 19, when it ran on for over 30 minutes on a congested route, and
+``route_layers.tcl`` skips the incremental routes that bracket it
+(FLW 981). With run 40's overflow of 928 the repair was tried again on a
+scratch copy of run 40's tree, with ``SKIP_INCREMENTAL_REPAIR=0`` on 8
+threads::
+
+    repair_design:  367 slew violations; 177 resized, 545 buffers in 336 nets   742 s
+    repair_timing:  setup 137 endpoints, WNS -156.5 ps to +2.5 ps (39 buffers
+                    removed, 23 resized); hold 392 endpoints to +9.8 ps with
+                    32 hold buffers ("Unable to repair all hold checks within
+                    margin")                                                    980 s
+
+With the incremental routes skipped, the repaired nets have no route, so
+the repaired database was then routed again from scratch, as the flow's
+global route stage on 6 threads::
+
+    layer    run 40   run 42
+    M2           50      284
+    M3           66      106
+    M4           70      383
+    M5          263      600
+    M6          392      853
+    M7           87      289
+    total       928    2,515
+    demand  1,169,960 1,247,276
+
+    WNS  run 40 -367.7 ps, run 42 -184.5 ps
+    TNS  run 40 -11,304.5 ps, run 42 -1,801.7 ps
+
+The repair's 577 buffers and the legalizing that follows raised the demand
+by 6.6% and the overflow nearly three times, and the new route detoured
+other nets: ``cfg_data[16]`` now misses at NW, NE and SE by 139.3 to
+179.7 ps, and the worst crossbar paths moved to other bits
+(``g_station[1].gather_data[1][6]``, -184.5 ps). Repair on a route that is
+then thrown away does not carry over. Not taken; the misses that remain
+after the route are for a repair on the routed database.

@@ -458,3 +458,36 @@ this file.
      - not reached
      -
      - ``22-rtl-pairing-west-feed.rst``
+   * - 40
+     - top
+     - run 38's synthesis and tile views, west tiles mirrored and the
+       tiles' broadcast registers free, to global route and ten detailed
+       route passes
+     - -367.7 (global route estimate)
+     - -11,304.5
+     -
+     - top 928 (demand 1,169,960)
+     - 107 router markers after ten passes (run 38: 3,440)
+     -
+     - ``23-west-mirror-broadcast.rst``
+   * - 41
+     - top
+     - as run 40 in the plan's orientation, to global route
+     - -225.1 (global route estimate)
+     - -15,506.5
+     -
+     - top 5,084 (demand 1,499,111)
+     - not run
+     -
+     - ``23-west-mirror-broadcast.rst``
+   * - 42
+     - top
+     - run 40's tree repaired on its global route, then routed globally
+       again
+     - -184.5 (global route estimate)
+     - -1,801.7
+     - +9.8 (at the repair)
+     - top 2,515 (demand 1,247,276)
+     - not run
+     -
+     - ``23-west-mirror-broadcast.rst``
