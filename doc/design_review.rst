@@ -231,8 +231,12 @@ the flow until the serious finding is covered.
        of every tile has positive setup slack at SS (sequencer +120.6 to
        +163.7, configuration +52.8 to +120.1, gate vector +52.5 to
        +284.6 ps); run 38's route read -49 ps at the NE configuration and
-       -138 ps at its gate vector. Flat timing on extracted parasitics is
-       read from run 43 (``runs/23-west-mirror-broadcast.rst``).
+       -138 ps at its gate vector. In run 43's flat timing on extracted
+       parasitics (``make signoff`` at ``0aa8633``) the worst tile port
+       group misses by 97.6 ps at SE and 97.3 ps at NE and by 36.3 ps at
+       the west tiles, against 237.3 ps (NE) in run 38; no group reaches
+       its budget in every placement yet. Open
+       (``runs/23-west-mirror-broadcast.rst``).
    * - M2
      - The plan, the integration notes (channel 9.828 um; it becomes
        9.816 um, and the ``clk`` port moves one track) and the pending
@@ -241,7 +245,8 @@ the flow until the serious finding is covered.
      - The plan is rewritten with the change (section Spine cut budget);
        the integration notes and the pending rows take the figures of the
        first full run with it.
-     - Plan: done. Integration notes and pending: with run 43.
+     - Plan and pending: done with run 43. Integration notes: a note at
+       their head; the figures are still run 38's. Open.
    * - M3
      - ``route_layers.tcl`` accepted any of the four orientations for any
        tile, and FLW 986 was the only check of orientation.

@@ -1,6 +1,18 @@
 tubuai-lim integration notes
 ============================
 
+.. note::
+
+   The figures below are those of run 38 (``make signoff`` at ``6f36fda``),
+   with the west tiles R0 and MX. Since ``0aa8633`` the west tiles are
+   mirrored (``u_tile_nw`` MY, ``u_tile_sw`` R180, both at x = 58.332 um),
+   the channel is 9.816 um, and the tile pin positions and port budgets of
+   the west tiles move with the mirror. Run 43 (``make signoff`` at
+   ``0aa8633``) gives the top's new figures in
+   ``runs/23-west-mirror-broadcast.rst``; this document is not yet
+   rewritten from it.
+
+
 ``lim_top`` is delivered as one hard macro. It holds the four ``lim_tile``
 instances, the top's own logic and the SerDes receive PHY ``u_phy``, which is
 a black box in this project. The chip team gets the views of all three,

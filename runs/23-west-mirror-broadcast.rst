@@ -177,3 +177,86 @@ other nets: ``cfg_data[16]`` now misses at NW, NE and SE by 139.3 to
 (``g_station[1].gather_data[1][6]``, -184.5 ps). Repair on a route that is
 then thrown away does not carry over. Not taken; the misses that remain
 after the route are for a repair on the routed database.
+
+Run 43: ``make signoff`` at ``0aa8633``
+---------------------------------------
+
+One uninterrupted ``make signoff`` from a clean clone of ``0aa8633``, with
+an empty HOME, 09:35 to 12:31 (tile flow 38 minutes, top flow 100 minutes,
+top sign-off 20 minutes). The top's placement and global route repeat run
+40's exactly (overflow 928, demand 1,169,960), and so do its ten detailed
+route passes, which end with 107 markers. The run's own lines::
+
+    PASS tile_signoff
+    SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: slack; open: routing, ir, drc, lvs, clocks, electrical, record
+    flat_timing: FAIL in 4 of 4 sessions
+    PASS scan_tile, scan_top, fourstate, tile_utilization, tile_channels, slvt_share_tile,
+         slvt_share_top, gather_round_trip, vdda_drop, phy_check, handoff
+
+Before and after, at the top::
+
+    figure                               run 38                run 43
+    global route overflow                2,240                 928
+    router markers after ten passes      3,440                 107
+    DRC markers on the windows drawn     363 in 13 rules       10 in 3 rules
+    LVS shorts                           148                   121
+    setup, func SS                       -487.6 ps (557)       -488.2 ps (325)
+    setup, func TT                       -73.1 ps (11)         met
+    hold SS / TT / FF                    -63.5 / -41.3 / -51.3 -40.0 / -27.5 / -23.0 ps
+    clock slew at TT                     339.8 ps              254.2 ps
+    signal slew at SS                    1.123 ns, 3,341 pins  1.131 ns, 3,219 pins
+    IR drop VDD / VSS (shorted grid)     66.4% / 8.4%          73.8% / 8.5%
+
+    flat timing, func SS tile port budgets (worst group, ps)
+                                         NW      NE      SW      SE
+    run 38                             -114.4  -237.3  -133.6  -212.9
+    run 43                              -36.1   -97.3   -36.3   -97.6
+
+    flat timing worst slack (ps)         func SS  func FF  shift SS  shift FF
+    run 38                               -487.6   -51.3    +1401.2   -51.3
+    run 43                               -488.2   -23.0    -324.2    -8.8
+
+The route, the DRC, the tile port budgets and hold all moved the right
+way. The worst setup path did not: it is the crossbar response net of
+run 40's global route (``g_station[2].response[0][23]`` to
+``gather_data[3][23]``), which the shift-mode hold repair buffered at its
+driver after the last setup repair, and the extracted wires confirm it.
+A new miss appeared in shift: ``u_link_rx/word[63]`` to ``scan_out[1]``
+(-314.2 ps at SS against its output budget), a chain whose last flop now
+stands far from its port. ``signoff run --release`` was not run on this
+run's databases.
+
+Run 44: the same route uncapped (trial)
+---------------------------------------
+
+On a scratch copy of run 40's global route, ``detailed_route`` with the
+router's default 64 passes on 5 threads. Passes 1 to 10 repeat run 40's;
+then::
+
+    pass   11  12  13  14  15  16  17  18  19  20  21  22 ... 40  41  42  43  44
+           83  75  75  37  37  37  32  64  31  31  31  24 ... 17  17  20  20  20
+
+It held between 17 and 24 markers from pass 22 and was stopped in pass 44
+to free the cores. More passes do not end the route; the last markers need
+a change at their place.
+
+Run 45: the ECO on the global route's parasitics (trial)
+--------------------------------------------------------
+
+Run 39's ECO stopped with a segmentation fault in setup repair on the
+extracted parasitics. On run 40's route (extracted: setup -488.2 ps, hold
+-40.0 ps, the same as run 43's sign-off), two variants of ``eco.tcl`` were
+tried on a scratch copy:
+
+* the placement's estimate set before the SPEF is read: setup repair stops
+  at once with ``[ERROR EST-0104] inconsistent parasitics state``;
+* no SPEF; a global route of every net, ``estimate_parasitics
+  -global_routing`` (setup -367.7 ps, hold -36.1 ps), the tile trunk check
+  (two or three delay buffers at NE, SW and SE), a second global route for
+  the new buffers' nets, then ``repair_design``: it stops with the same
+  EST-0104.
+
+The ECO stays out of ``make signoff`` and its script is unchanged. Both
+variants keep ``define_process_corner`` from the extraction setup, which
+is the one parasitics setting they share with the run that crashed; it was
+not tried without it.

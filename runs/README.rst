@@ -491,3 +491,35 @@ this file.
      - not run
      -
      - ``23-west-mirror-broadcast.rst``
+   * - 43
+     - both
+     - ``make signoff`` at ``0aa8633``: both levels to GDS and sign-off, own
+       checks, hand-off views
+     - tile +41.1, top -488.2 (extracted)
+     - top -31,864.0 (flat func SS)
+     - tile +11.1, top -40.0 (extracted)
+     - top 928
+     - top: 107 router markers after ten passes, 10 DRC markers in 3
+       rules, 121 shorts
+     - tile 14,132 um2, top 75,686 um2
+     - ``23-west-mirror-broadcast.rst``
+   * - 44
+     - top
+     - run 40's global route, detailed route uncapped (stopped in pass 44)
+     -
+     -
+     -
+     - top 928
+     - 17 to 24 router markers from pass 22 to 43
+     -
+     - ``23-west-mirror-broadcast.rst``
+   * - 45
+     - top
+     - the ECO on run 40's route, two variants (stopped with EST-0104)
+     - -488.2 extracted, -367.7 global route estimate
+     -
+     - -40.0
+     -
+     - not reached
+     -
+     - ``23-west-mirror-broadcast.rst``

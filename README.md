@@ -7,40 +7,40 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![routed top of run 38, M1 to M7: the PHY and the link logic in the west, four tiles, the spine and the channel](doc/images/lim_top_6_final.png)
+![routed top of run 43, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. The last full run is run 38: one
-uninterrupted `make signoff` from a clean checkout of `6f36fda` with an
-empty HOME (record `runs/22-rtl-pairing-west-feed.rst`). It took both
+The block is **not signed off**. The last full run is run 43: one
+uninterrupted `make signoff` from a clean checkout of `0aa8633` with an
+empty HOME (record `runs/23-west-mirror-broadcast.rst`). It took both
 levels to GDS and through `signoff run` in both modes, ran flat timing and
 every own check on the final databases, and built the hand-off views from
 them:
 
-* the tile: `SIGNOFF PASS lim_tile` (setup +41.1 ps, hold +11.1 ps), the
-  same tile as in run 33, and `signoff run --release` on run 38's
-  databases gives `SIGNOFF PASS lim_tile: 28 passed`;
-* the top: `SIGNOFF FAIL lim_top`, 20 checks passed. `rtl` now pairs every
-  register and macro input with the RTL, and the `clk` port skew is within
-  its bar (41.0 ps against 44.4 ps); both "failed" only because their
-  pending rows had nothing left under them, and the rows are gone since.
-  The detailed route is capped at ten passes and kept with 3,440 router
-  markers, five times run 33's 678: this netlist's placement gave a global
-  route overflow of 2,240 against run 33's 790, a spread that the
-  placement has shown before on near-equal inputs. Routing, drc, lvs (148
-  shorts, VDD to VSS among them), ir, electrical, clock slew and the timing
-  figures describe that unfinished route: setup -487.6 ps, hold -63.5 ps.
-  `signoff run --release` on the same databases gives `SIGNOFF FAIL lim_top
-  (not signed off): 20 passed`, with every open row counted as failed;
+* the tile: `SIGNOFF PASS lim_tile: 28 passed` (setup +41.1 ps, hold
+  +11.1 ps), the same tile as in runs 33 and 38; `signoff run --release`
+  was last run on run 38's databases (`SIGNOFF PASS lim_tile: 28 passed`)
+  and not on run 43's;
+* the top: `SIGNOFF FAIL lim_top (not signed off): 21 passed; failed:
+  slack; open: routing, ir, drc, lvs, clocks, electrical, record`. Since
+  `0aa8633` the west tiles are mirrored (MY and R180) and the registers
+  that drive the tiles' sequencer, configuration and gate pins are left to
+  the main placement: the global route's overflow fell from 2,240 to 928,
+  the detailed route, still capped at ten passes, keeps 107 markers (run
+  38: 3,440), the DRC finds 10 markers in 3 rules (363 in 13), LVS 121
+  shorts (148), hold -40.0 ps (-63.5), and flat timing's worst tile port
+  budget -97.3 ps (-237.3). Setup stays at -488.2 ps on crossbar response
+  nets, and a new shift-mode miss stands at `scan_out[1]` (-314.2 ps),
+  which was not on the pending list, so `slack` failed rather than stayed
+  open (it has a row since);
 * own checks: scan shift through every chain of both levels, four-state
   simulation, utilization, channels, SLVT share, gather round trip, VDDA
-  drop and the PHY view check pass; flat timing fails (pending); the
-  hand-off views are built and read back, 9 of 9 checks (the tile LEF's
-  supply pins are no longer covered, `c5d5431`).
+  drop, the PHY view check and the hand-off read-back pass; flat timing
+  fails in 4 of 4 sessions (pending).
 
-Commits since `6f36fda` change records, documents and one comment. Release
-1.0 is not made: the top is not signed off.
+Commits since `0aa8633` change records, documents and pictures only.
+Release 1.0 is not made: the top is not signed off.
 
-![markers of run 38's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+![markers of run 43's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
 ![routed tile of run 33](doc/images/lim_tile.png)
 
@@ -58,37 +58,37 @@ wire at placement (run 20).
 
 ## Targets
 
-Figures of run 38, the `make signoff` run from a clean checkout of
-`6f36fda`, unless the row names another source (run numbers as in
+Figures of run 43, the `make signoff` run from a clean checkout of
+`0aa8633`, unless the row names another source (run numbers as in
 `runs/README.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 38 |
-| hold, tile | >= 0 | +11.1 ps | run 38 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | -487.6 ps on 557 endpoints (and -73.1 ps at TT on 11), crossbar paths, extracted on a route with 3,440 markers | run 38 |
-| hold, top | >= 0 | -63.5 ps (SS) and -51.3 ps (FF) in func and shift, the link FIFO's read data and station 0's response shift paths, extracted on the unfinished route | run 38 |
-| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 41.0 ps at SS, 41.7 ps at FF | run 38 |
-| top layout | no routing, DRC or LVS error | 3,440 router markers, 363 DRC markers in 13 rules on the windows drawn, 148 shorts | run 38 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 66.4% VDD, 8.4% VSS on a grid shorted by the route | run 38 |
-| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 38 |
-| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 38 |
-| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 38 |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 38 |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 38 |
-| channel and spine between tiles | <= 10 um | channel 9.828 um, spine 10.000 um | `make check-tile-channels`, run 38 |
-| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 38 |
-| SLVT share | <= 35% of cells | tile 22.2%, top 19.1% | `make check-slvt-tile check-slvt-top`, run 38 |
-| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 38 |
-| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 38, CI |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 43 |
+| hold, tile | >= 0 | +11.1 ps | run 43 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -488.2 ps on 325 endpoints (TT met), crossbar response paths, extracted on a route with 107 markers; shift output `scan_out[1]` -314.2 ps | run 43 |
+| hold, top | >= 0 | -40.0 ps (SS) and -23.0 ps (FF) in func and shift, scan input paths of the link core and the probe stream, extracted on the unfinished route | run 43 |
+| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 37.7 ps at SS, 42.0 ps at FF | run 43 |
+| top layout | no routing, DRC or LVS error | 107 router markers, 10 DRC markers in 3 rules on the windows drawn, 121 shorts | run 43 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33% (run 38, the same tile); top 73.8% VDD, 8.5% VSS on a grid shorted by the route | run 43 |
+| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 43 |
+| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 43 |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 43 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 43 |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 43 |
+| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 43 |
+| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 43 |
+| SLVT share | <= 35% of cells | tile 22.2%, top 19.4% | `make check-slvt-tile check-slvt-top`, run 43 |
+| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 43 |
+| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 43, CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 33 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,287 after synthesis | run 38 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,287 after synthesis | run 43 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `92a15c7` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (29 of 30, 16 of 20 by the top's bench alone, which binds at a release) | mutant check at commit `92a15c7` |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | run 33, and CI |
 | coverage, tile | 90% lines and branches | 100%, 100% | run 33, and CI |
-| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -487.6 ps (at the tile ports NE configuration -237.3, gate vector -205.6 ps), func FF and shift FF -51.3 ps | `make flat-timing`, run 38 |
-| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 38 |
+| tile port budgets, flat timing | hold and setup in all four placements | fails in 4 of 4 sessions: func SS -488.2 ps (tile port budgets NE -97.3, SE -97.6, NW -36.1, SW -36.3 ps), func FF -23.0 ps, shift SS -324.2 ps (`scan_out[1]`), shift FF -8.8 ps | `make flat-timing`, run 43 |
+| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 43 |
 
 ## Use
 
@@ -147,29 +147,29 @@ and is never committed.
 
 ## Status
 
-Figures from run 38 (`make signoff` at `6f36fda`) unless named otherwise.
+Figures from run 43 (`make signoff` at `0aa8633`) unless named otherwise.
 
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
   schedule compiler and the twelve-run self-checking bench, passing at both
-  levels, with mutants and coverage above their bars in CI and in run 38;
+  levels, with mutants and coverage above their bars in CI and in runs 38 and 43;
 * RTL freeze at `52e1a77`, with the changes since then listed above;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
   33 and 38 and under `signoff run --release` on the databases of both, with the spine
   band (M5 left to the top within 20 um of the spine edge) and the clock
   column (`a3c106e`), which mended run 32's clock slew of 0.3246 ns
   against 0.32 ns;
-* one uninterrupted `make signoff` from a clean checkout (run 38, as run 33
-  before it) that took both levels to GDS and through `signoff run`, with
+* one uninterrupted `make signoff` from a clean checkout (run 43, as runs 33
+  and 38 before it) that took both levels to GDS and through `signoff run`, with
   flat timing, every own check and the hand-off views built on its final
   databases;
 * `rtl` on the routed top: every register and macro input pairs with the
-  RTL in run 38. The synthesis hook (`flow/lim_top/synth_keep.tcl`, run by
+  RTL in runs 38 and 43. The synthesis hook (`flow/lim_top/synth_keep.tcl`, run by
   `make signoff`) maps each crossbar station's `served_select` to a register
   a word and keeps the four tile reset registers apart (`c573518`);
-* the `clk` port skew at the top's 95 port registers: 41.0 ps against
-  44.4 ps at SS (run 33: 82.3 ps), with the west clock feed's delay chain cut
+* the `clk` port skew at the top's 95 port registers: 37.7 ps at SS and
+  42.0 ps at FF against 44.4 ps (run 33: 82.3 ps), with the west clock feed's delay chain cut
   back to the mean before repair (`6f36fda`) on a new placement;
 * `link_rx_p` and `link_rx_n` have a wire to the PHY (`510635c`), and their
   parasitics pass; flat timing now runs to the end in all four sessions;
@@ -184,37 +184,38 @@ Closed:
 Open:
 
 * the top's detailed route: capped at ten passes in `make signoff` and kept
-  with 3,440 markers in run 38 (32,261 after pass 1, 3,842 after pass 8,
-  falling 9 to 10% a pass at the end), in the spine over the west tiles at
-  x 89 to 160 um and at the channel's edges beside the spine. Run 38's
-  netlist differs from run 33's by three flops and 64 register names, yet
-  its placement gave a global route overflow of 2,240 against 790 (runs 28
-  to 31 spread between 646 and 6,607): the spine is over its tracks (the
-  plan, section Spine cut budget), and the placement decides how far.
-  Attempts recorded: the spine band (runs 30 to 33), the top's M6 straps
-  off the bands beside the spine (run 34), the west tiles mirrored (run 35:
-  148 markers against 678, but flat timing lost 120 to 360 ps on the
-  sequencer and configuration ports; an option, off), and a further
-  detailed route on run 33's kept route (run 36: 678 to 644 in six passes,
-  the router's schedule starting again). `make signoff` does not yet run
-  the route to convergence;
-* everything that follows from the unfinished route in run 38's sign-off:
-  drc (363 markers in 13 rules), lvs (148 shorts, VDD to VSS among them),
-  ir (66.4% VDD, 8.4% VSS on the shorted grid), electrical (slew up to
-  1.123 ns), clock slew (339.8 ps), setup -487.6 ps at SS and -73.1 ps at
-  TT on crossbar paths, hold -63.5 ps at SS and -51.3 ps at FF in func and
-  shift;
+  with 107 markers in run 43 (run 38: 3,440), along the west tiles' spine
+  edges at x 107 to 158 um and at the channel's west edge at y 133 um. The
+  west tiles are mirrored and the tiles' broadcast registers left to the
+  main placement since `0aa8633` (runs 40 and 41: global route overflow
+  928 against 2,240 in run 38 and 5,084 in the plan's orientation). The
+  same route uncapped held between 17 and 24 markers from pass 22 to pass
+  43 (run 44), so more passes alone do not end it. Earlier attempts: the
+  spine band (runs 30 to 33), the top's M6 straps off the bands beside the
+  spine (run 34), the mirror alone (run 35), a further route on a kept
+  route (run 36);
+* everything that follows from the unfinished route in run 43's sign-off:
+  drc (10 markers in 3 rules), lvs (121 shorts), ir (73.8% VDD, 8.5% VSS on
+  the shorted grid), electrical (slew up to 1.131 ns), clock slew
+  (254.2 ps at TT), setup -488.2 ps at SS on crossbar response nets that
+  the shift-mode hold repair buffered after the last setup repair, hold
+  -40.0 ps at SS and -23.0 ps at FF in func and shift;
+* a new shift-mode miss in run 43: `u_link_rx/word[63]` to `scan_out[1]`,
+  -314.2 ps at SS. It was not on the pending list in run 43, so `slack`
+  failed there rather than stayed open; it has a pending row since;
 * the timing ECO (`make top-eco`) is not part of `make signoff`: on run
-  33's route its setup repair ended the session with a segmentation fault,
-  in buffer removal and, with that left out, in the Vt swap, through the
-  global router's callbacks (run 39); on run 19's route its detailed route
-  had stopped on a pin without access point (run 22);
-* flat timing misses at the tile ports in three of four sessions: func SS
-  -487.6 ps (NE configuration -237.3, gate vector -205.6 ps), func FF
-  -51.3 ps, shift FF -51.3 ps;
-* `runs/signoff.csv` holds run 24's figures for the top; run 38's moved by
-  more than 2% (setup, hold, cell area, wire), so the record check fails
-  until a kept run is recorded;
+  33's route its setup repair ended the session with a segmentation fault
+  (run 39); on run 40's route, with the placement's estimate set first or
+  with the global route's parasitics instead of the SPEF, it stops with
+  EST-0104 (run 45); repair on a trial global route followed by a new
+  route raised the overflow to 2,515 (run 42);
+* flat timing misses in four of four sessions: func SS -488.2 ps (tile
+  port budgets NE -97.3, SE -97.6, NW -36.1, SW -36.3 ps), func FF
+  -23.0 ps, shift SS -324.2 ps (`scan_out[1]`), shift FF -8.8 ps; the tile
+  budget table (`doc/tile_budgets.rst`) still gives run 38's figures;
+* `runs/signoff.csv` holds run 24's figures for the top; run 43's moved by
+  more than 2% (setup, hold), so the record check stays open until a kept
+  run is recorded;
 * release 1.0 is not made: the top is not signed off;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
