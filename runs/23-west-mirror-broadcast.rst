@@ -260,3 +260,17 @@ The ECO stays out of ``make signoff`` and its script is unchanged. Both
 variants keep ``define_process_corner`` from the extraction setup, which
 is the one parasitics setting they share with the run that crashed; it was
 not tried without it.
+
+Run 46: the record
+------------------
+
+``signoff run signoff/lim_top.toml --record`` on run 43's databases, in a
+run of its own, wrote the top's 16 figures to ``runs/signoff.csv`` (setup
+-0.488168 ns, hold -0.040028 ns, cell area 4,091.92 um2, wire 674,282 um,
+in place of run 24's). Its other checks gave run 43's results::
+
+    record: fail pending/*: nothing fails under the pending row lim_top:record:*: remove the row
+            note: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: slack, record; open: routing, ir, drc, lvs, clocks, electrical
+
+The record's pending row is removed with the new figures.

@@ -523,3 +523,13 @@ this file.
      - not reached
      -
      - ``23-west-mirror-broadcast.rst``
+   * - 46
+     - top
+     - ``signoff run signoff/lim_top.toml --record`` on run 43's databases
+     - -488.2 (extracted)
+     -
+     - -40.0
+     -
+     - as run 43
+     -
+     - ``23-west-mirror-broadcast.rst``

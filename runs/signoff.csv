@@ -17,16 +17,16 @@ lim_tile,wire_length_um,178680
 lim_top,bench_capture_to_probe_cycles,306
 lim_top,bench_capture_to_probe_spread,0
 lim_top,bench_step_cycles,315
-lim_top,cell_area_um2,4065.68
+lim_top,cell_area_um2,4091.92
 lim_top,core_area_um2,74491.8
 lim_top,die_area_um2,75686.1
 lim_top,excepted_endpoints,728
 lim_top,exceptions,14
-lim_top,hold_slack_ns,-0.141261
+lim_top,hold_slack_ns,-0.040028
 lim_top,max_delays_ns,5.8888
 lim_top,period_ns,0.8888
-lim_top,power_mw,421.73
-lim_top,setup_slack_ns,-0.294745
-lim_top,synth_cells,23226
-lim_top,timed_endpoints,21624
-lim_top,wire_length_um,667382
+lim_top,power_mw,422.072
+lim_top,setup_slack_ns,-0.488168
+lim_top,synth_cells,23287
+lim_top,timed_endpoints,21638
+lim_top,wire_length_um,674282

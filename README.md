@@ -21,7 +21,8 @@ them:
   was last run on run 38's databases (`SIGNOFF PASS lim_tile: 28 passed`)
   and not on run 43's;
 * the top: `SIGNOFF FAIL lim_top (not signed off): 21 passed; failed:
-  slack; open: routing, ir, drc, lvs, clocks, electrical, record`. Since
+  slack; open: routing, ir, drc, lvs, clocks, electrical, record` (record since
+  written from run 43, run 46). Since
   `0aa8633` the west tiles are mirrored (MY and R180) and the registers
   that drive the tiles' sequencer, configuration and gate pins are left to
   the main placement: the global route's overflow fell from 2,240 to 928,
@@ -213,9 +214,10 @@ Open:
   port budgets NE -97.3, SE -97.6, NW -36.1, SW -36.3 ps), func FF
   -23.0 ps, shift SS -324.2 ps (`scan_out[1]`), shift FF -8.8 ps; the tile
   budget table (`doc/tile_budgets.rst`) still gives run 38's figures;
-* `runs/signoff.csv` holds run 24's figures for the top; run 43's moved by
-  more than 2% (setup, hold), so the record check stays open until a kept
-  run is recorded;
+* `runs/signoff.csv` holds run 43's figures for the top, written by
+  `signoff run signoff/lim_top.toml --record` on run 43's databases in a
+  run of its own (run 46), whose other checks gave the same results as run
+  43's sign-off;
 * release 1.0 is not made: the top is not signed off;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
