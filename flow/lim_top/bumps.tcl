@@ -105,10 +105,9 @@ for {set index 0} {$index < $vdda_pads} {incr index} {
 set file [open $::env(TOP_BUMPS_TOML) w]
 puts $file "# Written by flow/lim_top/bumps.tcl from the top's floorplan (make top-bumps). Do not edit."
 puts $file "\[power\]"
-puts $file "# The PHY's VDDA draw, 15 mA at 0.7 V. Each supply's drop is computed with"
-puts $file "# a macro's whole power on that supply, so VDD carries it too, above the"
-puts $file "# PHY's 5 mA."
-puts $file "macro_mw.serdes_rx_phy = 10.5"
+puts $file "# The PHY's Liberty carries its leakage on VDD (3.5 mW) and on VDDA (10.5 mW),"
+puts $file "# and each supply's drop is computed with its whole 14 mW, so no macro power"
+puts $file "# is added here."
 foreach net {VDD VSS VDDA} {
   set entries [lmap point [dict get $sources $net] {format {["M9", %.3f, %.3f]} {*}$point}]
   puts $file "sources.$net = \[\n  [join $entries ",\n  "],\n\]"

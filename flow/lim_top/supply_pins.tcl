@@ -6,6 +6,21 @@
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer M9]
 set phy_box [[$block findInst u_phy] getBBox]
+# A column that the PHY grid gives to another net stays open.
+proc occupied {block layer left bottom right top} {
+  foreach net_name {VDD VSS VDDA} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] < $right && $left < [$box xMax] && \
+            [$box yMin] < $top && $bottom < [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 foreach net_name {VDD VSS} {
   set columns [dict create]
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -25,7 +40,7 @@ foreach net_name {VDD VSS} {
     for {set index 1} {$index < [llength $pieces]} {incr index} {
       lassign [lindex $pieces [expr {$index - 1}]] - lower_top swire
       set upper_bottom [lindex $pieces $index 0]
-      if {$upper_bottom > $lower_top} {
+      if {$upper_bottom > $lower_top && ![occupied $block $layer $left $lower_top $right $upper_bottom]} {
         odb::dbSBox_create $swire $layer $left $lower_top $right $upper_bottom STRIPE
         incr bridges
       }
