@@ -17,7 +17,7 @@ TOP_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/base
 FORCE:
 
 .PHONY: FORCE phy-views phy-check tile-abstract top-synth top-floorplan top-place top-cts top-global-route top-grid top-route top-final top-gds \
-        top-timing top-picture top-markers top-bumps top-eco
+        top-timing top-picture top-markers top-ir-map top-bumps top-eco
 
 # PHY VIEWS
 phy-views:
@@ -200,3 +200,12 @@ top-picture: $(TOP_RESULTS)/$(TOP_STAGE).odb
 # The detailed router's markers over the die and the tiles, coloured by layer
 top-markers: $(TOP_RESULTS)/5_route.odb
 	cd $(TOP_MK_BUILD) && TOP_PICTURE_STAGE=5_route openroad -no_init -exit $(TOP_MK_ROOT)/flow/lim_top/marker_map.tcl
+
+# Drop maps of VDD and VSS from sign-off's IR analysis of the final top
+TOP_IR_DIR ?= $(TOP_MK_ROOT)/build/signoff/lim_top/ir
+top-ir-map: $(TOP_RESULTS)/6_final.def
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $<); \
+	for net in VDD VSS; do \
+	  python3 $(TOP_MK_ROOT)/flow/lim_top/ir_map.py $(TOP_IR_DIR)/$$net.voltage.csv \
+	    $(TOP_MK_BUILD)/lim_top_ir_$$net.png $$net 0.7 $$die || exit 1; \
+	done
