@@ -643,3 +643,13 @@ this file.
      -
      -
      - ``25-route-repair.rst``
+   * - 58
+     - top
+     - the supply mesh rebuilt on run 55's routed database, five trials, ``signoff run --only ir`` on each (VDD 8.55% to 3.30%, VSS 8.47% to 3.51%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``26-supply-mesh.rst``

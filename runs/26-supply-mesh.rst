@@ -1,0 +1,92 @@
+Runs 57 and 58: repair on the global route without its hold step, the supply mesh
+====================================================================================
+
+Run 58: the supply mesh, judged on run 55's route
+-------------------------------------------------
+
+Run 55's sign-off put the top's static drop at 8.54% on VDD and 8.46% on
+VSS against 1.5%. Its voltage file (``make top-ir-map``,
+``doc/images/lim_top_ir_vdd_run55.png``) shows three separate causes:
+
+* the mesh: 20 to 35 mV over most of the top's own cells, with 1.6 um
+  straps on M8 at 12 um and on M9 at 16 um for each net, about 3 and
+  4 ohm per square for each direction;
+* the PHY: 59.8 mV at its pins. Nothing feeds the middle of the PHY but the
+  M9 straps that cross it from its north and south edges, and sign-off
+  drew 24.6 mW there, the Liberty's 14 mW (3.5 mW on VDD and 10.5 mW on
+  VDDA) plus the 10.5 mW that ``bumps.tcl`` had added for VDDA a second
+  time;
+* the tiles: 45 to 47 mV. Sign-off draws a tile's current at the middle of
+  each of its 79 M5 supply pins, so 136 mA a tile enters along one row at
+  the tile's mid-height, through the top's M6 straps and their V5 vias
+  onto 0.12 um pins.
+
+Each trial rebuilt the grid on a copy of run 55's ``6_final.odb`` (the
+supply wires removed, ``pdn.tcl`` and ``supply_pins.tcl`` sourced, signal
+wires kept), wrote the feed points with ``bumps.tcl`` and ran ``signoff
+run --only ir`` on it with the routed tile's power. The unchanged grid
+repeats the sign-off's figures, 8.55% and 8.47%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - VDD
+     - VSS
+     - worst place
+   * - run 55's grid
+     - 8.55% (59.8 mV)
+     - 8.47% (59.3 mV)
+     - PHY
+   * - M8 and M9 at 2 um, 6 um for each net (v1)
+     - 5.77% (40.4 mV)
+     - 9.40% (65.8 mV)
+     - PHY
+   * - v1, the PHY's M9 in the core's columns, no PHY power added (v10)
+     - 3.30% (23.1 mV)
+     - 3.51% (24.6 mV)
+     - north-east tile
+   * - v10 with M7 at 5.4 um (v11)
+     - 2.63% (18.4 mV)
+     - 2.82% (19.7 mV)
+     - north-east tile
+   * - v10 with M6 at 2.16 um (v12)
+     - 2.70% (18.9 mV)
+     - 2.71% (18.9 mV)
+     - north-east tile
+
+M8 and M9 carry no signal, so their straps go to the kit's widest, 2 um,
+at its wide-metal spacing of 1 um. That took the top's own cells from
+20 to 35 mV down to 1 to 12 mV, and the tiles from 46 to about 23 mV. In
+v1 the PHY grid still had its old columns, and the bridges that
+``supply_pins.tcl`` draws over the PHY joined core columns across straps
+of other nets: nine M8 and M9 overlaps between nets, VSS worse than
+before. v10 puts the PHY grid's M9 straps into the core's columns, one set
+of six straps in 18 um (VDD, VSS, VDDA, VSS, VDD, VDDA), and the bridges
+skip a gap that another net's strap crosses. VDDA straps in a set of their
+own, 1.0 to 1.4 um from the VDD and VSS straps, were dropped by pdngen,
+which reported only PDN-0213 (no shapes for VDDA). v10 has no overlap
+between nets on M8 or M9 and passes ``grid_check.tcl``'s checks on the
+floorplan::
+
+    [INFO FLW-0908] VDD: 19 pads, 228 feed points
+    [INFO FLW-0908] VSS: 19 pads, 228 feed points
+    [INFO FLW-0908] VDDA: 4 pads, 30 feed points
+    [INFO FLW-0973] grid checks passed on VDD, VSS and VDDA
+
+The PHY's Liberty already carries its VDDA leakage, so ``bumps.tcl`` no
+longer adds it as macro power; the PHY now draws its 14 mW, still 20 mA on
+each supply against the 5 mA that it takes from VDD. Its pins fell from
+59.8 to 17 mV (``doc/images/lim_top_ir_vdd_run58.png``).
+
+What is left is the tiles' mid-height row, 15 to 25 mV, where the
+current of 79 pins enters between two M6 straps. Denser M7 or M6 over the
+whole die takes 4 to 5 mV off (v11, v12) but costs routing tracks on the
+two layers that the crossbar climbs onto, so neither is taken. About
+10 mV of the rest is the V5 vias onto the 0.12 um pins and the pins' own
+M5 between the via and the pin's middle, which the top's grid cannot
+shorten. The top stays open on IR at an expected 3.3% on VDD and 3.5% on
+VSS; ``pdn.tcl``, ``supply_pins.tcl`` and ``bumps.tcl`` take v10, and
+``signoff/lim_top.power.toml`` is written again from the new floorplan.
+The DRC deck and LVS have not yet seen the new mesh; the next ``make
+signoff`` shows them.

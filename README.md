@@ -46,8 +46,11 @@ shift hold went from -96.8 to -60.2 ps at FF and the router's markers from
 LEF declares its symmetry (`5e3b101`), repair on the global route's
 parasitics is there behind `TOP_GRT_REPAIR=1` and off (`e09ef34`, run 54),
 the grid's tile halo is two rows beside the tiles and one above and
-below (run 56, grid stage only), and message numbers used twice in the
-top's scripts are renumbered.
+below (run 56, grid stage only), message numbers used twice in the
+top's scripts are renumbered, and the supply mesh is 2 um M8 and M9
+straps at 6 um for each net with the PHY's straps in the core's columns
+(run 58, `signoff run --only ir` on run 55's route with the new grid: VDD
+3.30%, VSS 3.51%).
 
 ![markers of run 53's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
@@ -227,10 +230,12 @@ Open:
   (58.0 to 65.0 ps in run 50, 37.7 and 42.0 ps in run 43), with the link
   core's staged probe registers late at SS and the chains' input registers
   on the west feed late at FF;
-* IR drop: VDD 8.54% and VSS 8.46% against 1.5%. The worst nodes are the
-  PHY's supply pins and the tiles' pin points, and the average VDD drop is
-  16.8 mV against the top's 10.5 mV, 20 to 35 mV over the link logic in
-  the north-west, so the mesh and the bumps need more;
+* IR drop: VDD 8.54% and VSS 8.46% against 1.5% in run 53. Run 58 rebuilt
+  the mesh (2 um M8 and M9 straps at 6 um, the PHY's M9 in the core's
+  columns, the PHY's power counted once) on run 55's route: 3.30% on VDD
+  and 3.51% on VSS. What is left is each tile's mid-height row, where
+  sign-off draws a tile's 136 mA at the middle of its 79 M5 supply pins
+  (15 to 25 mV through the top's M6 straps and V5 vias);
 * the timing ECO (`make top-eco`) is not part of `make signoff`: on run
   33's route its setup repair ended with a segmentation fault (run 39), on
   run 40's it stopped with EST-0104 (run 45). Inside the incremental route
