@@ -46,6 +46,10 @@ repeats the sign-off's figures, 8.55% and 8.47%.
      - 3.30% (23.1 mV)
      - 3.51% (24.6 mV)
      - north-east tile
+   * - v10 with the PHY's VDDA power added again (v10m)
+     - 3.96% (27.7 mV)
+     - 3.51% (24.6 mV)
+     - PHY on VDD, north-east tile on VSS
    * - v10 with M7 at 5.4 um (v11)
      - 2.63% (18.4 mV)
      - 2.82% (19.7 mV)
@@ -76,8 +80,9 @@ floorplan::
 
 The PHY's Liberty already carries its VDDA leakage, so ``bumps.tcl`` no
 longer adds it as macro power; the PHY now draws its 14 mW, still 20 mA on
-each supply against the 5 mA that it takes from VDD. Its pins fell from
-59.8 to 17 mV (``doc/images/lim_top_ir_vdd_run58.png``).
+each supply against the 5 mA that it takes from VDD. Against run 55's 59.8 mV,
+its pins come to 27.7 mV on the new mesh with the power added twice (v10m)
+and to 17 mV without it (``doc/images/lim_top_ir_vdd_run58.png``).
 
 What is left is the tiles' mid-height row, 15 to 25 mV, where the
 current of 79 pins enters between two M6 straps. Denser M7 or M6 over the
