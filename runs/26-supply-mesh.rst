@@ -1,6 +1,76 @@
 Runs 57 and 58: repair on the global route without its hold step, the supply mesh
 ====================================================================================
 
+Run 57: repair on the global route without its hold step
+--------------------------------------------------------
+
+Run 54 stopped in the hold step of ``grt_repair.tcl``, which chased tile
+inputs that only the global route's estimate of the tiles' clock trunk
+makes late. Run 57 takes run 55's tree and global route and runs the func
+session of ``grt_repair.tcl`` with its electrical and setup repair and
+with ``TOP_REPAIR_HOLD=0``, which leaves hold to the sessions after the
+tree (a switch on the branch of this trial, not in the flow). The
+detailed route then ran as ``make signoff`` runs it, ten passes with the
+route kept, and ``signoff run --only slack,electrical,clocks,routing`` on
+the result::
+
+    [INFO FLW-0939] func setup before repair: 12 endpoints below zero, worst -45.6 ps
+    [INFO FLW-0998] func slew before repair: 2154 violations, capacitance: 8 violations
+    [INFO RSZ-0038] Inserted 521 buffers in 316 nets.
+    [INFO FLW-0939] func setup after repair_design_helper : 120 endpoints below zero, worst -90.8 ps
+    [INFO FLW-0939] func hold after repair_design_helper : 468 endpoints below zero, worst -90.7 ps
+    [INFO FLW-0939] func setup after repair: 45 endpoints below zero, worst -113.9 ps
+    [INFO FLW-0998] func slew after repair: 250 violations, capacitance: 1 violations
+
+On the estimate the trunk got later again after the repair's incremental
+route (``tile_clock_head_0`` to ``u_tile_nw_clock_delay_1`` 187.1 ps at
+FF on 80.8 fF), so the figures after the repair are the trunk's as much
+as the repair's. The detailed route fared far worse than run 55's::
+
+    Number of violations = 27137, 10648, 11894, 4229, 2635, 2081, 1677, 1384, 1295, 1129
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off
+     - run 55
+     - run 57
+   * - setup, func SS (ps)
+     - -221.9 (209 endpoints)
+     - -148.0 (213)
+   * - hold, func SS / TT / FF (ps)
+     - -21.2 / -24.5 / -43.8
+     - -30.2 / -62.3 / -81.8 (422 endpoints at FF)
+   * - hold, shift FF (ps)
+     - -60.2
+     - -81.8 (445)
+   * - slew, SS
+     - 1.106 ns (3,092 pins)
+     - 0.918 ns (1,024 pins; 234 at TT, 157 at FF)
+   * - capacitance
+     - up to 72.1 fF
+     - one buffer output at 106.4 fF (limit 92.2 fF)
+   * - ``clk`` port skew, SS (ps)
+     - 70.2
+     - 53.3 (19 of 104 registers over)
+   * - clock slew, TT (ps)
+     - 276.9 (663 pins)
+     - 242.0 (660)
+   * - router markers
+     - 42
+     - 1,118
+
+The electrical repair does what it should on the real wires: two thirds
+of the slew violations are gone, and the worst setup path moved from the
+crossbar's response registers to a tile's probe output
+(``u_tile_nw/prb_rsp_data[13]`` to ``u_probe/g_pair[6].pair_value[37]``).
+Its 521 buffers, placed and legalized in the spine, cost the router its
+convergence, and hold got worse on the crossbar's gather registers into
+the tiles' ``gth_rsp_data`` pins, the paths that the trunk's estimate
+distorts. The repair is not taken: ``TOP_GRT_REPAIR`` stays 0. It needs
+the trunk's estimate to match its route first, and room for its buffers
+outside the spine's routing.
+
 Run 58: the supply mesh, judged on run 55's route
 -------------------------------------------------
 

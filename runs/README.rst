@@ -643,6 +643,16 @@ this file.
      -
      -
      - ``25-route-repair.rst``
+   * - 57
+     - top
+     - run 55's global route, the func session of ``grt_repair.tcl`` without its hold step, ten detailed route passes, ``signoff run --only slack,electrical,clocks,routing``
+     - -148.0 (extracted)
+     -
+     - -81.8 (extracted)
+     -
+     - 1,118 router markers
+     -
+     - ``26-supply-mesh.rst``
    * - 58
      - top
      - the supply mesh rebuilt on run 55's routed database, five trials, ``signoff run --only ir`` on each (VDD 8.55% to 3.30%, VSS 8.47% to 3.51%)
