@@ -1,21 +1,96 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_eco_start.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+# TOP_ECO_CORNER loads one corner alone. With both loaded, the latency of
+# link_clk, generated through the scan clock mux in shift, mixes the two,
+# and the FIFO's hold into read_data read -140.5 ps where sign-off read
+# -60.2 ps at FF.
+if {[info exists ::env(TOP_ECO_CORNER)] && $::env(TOP_ECO_CORNER) ne ""} {
+  set ::env(CORNERS) $::env(TOP_ECO_CORNER)
+}
+
+# CLOCK GATES
+# The kit's clock gates pass CLK to GCLK only when "(ENA) + (!ENA * SE)",
+# and with scan_en held at 1 in shift OpenSTA then times no register behind
+# a gate. Sign-off drops that condition, and at run 55's sign-off the link
+# FIFO's entries, all behind gates, missed hold into read_data by 60.2 ps at
+# FF in shift while the repair sessions never saw the paths. The session
+# reads run-time copies of the sequential libraries without it.
+set liberty_dir $::env(OBJECTS_DIR)/eco_liberty
+file mkdir $liberty_dir
+foreach corner $::env(CORNERS) {
+  set key [string toupper $corner]_LIB_FILES
+  set files {}
+  foreach lib $::env($key) {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set copy $liberty_dir/[file tail $lib]
+      set input [open $lib]
+      set output [open $copy w]
+      set previous ""
+      set gates 0
+      set dropped 0
+      while {[gets $input line] >= 0} {
+        if {[string match "*cell (ICG*" $line]} {
+          incr gates
+        }
+        if {[string match "*timing_type : combinational_fall;*" $previous] && \
+            [string match {*when : "(ENA) + (!ENA \* SE)";*} $line]} {
+          incr dropped
+        } else {
+          puts $output $line
+        }
+        set previous $line
+      }
+      close $input
+      close $output
+      if {$gates == 0 || $dropped != $gates} {
+        utl::error FLW 987 "$lib: $dropped clock gate conditions dropped for $gates clock gates"
+      }
+      set lib $copy
+    }
+    lappend files $lib
+  }
+  set ::env($key) $files
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+foreach name {TOP_ECO_MODE TOP_ECO_IN TOP_ECO_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 989 "$name is not set"
+  }
+}
+set mode $::env(TOP_ECO_MODE)
+if {$mode ni {func shift}} {
+  utl::error FLW 990 "no ECO mode '$mode'"
+}
+read_db $::env(RESULTS_DIR)/$::env(TOP_ECO_IN)
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed wires, with the resistance of M8 and M9 that
-# the final report uses too, by eco_extract.tcl in a session of its own,
-# and read here so that both corners have them.
+# Extracted from the routed wires by eco_extract.tcl, one file for both
+# corners, read before the constraints as sign-off reads them.
 source [file join [file dirname [info script]] final_rc.tcl]
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-
-proc extracted_slack {name} {
-  read_spef $::env(RESULTS_DIR)/$name.spef
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+set spef $::env(RESULTS_DIR)/5_0_eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
-extracted_slack 5_0_eco_start
+
+# CONSTRAINTS
+# Each mode as sign-off times it, scan_en held by case analysis.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set period [get_property [get_clocks clk] period]
+if {($mode eq "shift") != ($period > 1000.0)} {
+  utl::error FLW 991 [format "the SDC read here is not the %s mode's: clk has a period of %.1f ps" $mode $period]
+}
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
 
 # A net's pins with their cells' masters and places
 proc pin_signature {net} {
@@ -27,9 +102,19 @@ proc pin_signature {net} {
   return [lsort $members]
 }
 
+proc figures {when} {
+  foreach {delay kind} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set worst 0.0
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    utl::info FLW 993 [format "%s %s %s: %d endpoints below zero, worst %.1f ps" \
+      $::mode $kind $when [llength $paths] $worst]
+  }
+}
+
 # REPAIR
-# Buffers and sizes only. The nets whose pins change, or whose cells move,
-# lose their wires and are routed again.
 remove_fillers
 set before [dict create]
 foreach net [$block getNets] {
@@ -42,56 +127,29 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# TILE CLOCK TRUNK
-# The trunk was balanced against the stations on placement estimates. On
-# the routed wires the stations' registers came about 70 ps later than the
-# west tiles' at SS (run 18 at global route), so each tile's clock gets
-# delay buffers ahead of its own buffer until its registers are within
-# 12 ps of its stations' mean.
-set insertion ""
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {[string match *lim_tile* [file tail $lib]]} {
-    set file [open $lib]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"} [read $file] - insertion
-    close $file
-  }
-}
-if {$insertion eq ""} {
-  utl::error FLW 992 "no clock tree path in the tile's slow Liberty"
-}
-set clock_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-foreach tile {u_tile_nw u_tile_ne u_tile_sw u_tile_se} station {0 1 2 3} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[regexp [format {^u_xbar/.*g_station\\?\[%d\\?\]} $station] [get_full_name $pin]]} {
-      lappend pins $pin
-    }
-  }
-  set added 0
-  while {$added < 8} {
-    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / double([llength $pins])}]
-    set offset [expr {[get_property [get_pins $tile/clk] arrival_max_rise] + $insertion - $mean}]
-    if {$offset > -12.0} {
-      break
-    }
-    set buffer [$block findInst ${tile}_clock_buffer]
-    set input [$buffer findITerm A]
-    set upstream [$input getNet]
-    $input disconnect
-    set net [odb::dbNet_create $block "${tile}_clock_eco_net_$added"]
-    $net setSigType CLOCK
-    $input connect $net
-    set delay [odb::dbInst_create $block $clock_master "${tile}_clock_eco_$added"]
-    $delay setLocation {*}[$buffer getLocation]
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $upstream
-    [$delay findITerm Y] connect $net
-    incr added
-  }
-  utl::info FLW 993 [format "%s: %d delay buffers added, registers %+.1f ps about its stations' mean" $tile $added $offset]
-}
+# The repair estimates only the nets it touches, as placed, and keeps the
+# extracted parasitics of the rest. The source named detailed_routing
+# readies the estimator and annotates nothing.
+est::estimate_parasitics_cmd detailed_routing ""
+est::set_parasitics_src placement
 
-repair_timing_helper -setup
+# Nets that an earlier session of the ECO changed have no wires in the
+# SPEF that matches their pins, so they are estimated as placed.
+set estimated 0
+foreach net [$block getNets] {
+  if {[odb::dbBoolProperty_find $net eco_changed] ne "NULL"} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    incr estimated
+  }
+}
+utl::info FLW 992 "$estimated nets changed by earlier ECO sessions estimated as placed"
+figures "before repair"
+
+# Setup repair is off unless TOP_ECO_SETUP=1, and keeps every buffer, since
+# buffer removal stopped an earlier repair of a routed top (run 51).
+if {$mode eq "func" && [env_var_equals TOP_ECO_SETUP 1]} {
+  repair_timing_helper -setup -skip_buffer_removal
+}
 repair_timing_helper -hold -max_buffer_percent 10
 
 # Only new and resized cells are legalized, so that the rest keep their wires.
@@ -104,101 +162,27 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-set rerouted 0
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [pin_signature $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[odb::dbBoolProperty_find $net eco_changed] eq "NULL"} {
+      odb::dbBoolProperty_create $net eco_changed 1
     }
-    incr rerouted
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    incr changed
   }
 }
-utl::info FLW 990 "$rerouted nets changed by the repair lose their wires"
-# GLOBAL ROUTE
-# A new global route of every net, with the main flow's adjustments and
-# bounds; the detailed router keeps the wires that are left and routes the
-# changed nets along it. An incremental route did not end on run 19's
-# route: in this session it routes every net again (stopped after 30
-# minutes), and with the base route's guides read back (read_guides) its
-# maze passes (mazeRouteMSMD under updateDirtyRoutes) ran on for the
-# repair's 1,256 nets, with ten congestion iterations (stopped after 17
-# minutes) and with -infinite_cap (stopped after 5).
-source [file join [file dirname [info script]] route_layers.tcl]
-global_route -congestion_iterations 10 -allow_congestion -verbose
+utl::info FLW 988 "$mode: $changed nets changed by the repair"
+figures "after repair"
 
-# ROUTING
-# On run 19's route the first detailed route stopped with DRT-1231 on a
-# pin whose net kept its wire (u_link_core/g_frame[2].buffer[114]/SE). The
-# error names only its code, so the pin is read from this session's log.
-# The nets of that pin's cell lose their wires, get a global route, and
-# the detailed route starts again, up to four times.
-proc eco_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter [expr {$::env(TOP_ECO_ROUTE_PASSES) - 1}] -verbose 1
-}
-proc last_pin_without_access {} {
-  set pin ""
-  set log [file join $::env(LOG_DIR) 5_eco.log]
-  if {[file exists $log]} {
-    set file [open $log]
-    foreach line [split [read $file] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin
-    }
-    close $file
-  }
-  return $pin
-}
-set tried {}
-for {set attempt 1} {[catch eco_route message]} {incr attempt} {
-  set pin [last_pin_without_access]
-  if {![string match *DRT-1231* $message] || $pin eq "" || $pin in $tried || $attempt > 4} {
-    utl::error FLW 989 "ECO detailed route stopped ($message), pin '$pin', attempt $attempt"
-  }
-  lappend tried $pin
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 988 "no cell for the pin $pin"
-  }
-  set released 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  }
-  utl::warn FLW 987 "DRT-1231 on $pin: $released nets of [$inst getName] lose their wires, route again"
-  global_route -congestion_iterations 10 -allow_congestion
-}
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  # As in route_keep.tcl: with TOP_KEEP_UNROUTED=1 a route with markers
-  # left is kept, and sign-off's layout checks count them.
-  if {[info exists ::env(TOP_KEEP_UNROUTED)] && $::env(TOP_KEEP_UNROUTED) == 1} {
-    utl::warn FLW 994 "$markers router markers left after the repair; the database is kept (TOP_KEEP_UNROUTED=1)"
-  } else {
-    utl::error FLW 991 "$markers router markers left after the repair"
-  }
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# The slack after the ECO, extracted once the database is written
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-extracted_slack 5_route
+write_db $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT)
