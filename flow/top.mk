@@ -149,21 +149,38 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) do-gds
 
 # ECO
-# Timing repair on the routed top, in a flow variant of its own that starts
-# from a copy of the routed database and ends with its own GDS.
+# Hold repair on the routed top, in a flow variant of its own that starts
+# from a copy of the routed database and ends with its own GDS. The routed
+# wires are extracted once. Each repair session then reads one mode's
+# constraints on that extraction, as sign-off times it: func on both
+# corners, and shift on the fast and the slow corner apart (eco.tcl says
+# why). The last session routes the nets that the repair changed.
+# The router's first three passes route those nets alone and keep every
+# other wire, each a sweep of the whole die of about 20 minutes on four
+# threads. On run 55's route the first pass left 7,896 markers, the changed
+# nets against kept wires on every layer, and only the later passes, which
+# take up wires around their markers, can clear those.
 TOP_ECO_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/eco
-TOP_ECO_ROUTE_PASSES ?= 64
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_ROUTE_PASSES ?= 6
+TOP_ECO_THREADS ?= 4
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS)
+TOP_ECO_REPAIR = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco.tcl
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,eco.tcl eco_extract.tcl)
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,eco.tcl eco_extract.tcl eco_route.tcl) \
+                                $(TOP_MK_ROOT)/constraints/lim_top.sdc
 	mkdir -p $(@D) $(TOP_MK_BUILD)/objects/asap7/lim_top/eco
 	cp $(TOP_RESULTS)/5_route.odb $(@D)/5_0_eco_start.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 	cp -a $(TOP_MK_BUILD)/objects/asap7/lim_top/base/. $(TOP_MK_BUILD)/objects/asap7/lim_top/eco/
-	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_eco_extract
-	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_eco TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
+	TOP_ECO_MODE=func TOP_ECO_IN=5_0_eco_start.odb TOP_ECO_OUT=5_1_eco_func.odb \
+	  $(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=5_eco_1_func
+	TOP_ECO_MODE=shift TOP_ECO_CORNER=fast TOP_ECO_IN=5_1_eco_func.odb TOP_ECO_OUT=5_2_eco_shift_fast.odb \
+	  $(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=5_eco_2_shift_fast
+	TOP_ECO_MODE=shift TOP_ECO_CORNER=slow TOP_ECO_IN=5_2_eco_shift_fast.odb TOP_ECO_OUT=5_3_eco_shift_slow.odb \
+	  $(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=5_eco_3_shift_slow
+	TOP_ECO_IN=5_3_eco_shift_slow.odb $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_4_route TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
 	test -s $@
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_MK_ROOT)/flow/lim_top/final_rc.tcl
