@@ -158,8 +158,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 # The router's first three passes route those nets alone and keep every
 # other wire, each a sweep of the whole die of about 20 minutes on four
 # threads. On run 55's route the first pass left 7,896 markers, the changed
-# nets against kept wires on every layer, and only the later passes, which
-# take up wires around their markers, can clear those.
+# nets against kept wires on every layer, and the passes after it 2,296,
+# 2,026, 1,037, 686 and 508, against the 42 the route started with. More
+# passes on the ECO's own route: TOP_ECO_IN=5_route.odb with eco_route.tcl,
+# whose first three passes then sweep the die with nothing to route.
 TOP_ECO_RESULTS := $(TOP_MK_BUILD)/results/asap7/lim_top/eco
 TOP_ECO_ROUTE_PASSES ?= 6
 TOP_ECO_THREADS ?= 4

@@ -21,8 +21,12 @@ utl::info FLW 994 "[llength $changed] nets changed by the repair lose their wire
 # GLOBAL ROUTE
 # The flow's adjustments and bounds. Nets that kept their wires are not
 # routed again, so the route covers the changed nets alone.
+# With no changed nets (TOP_ECO_IN=5_route.odb, more passes on the ECO's
+# own route) the global route is left out.
 source [file join [file dirname [info script]] route_layers.tcl]
-global_route -congestion_iterations 10 -allow_congestion -verbose
+if {[llength $changed] > 0} {
+  global_route -congestion_iterations 10 -allow_congestion -verbose
+}
 
 # ROUTING
 # With wires already in the database the router routes only the nets that
