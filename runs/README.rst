@@ -652,7 +652,7 @@ this file.
      -
      - 1,118 router markers
      -
-     - ``26-supply-mesh.rst``
+     - ``26-mesh-and-eco.rst``
    * - 58
      - top
      - the supply mesh rebuilt on run 55's routed database, five trials, ``signoff run --only ir`` on each (VDD 8.55% to 3.30%, VSS 8.47% to 3.51%)
@@ -662,4 +662,14 @@ this file.
      -
      -
      -
-     - ``26-supply-mesh.rst``
+     - ``26-mesh-and-eco.rst``
+   * - 60
+     - top
+     - the hold ECO (``make top-eco``'s scripts) on run 55's route, six detailed route passes, ``signoff run --only slack`` and ``--only routing``
+     - -223.7 (extracted)
+     -
+     - +7.7 (extracted)
+     -
+     - 509 router markers
+     -
+     - ``26-mesh-and-eco.rst``

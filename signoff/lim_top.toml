@@ -9,9 +9,8 @@ tile = "build/lim_tile/results/asap7/lim_tile/base"
 tile_views = "build/lim_top/tile_abstract"
 
 # The final layout is the routed top of the main flow (make top-gds). The
-# timing ECO (make top-eco) does not finish on a route that still has
-# markers yet (the run records say why); -D final=$eco signs off its
-# layout instead.
+# hold ECO (make top-eco) is not part of make signoff yet, since its route
+# leaves markers (run 60); -D final=$eco signs off its layout instead.
 [files]
 synth = "$top/1_2_yosys.v"
 odb = "$final/6_final.odb"

@@ -1,5 +1,5 @@
-Runs 57 and 58: repair on the global route without its hold step, the supply mesh
-====================================================================================
+Runs 57 to 60: repair on the global route, the supply mesh, sign-off at ``98f472c``, the hold ECO
+=================================================================================================
 
 Run 57: repair on the global route without its hold step
 --------------------------------------------------------
@@ -165,3 +165,80 @@ VSS; ``pdn.tcl``, ``supply_pins.tcl`` and ``bumps.tcl`` take v10, and
 ``signoff/lim_top.power.toml`` is written again from the new floorplan.
 The DRC deck and LVS have not yet seen the new mesh; the next ``make
 signoff`` shows them.
+
+Run 60: the hold ECO on run 55's route
+--------------------------------------
+
+``make top-eco`` had never finished: its setup repair crashed on run 33's
+route (run 39) and stopped with EST-0104 on run 40's (run 45). The ECO is
+now hold repair alone, one session for each mode, on parasitics extracted
+once from the routed wires (``eco_extract.tcl``), as sign-off times the
+top:
+
+* The estimator is readied without annotating anything and set to
+  estimate only the nets that the repair touches, as placed; every other
+  net keeps its extracted parasitics. Neither the crash nor EST-0104 came
+  back, and before the repair the session's figures matched run 55's
+  sign-off exactly (func setup -221.9 ps, func hold -43.8 ps at FF).
+* The kit's clock gates pass the clock only ``when "(ENA) + (!ENA * SE)"``,
+  so with ``scan_en`` held at 1 OpenSTA times no register behind a gate in
+  shift. Sign-off drops that condition; the ECO's sessions read run-time
+  copies of the sequential libraries without it, and stop (FLW-0987) when
+  the count of conditions dropped is not the count of clock gates (seen
+  on a library with the condition already gone: "0 clock gate conditions
+  dropped for 10 clock gates"). The repair sessions after the tree
+  (``mode_repair.tcl``) have the same blind spot, which is why they never
+  saw the link FIFO's shift paths into ``read_data``.
+* Shift is repaired at the fast and the slow corner in sessions of their
+  own: with both loaded, the FIFO's hold into ``read_data`` read -140.5 ps
+  where sign-off read -60.2 ps, since ``link_clk``'s latency mixes the
+  corners.
+* Only new cells are legalized. The nets that the repair changed lose
+  their wires (``eco_route.tcl``) and get a global route of their own;
+  the detailed router's first three passes route only nets without wires
+  and keep every other wire.
+
+::
+
+    [INFO FLW-0993] func hold before repair: 242 endpoints below zero, worst -43.8 ps
+    [INFO RSZ-0032] Inserted 193 hold buffers.
+    [INFO FLW-0993] func hold after repair: 1 endpoints below zero, worst -2.2 ps
+    [INFO FLW-0993] shift hold before repair: 131 endpoints below zero, worst -60.2 ps
+    [INFO RSZ-0032] Inserted 950 hold buffers.
+    [INFO FLW-0993] shift hold after repair: 0 endpoints below zero, worst 0.0 ps
+    [INFO FLW-0994] 3323 nets changed by the repair lose their wires
+    Number of violations = 7896, 2296, 2026, 1037, 686, 508
+
+``signoff run --only slack`` and ``--only routing`` on the ECO's final
+database (``-D final=`` its results), each in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off
+     - run 55
+     - run 60 (ECO)
+   * - hold, func SS / TT / FF (ps)
+     - -21.2 / -24.5 / -43.8
+     - +17.0 / +14.1 / +8.2
+   * - hold, shift SS / TT / FF (ps)
+     - -21.2 / -43.2 / -60.2
+     - +17.0 / +14.2 / +7.7
+   * - setup, func SS (ps)
+     - -221.9 (209 endpoints)
+     - -223.7 (222)
+   * - router markers
+     - 42
+     - 509
+
+Hold is met at every corner in both modes. The worst setup path is run
+55's, its launching register's output net 0.18 fF heavier; which hold
+buffer or rerouted wire did it was not traced. The 950 buffers in shift
+serve about 160 ``read_data`` endpoints, some six ``BUFx2`` each, since
+the delay cells are among the cells not to use, and their nets against
+the kept wires cost the route 467 markers after six passes. A further
+route on the ECO's own route was started and stopped after its first
+pass, which sweeps the whole die in about 20 minutes with nothing to
+route. DRC and LVS of the ECO's GDS, setup repair in the ECO
+(``TOP_ECO_SETUP=1``) and the TT corner in the repair were not run. The
+ECO stays outside ``make signoff``.

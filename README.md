@@ -236,13 +236,16 @@ Open:
   and 3.51% on VSS. What is left is each tile's mid-height row, where
   sign-off draws a tile's 136 mA at the middle of its 79 M5 supply pins
   (15 to 25 mV through the top's M6 straps and V5 vias);
-* the timing ECO (`make top-eco`) is not part of `make signoff`: on run
-  33's route its setup repair ended with a segmentation fault (run 39), on
-  run 40's it stopped with EST-0104 (run 45). Inside the incremental route
-  bracket and with buffer removal off, repair ran on run 43's route
-  (run 51: setup -367.7 to -194.9 ps, hold -36.1 to +8.8 ps on the global
-  route's estimate) but moved cells by up to 61 um; `eco.tcl` does not yet
-  use the bracket;
+* the ECO (`make top-eco`) is hold repair on the routed top, one mode a
+  session on the extracted wires, and is not part of `make signoff`. On
+  run 55's route (run 60) it met hold at every corner in both modes (worst
+  +7.7 ps, from -60.2 ps) with setup 1.8 ps worse, but its 1,143 buffers,
+  950 of them on the link FIFO's shift paths into `read_data`, left the
+  route with 509 markers after six passes, from 42. It also found that
+  the kit's clock gates hide every register behind them from a shift
+  session unless their Liberty condition is dropped, as sign-off drops it;
+  the repair sessions after the tree (`mode_repair.tcl`) still have that
+  blind spot;
 * repair before the detailed route, on the global route's parasitics in
   each mode (run 54, `TOP_GRT_REPAIR=1`): electrical and setup repair work
   (slew violations 2,183 to 207, setup -71.5 to -58.1 ps on the estimate),
