@@ -161,20 +161,20 @@ def phy_pins(block):
     return outline, pins
 
 
-def missing_straps(block, outline, pins, straps):
-    """VDDA runs between every pair of neighbouring VDD and VSS straps over the PHY, so an empty gap is a strap missing."""
-    low_pin = min(pin[1] for pin in pins)
-    high_pin = max(pin[3] for pin in pins)
-    supplies = sorted(strap for net_name in ("VDD", "VSS") for strap in columns(block, net_name)
-                      if overlap(strap[1], strap[3], low_pin, high_pin))
+def missing_straps(outline, straps):
+    """VDDA takes one M9 column in three over the PHY, so its straps stand at one pitch, and a wider gap is a strap missing."""
+    if len(straps) < 2:
+        return [f"{len(straps)} VDDA straps over the PHY, where the grid puts one in every three columns"]
+    centres = sorted((strap[0] + strap[2]) / 2 for strap in straps)
+    pitch = min(high - low for low, high in zip(centres, centres[1:]))
     gaps = []
-    for left, right in zip(supplies, supplies[1:]):
-        low, high = left[2], right[0]
-        if high <= low or not overlap(low, high, outline[0], outline[2]):
-            continue
-        if not any(strap[0] >= low - EDGE and strap[2] <= high + EDGE and strap[1] <= low_pin + EDGE
-                   and strap[3] >= high_pin - EDGE for strap in straps):
+    for low, high in zip(centres, centres[1:]):
+        if high - low > 1.5 * pitch:
             gaps.append(f"no VDDA strap between the {STRAP_LAYER} straps at x {low:.3f} and {high:.3f} um")
+    if centres[0] - outline[0] > pitch:
+        gaps.append(f"no VDDA strap between the PHY's west edge and x {centres[0]:.3f} um")
+    if outline[2] - centres[-1] > pitch:
+        gaps.append(f"no VDDA strap between x {centres[-1]:.3f} um and the PHY's east edge")
     return gaps
 
 
@@ -202,7 +202,7 @@ def measure(path, current_ma, platform):
         landing.append((strap, pin, round(x, 4), round(y, 4), cuts))
 
     # STRUCTURE
-    findings = missing_straps(block, outline, pins, straps)
+    findings = missing_straps(outline, straps)
     for (x, y), pad in zip(centres, pads):
         if not any(overlap(pad[0], pad[2], strap[0], strap[2]) and overlap(pad[1], pad[3], strap[1], strap[3])
                    for strap in straps):
