@@ -138,9 +138,10 @@ signals up to M7.
 Supplies and bumps
 ------------------
 
-* ``VDD`` and ``VSS`` form a mesh of 1.6 um straps on M8 (12 um pitch for
-  each net) and M9 (16 um pitch for each net). The M9 straps are the block's
-  supply pins.
+* ``VDD`` and ``VSS`` form a mesh of 2 um straps on M8 and M9, the kit's
+  widest, 1 um apart, at 6 um pitch for each net on both layers. The M9
+  straps are the block's supply pins. Over the PHY the M9 straps keep the
+  core's columns, and one column in three goes to ``VDDA``.
 * The bump array assumed by the design is 16 um pads on a 40 um grid from
   (20, 20) um, ``VDD`` and ``VSS`` alternating as a checkerboard, 19 of each,
   none over the PHY. ``make top-bumps`` writes it to

@@ -166,6 +166,102 @@ VSS; ``pdn.tcl``, ``supply_pins.tcl`` and ``bumps.tcl`` take v10, and
 The DRC deck and LVS have not yet seen the new mesh; the next ``make
 signoff`` shows them.
 
+Run 59: make signoff at ``98f472c``
+-----------------------------------
+
+From a clean clone with an empty HOME, 03:38 to 06:38, beside the
+scratch runs 57, 60 and 61 (load up to 19 on 15 cores). ``make signoff``
+ended with exit 2 on the top's sign-off (the record, below) and the VDDA
+check (below); the hand-off views were built and read back (9 passed). Against run 53 the
+flow adds the tails' lockup latches (``5df8857``), the tile LEF's symmetry
+(``5e3b101``), the grid halo by side (run 56) and the new mesh (run 58).
+The top's placement moved with them again: overflow 753 at global route
+(run 53: 656), and ten detailed route passes::
+
+    Number of violations = 21861, 6535, 6741, 946, 351, 234, 164, 130, 104, 68
+    marker_map: 68 markers (M2-M4 22, M5 37, M6 3, M7 3, V2-V4 2, V5 1)
+
+The verdicts::
+
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+    fail setup/func/SS: -0.13092 ns (at least 0), u_reset/u_sync_core/q$_DFF_P_/QN to u_xbar/g_station[0].served[2][3]$_SDFF_PP0_/D; 126 of 10740 endpoints miss
+    fail hold/shift/FF: -0.038242 ns (at least 0), u_link_fifo/g_entry[7].entry_data[43]$_DFF_P_/QN to u_link_fifo/read_data[43]$_DFF_P_/D; 156 of 10606 endpoints miss
+    fail drop/VDD: 3.2856 % (at most 1.5), 23 mV at u_tile_ne (247.98, 186.987)
+    fail rule/M5.S.2: 6 of 'Min. vertical spacing between M5 : 40nm' at (102.83, 129.19) in lim_top, (102.83, 129.18) in lim_top, (285.28, 113.52) in lim_top and 3 more
+    fail setup_slack_ns: -0.13092, recorded as -0.16607 (within 0.0178)
+
+The record failed only because setup, hold and power moved from run 53's
+recorded figures, all for the better; ``signoff run --record --only
+slack,power`` on run 59's databases writes them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off
+     - run 53
+     - run 59
+   * - setup, func SS (ps)
+     - -166.1 (168 endpoints)
+     - -130.9 (126)
+   * - hold, func SS / TT / FF (ps)
+     - -62.5 / -43.0 / -40.0
+     - -20.8 / -18.5 / -35.3
+   * - hold, shift SS / TT / FF (ps)
+     - -123.4 / -102.6 / -96.8
+     - -20.8 / -20.2 / -38.2
+   * - ``clk`` port skew SS / TT / FF (ps)
+     - 94.0 / 74.6 / 70.0
+     - 62.0 / 68.1 / 72.3
+   * - clock slew, TT (ps)
+     - 242.7 (624 pins)
+     - 240.1 (648)
+   * - slew, SS
+     - 1.017 ns (3,188 pins)
+     - 0.963 ns (3,218)
+   * - capacitance, SS
+     - up to 72.1 fF (12 pins)
+     - up to 70.1 fF (13)
+   * - router markers
+     - 85
+     - 68
+   * - DRC
+     - 17 in 4 rules
+     - 6 in 1 rule (M5.S.2)
+   * - LVS shorts
+     - 104
+     - 120
+   * - IR drop VDD / VSS
+     - 8.54% / 8.46%
+     - 3.29% / 3.49%
+   * - power (mW)
+     - 422.0
+     - 411.5
+   * - flat timing, func SS (ps)
+     - -181.5
+     - -130.9 (budgets NE -103.6, NW -44.6, SE -103.7, SW -44.9)
+   * - flat timing, func FF / shift FF (ps)
+     - -40.0 / -40.0
+     - -38.0 / -35.3
+
+The mesh did on the routed top what run 58 said it would (3.29% against
+3.30%), and the grid drew no DRC marker in the 155 windows that the deck
+ran; the 12 M5.AUX.3 markers are gone with the halo by side. The worst
+hold paths are the link FIFO's entries into ``read_data`` in shift and
+crossbar and link core scan inputs in func, where run 60's ECO shows the
+way; setup is the crossbar again (the reset synchronizer's output into
+station 0's ``served`` registers at the top of the list).
+
+Own checks: scan shift through every chain of both levels, four-state
+simulation, utilization, channels, SLVT share of both levels, gather round
+trip and the PHY view check pass; flat timing misses in three of four
+sessions (pending). The VDDA check measured 0.33% against 1.5% but
+failed on its structure rule, which still expected a VDDA strap between
+every VDD and VSS pair over the PHY, the grid of run 53. The rule now
+asks for VDDA straps at one pitch (``591111f``); on run 59's database it
+passes at 0.33%, and the damaged case with one strap removed fails
+("no VDDA strap between the M9 straps at x 17.080 and 35.080 um").
+
 Run 60: the hold ECO on run 55's route
 --------------------------------------
 

@@ -663,6 +663,16 @@ this file.
      -
      -
      - ``26-mesh-and-eco.rst``
+   * - 59
+     - both
+     - ``make signoff`` at ``98f472c`` from a clean checkout, empty HOME (tile SIGNOFF PASS; top FAIL on the record alone, since written; VDDA check failed on a structure rule of the old grid)
+     - tile +41.1, top -130.9 (extracted)
+     -
+     - tile +11.1, top -38.2
+     - top 753
+     - top 68 router markers, 6 DRC markers, 120 shorts
+     -
+     - ``26-mesh-and-eco.rst``
    * - 60
      - top
      - the hold ECO (``make top-eco``'s scripts) on run 55's route, six detailed route passes, ``signoff run --only slack`` and ``--only routing``

@@ -7,52 +7,39 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![routed top of run 53, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
+![routed top of run 59, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. The last full run is run 53: one
-uninterrupted `make signoff` from a clean checkout of `2f3a64f` with an
-empty HOME (record `runs/25-route-repair.rst`). It took both levels to GDS
+The block is **not signed off**. The last full run is run 59: one
+uninterrupted `make signoff` from a clean checkout of `98f472c` with an
+empty HOME (record `runs/26-mesh-and-eco.rst`). It took both levels to GDS
 and through `signoff run` in both modes, ran flat timing and every own
 check on the final databases, and built the hand-off views from them:
 
 * the tile: `SIGNOFF PASS lim_tile: 28 passed` (setup +41.1 ps, hold
-  +11.1 ps), the same tile as in runs 33 to 50, and the same verdict under
-  `signoff run --release` on run 53's databases;
+  +11.1 ps), the same tile as in runs 33 to 53;
 * the top: `SIGNOFF FAIL lim_top (not signed off): 21 passed; failed:
   record; open: routing, ir, drc, lvs, slack, clocks, electrical`. The
-  record failed because setup and hold had moved from run 43's figures;
-  `signoff run --record --only slack` on run 53's databases wrote them
-  again, so every remaining failure is on a pending row. Under `signoff run
-  --release`, which allows nothing open, the top gives `SIGNOFF FAIL
-  lim_top (not signed off): 22 passed; failed: routing, ir, drc, lvs,
-  slack, clocks, electrical`. Against run 50,
-  the one-row grid halo took the IR drop from 62.2% to 8.54% on VDD, the
-  markers by the PHY's keep-out are gone, and the router's markers all
-  stand in the spine (85, from 58). Setup is -166.1 ps on 168 endpoints,
-  hold -96.8 ps in shift at FF, and the `clk` port skew 70.0 to 94.0 ps
-  against 44.4 ps;
+  record failed because setup, hold and power had moved, all for the
+  better, from run 53's recorded figures; `signoff run --record --only
+  slack,power` on run 59's databases wrote them again, so every remaining
+  failure is on a pending row. Against run 53, the new supply mesh took
+  the IR drop from 8.54% to 3.29% on VDD, the DRC markers went from 17 to
+  6 (one rule, M5.S.2), the router's markers from 85 to 68, setup from
+  -166.1 to -130.9 ps and the worst hold from -123.4 to -38.2 ps, with
+  the `clk` port skew at 62.0 to 72.3 ps against 44.4 ps;
 * own checks: scan shift through every chain of both levels, four-state
-  simulation, utilization, channels, SLVT share, gather round trip, VDDA
-  drop, the PHY view check and the hand-off read-back pass; flat timing
-  fails in 3 of 4 sessions (pending).
+  simulation, utilization, channels, SLVT share, gather round trip and the
+  PHY view check pass. The VDDA check measured 0.33% but failed on a
+  structure rule written for the old grid; with the rule brought to the
+  new grid (`591111f`) it passes on run 59's database. Flat timing fails
+  in 3 of 4 sessions (pending).
 
-Release 1.0 is not made: the top is not signed off. The flow has changed
-since `2f3a64f`, and no `make signoff` has run on the changes yet: every
-top chain that leaves rising-edge link flops for its tail of clk flops
-gets a lockup latch on the link clock (`5df8857`, against run 53's shift
-hold miss at that crossing; in run 55, routed and signed off on its own,
-shift hold went from -96.8 to -60.2 ps at FF and the router's markers from
-85 to 42, while setup moved with the placement from -166.1 to -221.9 ps), the tile's
-LEF declares its symmetry (`5e3b101`), repair on the global route's
-parasitics is there behind `TOP_GRT_REPAIR=1` and off (`e09ef34`, run 54),
-the grid's tile halo is two rows beside the tiles and one above and
-below (run 56, grid stage only), message numbers used twice in the
-top's scripts are renumbered, and the supply mesh is 2 um M8 and M9
-straps at 6 um for each net with the PHY's straps in the core's columns
-(run 58, `signoff run --only ir` on run 55's route with the new grid: VDD
-3.30%, VSS 3.51%).
+Release 1.0 is not made: the top is not signed off. Since `98f472c` the
+ECO (`make top-eco`) is hold repair on the routed top (run 60), outside
+`make signoff`, and the VDDA check's structure rule follows the new grid;
+nothing else in the flow has changed.
 
-![markers of run 53's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+![markers of run 59's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
 ![routed tile of run 33](doc/images/lim_tile.png)
 
@@ -70,37 +57,37 @@ wire at placement (run 20).
 
 ## Targets
 
-Figures of run 53, the `make signoff` run from a clean checkout of
-`2f3a64f`, unless the row names another source (run numbers as in
+Figures of run 59, the `make signoff` run from a clean checkout of
+`98f472c`, unless the row names another source (run numbers as in
 `runs/README.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 53 |
-| hold, tile | >= 0 | +11.1 ps | run 53 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | -166.1 ps on 168 endpoints, crossbar response paths, extracted on a route with 85 markers; shift met | run 53 |
-| hold, top | >= 0 | func -62.5 ps (SS), -40.0 ps (FF); shift -123.4 ps (SS), -96.8 ps (FF), scan inputs of the link core and the crossbar, extracted on the unfinished route | run 53 |
-| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 94.0 ps at SS, 74.6 ps at TT, 70.0 ps at FF (run 43: 37.7 and 42.0 ps) | run 53 |
-| top layout | no routing, DRC or LVS error | 85 router markers, 17 DRC markers in 4 rules on the windows drawn, 104 shorts | run 53 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 8.54% VDD, 8.46% VSS, worst at the PHY's supply pins, average VDD drop 16.8 mV (run 50: 62.2% on the spine's edge rails) | run 53 |
-| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 53 |
-| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 53 |
-| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 53 |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 53 |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 53 |
-| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 53 |
-| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 53 |
-| SLVT share | <= 35% of cells | tile 22.2%, top 19.8% | `make check-slvt-tile check-slvt-top`, run 53 |
-| PHY VDDA drop | within the top's 1.5% | 0.18% at 15 mA | `make check-vdda`, run 53 |
-| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 53, CI |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 59 |
+| hold, tile | >= 0 | +11.1 ps | run 59 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -130.9 ps on 126 endpoints, crossbar paths, extracted on a route with 68 markers; shift met | run 59 |
+| hold, top | >= 0 | func -20.8 ps (SS), -35.3 ps (FF); shift -20.8 ps (SS), -38.2 ps (FF), link FIFO into `read_data` in shift and scan inputs; +7.7 ps at worst after the hold ECO on run 55's route (run 60) | run 59 |
+| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 62.0 ps at SS, 68.1 ps at TT, 72.3 ps at FF | run 59 |
+| top layout | no routing, DRC or LVS error | 68 router markers, 6 DRC markers in one rule (M5.S.2) on the windows drawn, 120 shorts | run 59 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' mid-height row where sign-off draws each tile's current (run 53: 8.54%) | run 59 |
+| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 59 |
+| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 59 |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 59 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 59 |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 59 |
+| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 59 |
+| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 59 |
+| SLVT share | <= 35% of cells | tile 22.2%, top 19.6% | `make check-slvt-tile check-slvt-top`, run 59 |
+| PHY VDDA drop | within the top's 1.5% | 0.33% at 15 mA (the check's structure rule updated after the run, `591111f`) | `make check-vdda` on run 59's database |
+| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 59, CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 33 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,287 after synthesis | run 53 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,287 after synthesis | run 59 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `92a15c7` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (29 of 30, 16 of 20 by the top's bench alone, which binds at a release) | mutant check at commit `92a15c7` |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | run 33, and CI |
 | coverage, tile | 90% lines and branches | 100%, 100% | run 33, and CI |
-| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -181.5 ps (tile port budgets NE -181.5, SE -181.2, NW -86.9, SW -85.8 ps), func FF -40.0 ps, shift FF -40.0 ps; shift SS passes | `make flat-timing`, run 53 |
-| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 53 |
+| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -130.9 ps (tile port budgets NE -103.6, SE -103.7, NW -44.6, SW -44.9 ps), func FF -38.0 ps, shift FF -35.3 ps; shift SS passes | `make flat-timing`, run 59 |
+| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 59 |
 
 ## Use
 
@@ -160,26 +147,26 @@ and is never committed.
 
 ## Status
 
-Figures from run 53 (`make signoff` at `2f3a64f`) unless named otherwise.
+Figures from run 59 (`make signoff` at `98f472c`) unless named otherwise.
 
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
   schedule compiler and the twelve-run self-checking bench, passing at both
   levels, with mutants and coverage above their bars in CI and in runs 38,
-  43, 50 and 53;
+  43, 50, 53 and 59;
 * RTL freeze at `52e1a77`, with the changes since then listed above;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
-  33, 38, 43, 50 and 53, and under `signoff run --release` on the databases of
+  33, 38, 43, 50, 53 and 59, and under `signoff run --release` on the databases of
   runs 33, 38 and 53, with the spine band (M5 left to the top within 20 um of
   the spine edge) and the clock column (`a3c106e`), which mended run 32's
   clock slew of 0.3246 ns against 0.32 ns;
-* one uninterrupted `make signoff` from a clean checkout (run 53, as runs
-  33, 38, 43 and 50 before it) that took both levels to GDS and through
+* one uninterrupted `make signoff` from a clean checkout (run 59, as runs
+  33, 38, 43, 50 and 53 before it) that took both levels to GDS and through
   `signoff run`, with flat timing, every own check and the hand-off views
   built on its final databases;
 * `rtl` on the routed top: every register and macro input pairs with the
-  RTL in runs 38, 43, 50 and 53. The synthesis hook
+  RTL in runs 38, 43, 50, 53 and 59. The synthesis hook
   (`flow/lim_top/synth_keep.tcl`, run by `make signoff`) maps each crossbar
   station's `served_select` to a register a word and keeps the four tile
   reset registers apart (`c573518`);
@@ -195,7 +182,13 @@ Closed:
   the shift output miss at `scan_out[1]` (-314.2 ps in run 43) is gone;
 * the spine's edge rails next to the tiles get their via stacks from a
   grid halo of one row (`993a1df`): the top's IR drop went from 62.2% to
-  8.54% on VDD (runs 50 and 53);
+  8.54% on VDD (runs 50 and 53). The halo is two rows beside the tiles
+  since (run 56), which took away the 12 M5.AUX.3 markers of run 53, and
+  the mesh is 2 um M8 and M9 straps at 6 um with the PHY's straps in the
+  core's columns (run 58): 3.29% on VDD in run 59;
+* lockup latches where a chain leaves rising-edge link flops for its tail
+  of clk flops (`5df8857`): shift hold went from -123.4 ps (run 53) to
+  -38.2 ps (run 59);
 * the project's own checks, each seen to fail on its bad case: scan shift
   through every chain of both levels, four-state simulation, tile
   utilization, channel widths, SLVT share, gather round trip, VDDA drop,
@@ -205,8 +198,8 @@ Closed:
 Open:
 
 * the top's detailed route: capped at ten passes in `make signoff` and kept
-  with 85 markers in run 53 (run 50: 58, run 43: 107), all in the spine
-  along the west tiles' edges at x 120 to 160 um, where 537 tile pins per
+  with 68 markers in run 59 (run 55: 42, run 53: 85), all in the spine
+  along the west tiles' edges at x 110 to 180 um, where 537 tile pins per
   tile stand on M5 at down to 0.096 um pitch and the crossbar's nets climb
   to M6 and M7. Run 43's route uncapped held between 17 and 24 markers
   from pass 22 to pass 43 (run 44), so more passes alone do not end it.
@@ -214,28 +207,25 @@ Open:
   off the bands beside the spine (run 34), the mirror (runs 35, 40, 43),
   a further route on a kept route (run 36);
 * what follows from the unfinished route and the crossbar's long wires:
-  drc (17 markers in 4 rules, 12 of them M5.AUX.3 on two full-height M5
-  supply straps over the tiles' edges that the one-row halo added; the
-  halo is two rows beside the tiles since, which drops them at the grid
-  stage, run 56), lvs (104 shorts), setup -166.1 ps at
-  SS on crossbar response registers driving up to 71.4 fF, electrical
-  (slew up to 1.017 ns on 3,188 pins), clock slew (242.7 ps at TT on
-  crossbar station registers whose leaf buffers stand at the channel
-  crossing, up to 86 um from their sinks);
-* hold on extracted parasitics: func -62.5 ps (SS) to -40.0 ps (FF), shift
-  -123.4 ps (SS) to -96.8 ps (FF), on link FIFO entries into the scan
-  inputs of the link core and on crossbar scan inputs; the repair runs on
-  the placement's estimate only;
-* the `clk` port skew: 94.0 ps at SS to 70.0 ps at FF against 44.4 ps
-  (58.0 to 65.0 ps in run 50, 37.7 and 42.0 ps in run 43), with the link
-  core's staged probe registers late at SS and the chains' input registers
-  on the west feed late at FF;
-* IR drop: VDD 8.54% and VSS 8.46% against 1.5% in run 53. Run 58 rebuilt
-  the mesh (2 um M8 and M9 straps at 6 um, the PHY's M9 in the core's
-  columns, the PHY's power counted once) on run 55's route: 3.30% on VDD
-  and 3.51% on VSS. What is left is each tile's mid-height row, where
-  sign-off draws a tile's 136 mA at the middle of its 79 M5 supply pins
-  (15 to 25 mV through the top's M6 straps and V5 vias);
+  drc (6 markers of M5.S.2 in run 59), lvs (120 shorts), setup -130.9 ps
+  at SS on crossbar paths, electrical (slew up to 0.963 ns on 3,218 pins,
+  capacitance up to 70.1 fF on crossbar response registers), clock slew
+  (240.1 ps at TT on crossbar station registers whose leaf buffers stand
+  at the channel crossing, up to 86 um from their sinks). Repair on the
+  global route's parasitics without its hold step took slew to 1,024 pins
+  and setup to -148.0 ps on run 55's route but left 1,118 router markers
+  (run 57), so it is not taken;
+* hold on extracted parasitics in run 59: func -20.8 ps (SS) to -35.3 ps
+  (FF), shift -20.8 ps (SS) to -38.2 ps (FF), on the link FIFO's entries
+  into `read_data` in shift and on crossbar and link core scan inputs;
+  the repair sessions after the tree run on the placement's estimate only;
+* the `clk` port skew: 62.0 ps at SS to 72.3 ps at FF against 44.4 ps in
+  run 59, with the chains' input registers on the west feed late;
+* IR drop: VDD 3.29% and VSS 3.49% against 1.5% in run 59 (8.54% in run
+  53). What is left is each tile's mid-height row, where sign-off draws a
+  tile's 136 mA at the middle of its 79 M5 supply pins (15 to 25 mV
+  through the top's M6 straps and V5 vias); denser M6 or M7 over the die
+  took 4 to 5 mV off in run 58's trials;
 * the ECO (`make top-eco`) is hold repair on the routed top, one mode a
   session on the extracted wires, and is not part of `make signoff`. On
   run 55's route (run 60) it met hold at every corner in both modes (worst
@@ -252,11 +242,11 @@ Open:
   but the estimate puts the tiles' clock trunk 139 ps later at FF than
   extraction does, so its hold repair pads tile inputs that sign-off
   passes; the trunk's estimate has to match first;
-* flat timing misses in three of four sessions: func SS -181.5 ps (tile
-  port budgets NE -181.5, SE -181.2, NW -86.9, SW -85.8 ps), func FF
-  -40.0 ps, shift FF -40.0 ps (`doc/tile_budgets.rst`, from run 53);
+* flat timing misses in three of four sessions: func SS -130.9 ps (tile
+  port budgets NE -103.6, SE -103.7, NW -44.6, SW -44.9 ps), func FF
+  -38.0 ps, shift FF -35.3 ps (`doc/tile_budgets.rst`, from run 59);
 * release 1.0 is not made: the top is not signed off, and `signoff run
-  --release` on run 53's top fails on the seven open classes above;
+  --release` on run 59's top fails on the open classes above;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
   edge that the link input register captures on. Only sign-off's shift
