@@ -8,30 +8,35 @@ which is a black box in this project. The chip team gets the views of all
 three, built by ``make handoff`` into ``build/handoff/`` from the build folder
 that ``make signoff`` leaves, and read back by ``make handoff-check``.
 
-The views and figures below are those of run 53, one ``make signoff`` at
-commit ``2f3a64f`` from a clean checkout with an empty HOME, which is the
+The views and figures below are those of run 59, one ``make signoff`` at
+commit ``98f472c`` from a clean checkout with an empty HOME, which is the
 latest complete run. A figure from another run names that run. The tile is
 signed off and the top is not:
 
 ========  ==============================================================================
-level     verdict of ``signoff run`` in run 53
+level     verdict of ``signoff run`` in run 59
 ========  ==============================================================================
 tile      ``SIGNOFF PASS lim_tile: 28 passed`` (setup +41.1 ps, hold +11.1 ps, extracted)
 top       ``SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: record; open:
           routing, ir, drc, lvs, slack, clocks, electrical``
 ========  ==============================================================================
 
-The top's record failed only because its setup and hold figures had moved
-from the recorded ones of run 43 (-488.2 ps and -40.0 ps), and it has since
-been written with run 53's figures. ``signoff run --release`` on run 53's
-databases gives ``SIGNOFF PASS lim_tile: 28 passed`` for the tile and
-``SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir, drc,
-lvs, slack, clocks, electrical`` for the top. In run 53 the project's own checks passed (scan
-shift through every chain, four-state simulation, tile utilization, channels,
-SLVT share, gather round trip, VDDA drop, PHY views and the hand-off
-read-back), except flat timing, which failed in three of its four sessions
-(shift at SS passed). What is open is listed under Known limits, and it
-applies to every view of the top.
+The top's record failed only because its setup, hold and power figures had
+moved, all for the better, from the recorded ones of run 53 (-166.1 ps,
+-123.4 ps and 422.1 mW), and it has since been written with run 59's
+figures. ``signoff run --release`` on run 53's databases gave ``SIGNOFF PASS
+lim_tile: 28 passed`` for the tile and ``SIGNOFF FAIL lim_top (not signed
+off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical``
+for the top.
+
+In run 59 the project's own checks passed (scan shift through every chain,
+four-state simulation, tile utilization, channels, SLVT share, gather round
+trip, PHY views and the hand-off read-back), except two. Flat timing failed
+in three of its four sessions (shift at SS passed). The VDDA drop check
+measured 0.33% but failed on its structure rule, which still expected the
+VDDA straps of the previous grid. With the rule brought to the new grid, the
+check passes on run 59's database at 0.33%. What is open is listed under
+Known limits, and it applies to every view of the top.
 
 Views
 -----
@@ -51,12 +56,12 @@ constraints  ``lim_top_{func,shift}.sdc``     ``lim_tile_{func,shift}.sdc``     
   (``PVT_0P63V_100C``, ``PVT_0P7V_25C``, ``PVT_0P77V_0C``) and the supply
   pins as ``pg_pin``. The top's views hold 113 signal pins and ``VDD``,
   ``VDDA`` and ``VSS``, and the tile's 537 signal pins and ``VDD`` and ``VSS``
-  (``make handoff-check``, run 53). The top's views are written one corner a
+  (``make handoff-check``, run 59). The top's views are written one corner a
   session from the routed top and the sign-off SPEF of that corner, in mode
   ``func``. The tile's views are those that the top was built with.
 * The ``.pg.v`` netlists hold the supply connections and the fillers, decaps
-  and taps (70,747 instances at the top, 43,968 of them fillers, decaps and
-  taps, in run 53). The plain netlists hold neither.
+  and taps (71,031 instances at the top, 44,000 of them fillers, decaps and
+  taps, in run 59). The plain netlists hold neither.
 * The SPEF files are the sign-off's final extraction. ASAP7 has one set of
   extraction rules, so the three corners' files are identical.
 * The SDC files are written from ``constraints/lim_top.sdc`` and
@@ -78,7 +83,7 @@ Outline and pins
 
 The die is 307.692 x 245.98 um. The tiles (119.772 x 117.99 um each) stand in
 two columns about a 10.000 um spine, with a 9.816 um channel between the
-columns (``make check-tile-channels``, run 53). Each tile faces the spine with
+columns (``make check-tile-channels``, run 59). Each tile faces the spine with
 the edge that carries its pins, and the west tiles are mirrored about the
 vertical axis, so that the sequencer and configuration pins of all four tiles
 stand nearest the channel.
@@ -93,7 +98,7 @@ instance       origin (um)         orientation  spine edge
 =============  ==================  ===========  ===============
 
 The tile's pin groups then stand at these x positions on the spine (pin
-centres, from the tile's abstract and run 53's placement):
+centres, from the tile's abstract and run 59's placement):
 
 ===============================================  ==================  ==================
 tile pin group                                   west tiles (um)     east tiles (um)
@@ -108,7 +113,7 @@ The PHY stands at (0.3, 67.968) um, centred on the spine against the west
 edge. Its keep-out band covers x 0 to 58.3 um and y 59.968 to 185.968 um,
 and the west tiles begin 0.032 um east of it.
 
-The top's pins, as placed in run 53 (pin centres):
+The top's pins, as placed in run 59 (pin centres):
 
 =====  =====  ======================================================  =========================================
 edge   layer  ports                                                   position (um)
@@ -144,12 +149,14 @@ Supplies and bumps
   core's columns, and one column in three goes to ``VDDA``.
 * The bump array assumed by the design is 16 um pads on a 40 um grid from
   (20, 20) um, ``VDD`` and ``VSS`` alternating as a checkerboard, 19 of each,
-  none over the PHY. ``make top-bumps`` writes it to
-  ``signoff/lim_top.power.toml``, which sign-off read in run 53 as 76 feed
-  points for each net.
-* ``VDDA`` has six M9 straps of its own over the PHY (x 8.28 to 49.88 um,
-  y 71.168 to 168.768 um), fed by four bumps at x 25.3 um and y 81.718,
-  109.218, 136.718 and 164.218 um (run 53). It is never joined to ``VDD``.
+  none over the PHY. Each pad feeds its net's M9 straps beneath it at
+  points 4 um apart. ``make top-bumps`` writes them to
+  ``signoff/lim_top.power.toml``, which sign-off read in run 59 as 228 feed
+  points for ``VDD``, 228 for ``VSS`` and 30 for ``VDDA``.
+* ``VDDA`` has five 2 um M9 straps over the PHY, one column in three at
+  9 um pitch (centres x 8.08 to 44.08 um, y 71.168 to 168.768 um), fed by
+  four bumps at x 25.3 um and y 81.718, 109.218, 136.718 and 164.218 um
+  (run 59). It is never joined to ``VDD``.
 
 The static IR budget is 2%, split 0.5% to the tile and 1.5% to the top,
 because their drops add.
@@ -157,25 +164,37 @@ because their drops add.
 ==========  ======  =======================================================  ======
 supply      budget  static drop                                              source
 ==========  ======  =======================================================  ======
-tile        0.5%    0.33% on ``VDD``, 0.32% on ``VSS``                       run 53
-top         1.5%    8.54% on ``VDD``, 8.46% on ``VSS`` (open, see below)     run 53
-``VDDA``    1.5%    0.09% in sign-off, 0.18% at the PHY's 15 mA in           run 53
+tile        0.5%    0.33% on ``VDD``, 0.32% on ``VSS``                       run 59
+top         1.5%    3.29% on ``VDD``, 3.49% on ``VSS`` (open, see below)     run 59
+``VDDA``    1.5%    0.05% in sign-off, 0.33% at the PHY's 15 mA in           run 59
                     ``make check-vdda``
 ==========  ======  =======================================================  ======
 
-With the tiles' grid halo at one row, the spine's edge rails have their via
-stacks to the M5 straps, and no rail stands out any more (at most 21.3 mV
-in the spine in run 53). The worst drop of both nets is at the PHY's supply
-pins, 59.8 mV on ``VDD`` at ``u_phy`` (25.3, 127.968) um and 59.2 mV on
-``VSS`` at (25.3, 123.968) um, over the PHY, where the array has no bump.
-Note that sign-off puts the PHY's whole 10.5 mW on each supply, three times
-what its 5 mA from ``VDD`` draws, so the PHY figure is pessimistic. The
-tiles' supply points follow at up to 46.7 mV on ``VDD`` and 49.5 mV on
-``VSS``. Over the rest of the die the ``VDD`` drop is 10 to 35 mV at 85% of
-the instances, with an average of 16.8 mV, so the mesh and its bumps are
-open against the top's 10.5 mV. Sign-off puts the block's power at 422.0 mW at TT in the bench's
-workload (run 53), each tile at 95.5 mW and the PHY at the 10.5 mW that the
-project assigns it.
+The worst drop of both nets is at the tiles' supply points. Sign-off draws
+a tile's current (about 136 mA at 95.5 mW) at the middle of its M5 supply
+pins, so it enters the tile along one row at mid-height, through the top's
+M6 straps and their V5 vias. In run 59 the north-east tile is the worst, at
+23.0 mV on ``VDD`` at ``u_tile_ne`` (247.98, 186.987) um and 24.4 mV on
+``VSS`` at (248.532, 186.979) um. The other tiles follow at 17.8 to 22.1 mV
+on ``VDD`` and 14.4 to 20.7 mV on ``VSS``, the south-west tile lowest.
+
+The PHY's supply pins are no longer the worst, at 17.1 mV on ``VDD`` and
+14.6 mV on ``VSS``. Sign-off draws the PHY's whole 14 mW from its Liberty
+view (3.5 mW of ``VDD`` and 10.5 mW of ``VDDA`` leakage) on each supply.
+That is 20 mA on each, where the PHY sheet gives 5 mA from ``VDD`` and
+15 mA from ``VDDA``, so the PHY's figures are pessimistic.
+
+The IR logs give an average drop of 4.2 mV on ``VDD`` and 3.6 mV on ``VSS``.
+At the top's own instances the ``VDD`` drop is 0.1 to 12.0 mV, under 10 mV
+at 98% of them, and the ``VSS`` drop 0.4 to 8.7 mV. Only 431 instances
+(0.6%) exceed the top's 10.5 mV on ``VDD``, all at x 1 to 24 um and y 186
+to 197 um, just north of the PHY's keep-out, where the array leaves out the
+``VDD`` pad at (20, 180) um because it would overlap the PHY. The mesh
+therefore meets the top's share almost everywhere, and the tiles' supply
+points keep the top open.
+
+Sign-off puts the block's power at 411.5 mW at TT in the bench's workload
+(run 59), each tile at 95.5 mW and the PHY at 14.1 mW.
 
 Clocks and resets
 -----------------
@@ -197,16 +216,16 @@ period (44.4 ps):
 ======  ===================================  ======================
 corner  mean arrival at the port registers   skew at port registers
 ======  ===================================  ======================
-SS      580.3 ps                             94.0 ps
-TT      443.3 ps                             74.6 ps
-FF      367.6 ps                             70.0 ps
+SS      571.1 ps                             62.0 ps
+TT      437.1 ps                             68.1 ps
+FF      362.9 ps                             72.3 ps
 ======  ===================================  ======================
 
-These are run 53's figures in func, and every corner is over the bar, with
-41 to 45 of the 104 registers outside it. The farthest from the mean is
-``u_link_core/staged_probe_slots[52]`` at SS and TT and ``scan_in_stage[14]``
-at FF, both late. Shift gives the same figures against a bar of 250 ps and
-passes.
+These are run 59's figures in func, and every corner is over the bar, with
+28 to 35 of the 104 registers outside it. The farthest from the mean is a
+chain input register, ``scan_in_stage[13]`` at SS and ``scan_in_stage[9]``
+at TT and FF, both late. Shift gives the same figures against a bar of
+250 ps and passes.
 
 Both resets are active low and may be asserted at any time. Each domain
 synchronizes each reset on its own. ``rst_n`` must be held low for at least
@@ -236,7 +255,7 @@ Constraints
 
 Mode ``func`` runs at 888.8 ps with ``scan_mode`` and ``scan_en`` held at 0.
 Mode ``shift`` runs every flop from ``clk`` at 5 ns, with both held at 1. In
-run 53 the top has 16 chains of 1,140 to 1,142 flops, each through one tile
+run 59 the top has 16 chains of 1,140 to 1,142 flops, each through one tile
 (``make scan-check-top``). Port delays count from the mean clock arrival at
 the top's registers, which the written SDC gives as a reference pin. What the
 chip must provide at each port:
@@ -263,18 +282,18 @@ reset synchronizers and are bounded to one period with no hold check.
 The top's Liberty holds mode ``func``. There ``scan_en``, ``scan_mode`` and
 ``probe_data[63:62]`` are constant and have no arcs. Every chain now ends on
 a flop clocked by ``clk``, so all 16 ``scan_out`` pins have an arc from
-``clk`` (run 53). Scan timing at the chip uses the netlist, its SPEF and
+``clk`` (run 59). Scan timing at the chip uses the netlist, its SPEF and
 ``lim_top_shift.sdc``.
 
 The tile's port budgets within the top are in the tile budget table
-(``doc/tile_budgets.rst``), which gives run 53's figures by port group.
-The flat timing margins of run 53 are under Known limits.
+(``doc/tile_budgets.rst``), which gives run 59's figures by port group.
+The flat timing margins of run 59 are under Known limits.
 
 PHY sheet and views
 -------------------
 
 The views are written by ``flow/phy/make_phy_views.py`` and held to the sheet
-by ``make phy-check``. In run 53 it passed with 0 failures and failed, as it
+by ``make phy-check``. In run 59 it passed with 0 failures and failed, as it
 must, on a view with a late launch. CI runs it as well.
 
 ==========================  ======================================  ===============================================
@@ -291,10 +310,10 @@ launch window               40 to 120 ps after ``rx_clk``           40 ps in eve
 register port               16-bit request and acknowledge          no arcs to any clock, bounded to one core
                                                                     period in the SDC
 keep-out                    8 um free of cells, no signal over it   keep-out band x 0 to 58.3 um, y 59.968 to
-                                                                    185.968 um (run 53). The LEF obstructs M1
+                                                                    185.968 um (run 59). The LEF obstructs M1
                                                                     to M7 over the PHY
 supply                      15 mA from its own 0.7 V ``VDDA``,      ``VDDA`` straps and four bumps over the PHY,
-                            5 mA from ``VDD``                       drop 0.18% (``make check-vdda``, run 53)
+                            5 mA from ``VDD``                       drop 0.33% (``make check-vdda``, run 59)
 ==========================  ======================================  ===============================================
 
 What is estimated
@@ -310,84 +329,86 @@ What is estimated
   characterization.
 * Power and IR drop are estimates. The activity comes from a simulation
   without cell delays, so glitch power is left out, and the PHY draws only
-  the power that the project assigns it.
+  the power that the project's Liberty view gives it.
 * Some checks are partial. The kit has no LVS deck, so LVS traces the GDS's
   metal and vias to the cells' pins and extracts no device. The top's DRC ran
-  on 155 of the die's 775 windows (run 53). Equivalence is checked with
-  ``scan_en`` at 0, and 32 of 15,477 compare points (the link CRC among them)
-  rest on 20,000 random cycles (run 53).
+  on 155 of the die's 775 windows (run 59). Equivalence is checked with
+  ``scan_en`` at 0, and 32 of 15,482 compare points (the link CRC among them)
+  rest on 20,000 random cycles (run 59).
 
 Known limits
 ------------
 
 The top is not signed off. Its detailed route is capped at ten passes in
-``make signoff`` and kept with its markers. The open items of run 53, as
+``make signoff`` and kept with its markers. The open items of run 59, as
 ``signoff/pending`` lists them:
 
-* 85 router markers (M5 39, M7 19, M6 15, M4 5, V6 4, V4 2, V5 1) at
-  x 130 to 158 um and y 117 to 129 um, all in the spine along the west
-  tiles' spine edges. An uncapped trial of run 43's route (run 44) held
-  between 17 and 24 markers from pass 22 to pass 43, so more passes alone do
-  not end it.
-* 104 shorts in LVS, one of which joins ``VDD``, ``VSS``, ``cfg_data[0]`` and
-  ``cfg_data[18]``.
-* 17 DRC markers in 4 rules (M5.AUX.3 12, M4.S.2 2, M5.S.2 2, V4.S.1-2-3 1).
-  M4.S.2 and V4.S.1-2-3 stand on a router marker at (147.06, 118.09) um and
-  two M5.AUX.3 markers at (151.68, 127.8) um in the spine. The other ten
-  M5.AUX.3 markers stand at x 166.9 and 199.1 um between y 42 and 166 um, and
-  the M5.S.2 pair at (287.58, 112.76) um.
+* 68 router markers (M5 37, M2 9, M4 7, M3 6, M6 3, M7 3, V2 1, V4 1, V5 1)
+  at x 116 to 179 um and y 112 to 130 um, all within 5 um of the spine
+  along the west tiles' spine edges. An uncapped trial of run 43's route
+  (run 44) held between 17 and 24 markers from pass 22 to pass 43, so more
+  passes alone do not end it.
+* 120 shorts in LVS, one of which joins ``VDD`` to ``cfg_data[21]``,
+  ``cfg_data[24]`` and ``cfg_data[27]``.
+* 6 DRC markers in one rule (M5.S.2), in pairs at (102.83, 129.19),
+  (281.63, 113.72) and (285.28, 113.53) um, each within 5 um of the spine.
 * The top's static IR drop in the table above, taken on the unfinished route.
 * The ``clk`` port skew in the clock table above.
-* Clock slew up to 242.7 ps at TT against 60 ps on 624 of 4,638 clock pins,
-  at crossbar station 0's response registers.
-* Signal slew up to 1.017 ns against 0.32 ns on 3,188 pins at SS, and
-  capacitance up to 72.1 fF against 46.1 fF on 12 to 13 pins, on crossbar
+* Clock slew up to 240.1 ps at TT against 60 ps on 648 of 4,646 clock pins,
+  at crossbar station 2's request registers.
+* Signal slew up to 0.963 ns against 0.32 ns on 3,218 pins at SS, and
+  capacitance up to 70.8 fF against 46.1 fF on 13 to 15 pins, on crossbar
   nets.
 * The setup and hold misses and the flat timing misses in the tables below.
-  No ECO ran on run 53's route.
+  No ECO ran on run 59's route.
 
 ``link_rx_p`` and ``link_rx_n`` have a wire to the PHY, since the PHY stands
 0.3 um in from the edge, and every loaded net of the top has parasitics
-(run 53).
+(run 59).
 
-Timing of the top in run 53, sign-off with extracted parasitics on the
+Timing of the top in run 59, sign-off with extracted parasitics on the
 unfinished route (slack in ps, failing endpoints in parentheses):
 
 =============  =============  =============  ===================  ==================
 mode, corner   setup          hold           output setup         output hold
 =============  =============  =============  ===================  ==================
-func SS        -166.1 (168)   -62.5 (43)     +115.6               +69.4
-func TT        +50.5          -43.0 (47)     +192.0               +32.4
-func FF        +175.4         -40.0 (144)    +233.5               +8.8
-shift SS       +1,522.0       -123.4 (172)   +2,171.2             +69.4
-shift TT       +1,811.1       -102.6 (186)   +2,247.5             +32.4
-shift FF       +1,970.7       -96.8 (283)    +2,289.1             +8.8
+func SS        -130.9 (126)   -20.8 (5)      +106.6               +78.2
+func TT        +126.5         -18.5 (16)     +179.2               +39.6
+func FF        +253.6         -35.3 (79)     +221.3               +15.6
+shift SS       +1,496.9       -20.8 (5)      +2,162.2             +78.2
+shift TT       +1,790.8       -20.2 (44)     +2,234.8             +39.6
+shift FF       +1,954.7       -38.2 (156)    +2,276.9             +15.6
 =============  =============  =============  ===================  ==================
 
-* The setup miss at SS is on crossbar response nets (worst
-  ``u_xbar/g_station[2].response[3][20]`` to
-  ``u_xbar/g_station[3].gather_data[1][20]``). On that path the response
-  register drives a placement buffer (``u_xbar/place5802``) that carries
-  95 fF at a 634 ps slew.
-* The worst hold paths end on scan inputs. In shift they run from the link
-  FIFO entries into the link core's staged probe registers at every corner
-  (``u_link_fifo/g_entry[6].entry_data[84]`` into
-  ``u_link_core/staged_probe_slots[61]``). In func they are ``u_seq/trigger``
-  into ``u_link_core/staged_probe_slots[20]`` at SS,
-  ``u_link_fifo/read_data[87]`` into ``u_link_core/staged_probe_slots[84]``
-  at TT, and crossbar station 0's response registers at FF.
+* The setup miss at SS is on crossbar paths. The worst starts at the core
+  reset synchronizer (``u_reset/u_sync_core/q``), which is clocked late from
+  the west feed, and runs through four placement buffers and an AND5
+  (``u_xbar/_19956_``, 24 fF at a 380 ps slew) into
+  ``u_xbar/g_station[0].served[2][3]``. The next ones run from the stations'
+  response registers into other stations' ``gather_data`` registers (worst
+  ``u_xbar/g_station[2].response[3][13]`` to
+  ``u_xbar/g_station[3].gather_data[1][13]``, -123.3 ps).
+* In func the worst hold paths end on scan inputs. At SS the worst is
+  ``u_link_core/header_fields[95]`` into
+  ``u_link_core/g_frame[0].buffer[45]``, and at TT and FF a path between
+  crossbar station 2's gather registers
+  (``u_xbar/g_station[2].gather_data[2][11]`` into ``gather_data[3][12]``).
+  Shift has the same worst path as func at SS. At TT and FF in shift the
+  link FIFO's entries miss hold into its ``read_data`` registers
+  (``u_link_fifo/g_entry[7].entry_data[43]`` into
+  ``u_link_fifo/read_data[43]``).
 * Output setup and hold are met in both modes.
 
-Flat timing over both levels in run 53 (``make flat-timing``, slack in ps),
+Flat timing over both levels in run 59 (``make flat-timing``, slack in ps),
 with the margin of each tile's port budgets:
 
 ==========  ========  ========  ========  ========  ========
 session     worst     NW        NE        SW        SE
 ==========  ========  ========  ========  ========  ========
-func SS     -181.5    -86.9     -181.5    -85.8     -181.2
-func FF     -40.0     -25.6     +7.8      -5.9      +3.2
-shift SS    +1,522.0  +4,024.3  +3,929.7  +4,025.4  +3,929.9
-shift FF    -40.0     -25.6     +7.8      -5.9      +4.4
+func SS     -130.9    -44.6     -103.6    -44.9     -103.7
+func FF     -38.0     -9.5      -15.6     -9.2      -38.0
+shift SS    +1,496.9  +4,066.6  +4,007.6  +4,066.3  +4,007.5
+shift FF    -35.3     +32.0     +10.2     +6.5      +4.5
 ==========  ========  ========  ========  ========  ========
 
 At func SS the tile port groups that miss are these (margin in ps):
@@ -395,20 +416,17 @@ At func SS the tile port groups that miss are these (margin in ps):
 =================  ======  ======  ======  ======
 group              NW      NE      SW      SE
 =================  ======  ======  ======  ======
-configuration      -86.9   -181.5  -85.8   -181.2
-sequencer          -77.7   -147.5  -78.3   -148.1
-gate vector        -75.3   -121.4  +115.7  -122.8
-probe request      +267.6  -23.1   +244.2  -22.9
-probe response     -1.4    +340.2  +57.9   +347.1
-scan input         +153.9  +87.4   +148.6  -48.9
+configuration      -44.6   -103.6  -44.9   -103.7
+sequencer          -18.0   -47.3   -17.8   -47.3
+gate vector        +174.3  -25.7   +113.1  -56.0
 =================  ======  ======  ======  ======
 
-The configuration misses start at ``u_link_core/cfg_data[15]`` in all four
-tiles. The worst path at FF in both modes lies inside the top. At the tile
-ports the FF hold misses are the NW tile's serve response (-25.6 ps) and
-status (-15.9 ps) and the SW tile's status (-5.9 ps), and in func also the
-NW tile's gather request (-9.1 ps) and the SW tile's gather response
-(-2.9 ps).
+The configuration misses start at ``u_link_core/cfg_target[3]`` and the
+sequencer misses at ``u_seq/seq_slot[6]``, in all four tiles. Every other
+group meets its budget. At FF in func the gather response of every tile
+misses hold, from the crossbar stations' ``gather_data`` registers, and the
+SE tile's is the worst path of the session. In shift the worst path at FF
+lies inside the top, and every tile port meets hold.
 
 Building the views
 ------------------
@@ -423,7 +441,7 @@ Building the views
     make tile-budgets TILE_BUDGET_FLAT=build/handoff/budgets/flat TILE_BUDGET_SOURCE="..."
 
 ``make handoff`` fails when a database, a sign-off SPEF or a flat timing
-report is missing. In run 53 ``make handoff-check`` gave 9 passed, 0 failed,
+report is missing. In run 59 ``make handoff-check`` gave 9 passed, 0 failed,
 and ``make handoff`` and ``make handoff-check`` took about two minutes
 together. On run 24's build at four threads ``make handoff`` took 64 to 82 s,
 ``make handoff-check`` about one minute and ``make handoff-check-damaged``

@@ -209,7 +209,7 @@ Open:
 * what follows from the unfinished route and the crossbar's long wires:
   drc (6 markers of M5.S.2 in run 59), lvs (120 shorts), setup -130.9 ps
   at SS on crossbar paths, electrical (slew up to 0.963 ns on 3,218 pins,
-  capacitance up to 70.1 fF on crossbar response registers), clock slew
+  capacitance up to 70.1 fF at SS and 70.8 fF at FF on crossbar response registers), clock slew
   (240.1 ps at TT on crossbar station registers whose leaf buffers stand
   at the channel crossing, up to 86 um from their sinks). Repair on the
   global route's parasitics without its hold step took slew to 1,024 pins
