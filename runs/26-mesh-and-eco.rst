@@ -1,5 +1,5 @@
-Runs 57 to 60: repair on the global route, the supply mesh, sign-off at ``98f472c``, the hold ECO
-=================================================================================================
+Runs 57 to 61: repair on the global route, the supply mesh, sign-off at ``98f472c``, hold repair
+================================================================================================
 
 Run 57: repair on the global route without its hold step
 --------------------------------------------------------
@@ -338,3 +338,51 @@ pass, which sweeps the whole die in about 20 minutes with nothing to
 route. DRC and LVS of the ECO's GDS, setup repair in the ECO
 (``TOP_ECO_SETUP=1``) and the TT corner in the repair were not run. The
 ECO stays outside ``make signoff``.
+
+Run 61: the repair sessions after the tree with the clock gates seen
+--------------------------------------------------------------------
+
+Run 60 found why the repair sessions after the tree never saw the link
+FIFO's shift paths into ``read_data``: the clock gates' Liberty condition
+hides every register behind a gate in shift. Run 61 is run 55's tree
+(``4_1_cts.odb``) with ``mode_repair.tcl`` reading the same libraries
+without the condition (``gate_liberty.tcl``, shared with ``eco.tcl``) and
+with each shift session split by corner, five sessions in all, then the
+global route and ten detailed route passes (six threads) and ``signoff
+run --only slack,electrical,clocks,routing``. This is on the branch of
+the trial, not in the flow::
+
+    [INFO FLW-0935] shift hold before repair: 59 endpoints below zero, worst -27.5 ps
+    [INFO RSZ-0032] Inserted 162 hold buffers.
+    [INFO FLW-0935] shift hold after repair: 0 endpoints below zero, worst 0.0 ps
+    [INFO FLW-0935] func hold before repair: 6 endpoints below zero, worst -0.7 ps
+    Total          4320167       1158730           26.82%            10 / 14 / 736
+    Number of violations = 21102, 6604, 6709, 1089, 398, 145, 116, 88, 87, 87
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off
+     - run 55
+     - run 61
+   * - hold, shift SS / TT / FF (ps)
+     - -21.2 / -43.2 / -60.2 (355 endpoints at FF)
+     - -51.1 / -41.9 / -59.1 (392)
+   * - hold, func SS / TT / FF (ps)
+     - -21.2 / -24.5 / -43.8
+     - -51.1 / -41.9 / -48.9
+   * - setup, func SS (ps)
+     - -221.9 (209 endpoints)
+     - -170.6 (133)
+   * - router markers
+     - 42
+     - 87
+
+The sessions now see the FIFO's paths, but on the placement's estimate
+they miss by only 27.5 ps at FF, and the 162 buffers that meet them there
+leave the routed paths where they were (-59.1 ps at FF, worst
+``u_link_fifo/g_entry[7].entry_data[55]`` into ``read_data[55]``): the
+link tree and the clk tree come about 70 ps further apart once routed
+than the estimate puts them. The change is not taken. These paths need
+the routed clock, as the hold ECO has it (run 60), or a clock estimate
+that matches the route.

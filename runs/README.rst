@@ -683,3 +683,13 @@ this file.
      - 509 router markers
      -
      - ``26-mesh-and-eco.rst``
+   * - 61
+     - top
+     - run 55's tree with the repair sessions reading the clock gates without their enable condition and shift split by corner, to global route, ten detailed route passes, ``signoff run --only slack,electrical,clocks,routing``
+     - -170.6 (extracted)
+     -
+     - -59.1 (extracted)
+     - top 736
+     - 87 router markers
+     -
+     - ``26-mesh-and-eco.rst``
