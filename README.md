@@ -233,9 +233,11 @@ Open:
   950 of them on the link FIFO's shift paths into `read_data`, left the
   route with 509 markers after six passes, from 42. It also found that
   the kit's clock gates hide every register behind them from a shift
-  session unless their Liberty condition is dropped, as sign-off drops it;
-  the repair sessions after the tree (`mode_repair.tcl`) still have that
-  blind spot;
+  session unless their Liberty condition is dropped, as sign-off drops it.
+  The repair sessions after the tree (`mode_repair.tcl`) keep that blind
+  spot: with it removed they saw the paths (run 61), but on the placement's
+  estimate they miss by 27.5 ps where the route gives 59.1 ps, so their
+  buffers left the routed miss where it was;
 * repair before the detailed route, on the global route's parasitics in
   each mode (run 54, `TOP_GRT_REPAIR=1`): electrical and setup repair work
   (slew violations 2,183 to 207, setup -71.5 to -58.1 ps on the estimate),
