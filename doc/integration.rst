@@ -24,7 +24,7 @@ top       ``SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: record; op
 The top's record failed only because its setup, hold and power figures had
 moved, all for the better, from the recorded ones of run 53 (-166.1 ps,
 -123.4 ps and 422.1 mW), and it has since been written with run 59's
-figures. ``signoff run --release`` on run 53's databases gave ``SIGNOFF PASS
+figures. ``signoff run --release`` on run 59's databases gave ``SIGNOFF PASS
 lim_tile: 28 passed`` for the tile and ``SIGNOFF FAIL lim_top (not signed
 off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical``
 for the top.

@@ -193,7 +193,11 @@ The verdicts::
 
 The record failed only because setup, hold and power moved from run 53's
 recorded figures, all for the better; ``signoff run --record --only
-slack,power`` on run 59's databases writes them again.
+slack,power`` on run 59's databases wrote them again. Under ``--release``,
+each level in a folder of its own::
+
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,10 @@ check on the final databases, and built the hand-off views from them:
   record failed because setup, hold and power had moved, all for the
   better, from run 53's recorded figures; `signoff run --record --only
   slack,power` on run 59's databases wrote them again, so every remaining
-  failure is on a pending row. Against run 53, the new supply mesh took
+  failure is on a pending row. Under `signoff run --release`, which allows
+  nothing open, the tile gives `SIGNOFF PASS lim_tile: 28 passed` and the
+  top `SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing,
+  ir, drc, lvs, slack, clocks, electrical`. Against run 53, the new supply mesh took
   the IR drop from 8.54% to 3.29% on VDD, the DRC markers went from 17 to
   6 (one rule, M5.S.2), the router's markers from 85 to 68, setup from
   -166.1 to -130.9 ps and the worst hold from -123.4 to -38.2 ps, with
