@@ -161,7 +161,7 @@ Closed:
 * RTL freeze at `52e1a77`, with the changes since then listed above;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
   33, 38, 43, 50, 53 and 59, and under `signoff run --release` on the databases of
-  runs 33, 38 and 53, with the spine band (M5 left to the top within 20 um of
+  runs 33, 38, 53 and 59, with the spine band (M5 left to the top within 20 um of
   the spine edge) and the clock column (`a3c106e`), which mended run 32's
   clock slew of 0.3246 ns against 0.32 ns;
 * one uninterrupted `make signoff` from a clean checkout (run 59, as runs
