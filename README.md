@@ -16,7 +16,7 @@ and through `signoff run` in both modes, ran flat timing and every own
 check on the final databases, and built the hand-off views from them:
 
 * the tile: `SIGNOFF PASS lim_tile: 28 passed` (setup +41.1 ps, hold
-  +11.1 ps), the same tile as in runs 33 to 53;
+  +11.1 ps), the same tile as in runs 33 to 59;
 * the top: `SIGNOFF FAIL lim_top (not signed off): 21 passed; failed:
   record; open: routing, ir, drc, lvs, slack, clocks, electrical`. The
   record failed because setup, hold and power had moved, all for the
@@ -43,6 +43,8 @@ ECO (`make top-eco`) is hold repair on the routed top (run 60), outside
 nothing else in the flow has changed.
 
 ![markers of run 59's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+
+![static VDD drop of run 59 in 2 um bins, from sign-off's voltage file (make top-ir-map): green 0 mV, yellow at the top's 10.5 mV, red at 30 mV; the squares are the tiles' and the PHY's supply points](doc/images/lim_top_ir_vdd.png)
 
 ![routed tile of run 33](doc/images/lim_tile.png)
 
