@@ -1,4 +1,4 @@
-Runs 57 to 61: repair on the global route, the supply mesh, sign-off at ``98f472c``, hold repair
+Runs 57 to 62: repair on the global route, the supply mesh, sign-off at ``98f472c``, hold repair
 ================================================================================================
 
 Run 57: repair on the global route without its hold step
@@ -390,3 +390,38 @@ link tree and the clk tree come about 70 ps further apart once routed
 than the estimate puts them. The change is not taken. These paths need
 the routed clock, as the hold ECO has it (run 60), or a clock estimate
 that matches the route.
+
+Run 62: the tiles' clock trunk on the global route's estimate
+------------------------------------------------------------
+
+Two query sessions on run 55's tree (``4_cts.odb``) route it globally as
+the flow does and read the trunk (``tile_clock_trunk``, from
+``tile_clock_head_0`` to the four tiles' buffers) at FF on the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - overflow
+     - guides (um)
+     - trunk load
+     - ``tile_clock_head_0`` to ``u_tile_sw_clock_delay_1``
+   * - the flow's (clock nets on M4 to M7)
+     - 656
+     - M4 8, M5 48, M6 135, M7 120
+     - 54.9 to 56.1 fF
+     - 93.5 ps
+   * - clock nets on M6 and M7 only
+     - 1,153
+     - M6 130, M7 61
+     - 35.9 to 37.1 fF
+     - 38.6 ps
+
+On the flow's own global route the trunk's estimate is close to run 53's
+extraction (55.0 fF, 78.8 ps). The 139 ps that runs 54 and 57 saw came
+after the repair's incremental route, which reroutes with two congestion
+passes and congestion allowed (run 57: 80.8 fF and 187.1 ps after the
+electrical repair). Keeping the clock nets' routes through the repair's
+bracket is therefore the next thing to try for ``grt_repair.tcl``. Clock
+nets on M6 and M7 alone shorten the trunk but nearly double the overflow,
+so they are not taken.

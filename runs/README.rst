@@ -693,3 +693,13 @@ this file.
      - 87 router markers
      -
      - ``26-mesh-and-eco.rst``
+   * - 62
+     - top
+     - query sessions on run 55's tree: the tiles' clock trunk on the global route's estimate, with the flow's clock layers and with M6 and M7 alone
+     -
+     -
+     -
+     - 656, 1,153
+     -
+     -
+     - ``26-mesh-and-eco.rst``

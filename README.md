@@ -246,9 +246,11 @@ Open:
 * repair before the detailed route, on the global route's parasitics in
   each mode (run 54, `TOP_GRT_REPAIR=1`): electrical and setup repair work
   (slew violations 2,183 to 207, setup -71.5 to -58.1 ps on the estimate),
-  but the estimate puts the tiles' clock trunk 139 ps later at FF than
-  extraction does, so its hold repair pads tile inputs that sign-off
-  passes; the trunk's estimate has to match first;
+  but after the repair's incremental route the estimate puts the tiles'
+  clock trunk 139 ps later at FF than extraction does, so its hold repair
+  pads tile inputs that sign-off passes. On the flow's own global route the
+  trunk's estimate is close to extraction (run 62, 93.5 ps against
+  78.8 ps), so the trunk's route has to be kept through the repair first;
 * flat timing misses in three of four sessions: func SS -130.9 ps (tile
   port budgets NE -103.6, SE -103.7, NW -44.6, SW -44.9 ps), func FF
   -38.0 ps, shift FF -35.3 ps (`doc/tile_budgets.rst`, from run 59);
