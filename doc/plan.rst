@@ -436,7 +436,12 @@ it rises. Datapath registers have no reset. The tiles receive a pipelined
 copy of the core reset on their ``rst_n`` pin. The probe logic, at the east
 end of the spine, takes the core reset through one more register beside it
 and so enters and leaves reset one cycle after the rest of the core domain,
-with its outputs low.
+with its outputs low. Each crossbar station does the same through a register
+of its own (``g_station[t].u_reset_stage``): in run 59 the core reset's path
+from the synchronizer in the north-west to the stations' registers missed
+setup at SS by up to 130.9 ps on 75 endpoints. A station so leaves reset one
+cycle after the rest of the core domain and one cycle before its tile's
+lanes, whose reset comes through two registers at the top.
 
 The FIFO pointers are cleared by a handshake that only the core side starts,
 so the two sides never disagree on a clear. Every signal that moves a pointer

@@ -19,13 +19,28 @@ module lim_xbar (
 
   for (genvar tile = 0; tile < 4; tile++) begin : g_station
 
+    // STATION RESET
+    // Each station takes the reset one cycle later, from a register of its
+    // own beside it. From the synchronizer in the north-west to the stations'
+    // registers along the spine, the reset did not fit in a cycle: 75 of the
+    // 126 failing setup endpoints at SS, worst -130.9 ps, were this net
+    // (run 59). The station is then out of reset one cycle before its tile's
+    // lanes, whose reset comes through two registers at the top.
+    logic station_reset_n;
+
+    lim_reset_stage #(.WIDTH(1)) u_reset_stage (
+      .clk(clk),
+      .d  (reset_n),
+      .q  (station_reset_n)
+    );
+
     // REQUEST INPUT (cycle 1)
     logic [3:0] request_valid;
     logic [3:0] request_bank [4];
     logic [5:0] request_word [4];
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!station_reset_n) begin
         request_valid <= '0;
       end else begin
         request_valid <= gth_req_valid[4*tile +: 4];
@@ -88,7 +103,7 @@ module lim_xbar (
     logic       conflict_pulse;
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!station_reset_n) begin
         conflict_pulse <= 1'b0;
         serve_valid <= '0;
       end else begin
@@ -135,7 +150,7 @@ module lim_xbar (
     logic [15:0] served_select [4];
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!station_reset_n) begin
         for (int stage = 2; stage <= 4; stage++) begin
           served[stage] <= '0;
         end
