@@ -105,7 +105,7 @@ $(TOP_MK_BUILD)/settings/%.mk: $(TOP_MK_CONFIG)
 # its own (mode_repair.tcl); the last session writes 4_cts.odb.
 TOP_MODE_REPAIR = $(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/lim_top/mode_repair.tcl
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_MK_BUILD)/settings/cts.mk \
-                          $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_repair.tcl mode_repair.tcl) \
+                          $(addprefix $(TOP_MK_ROOT)/flow/lim_top/,clock_tree.tcl clock_leaves.tcl clock_repair.tcl mode_repair.tcl) \
                           $(TOP_MK_ROOT)/constraints/lim_top.sdc
 	$(TOP_ORFS) do-cts
 	TOP_REPAIR_MODE=shift TOP_REPAIR_IN=4_1_cts.odb TOP_REPAIR_OUT=4_2_shift.odb $(TOP_MODE_REPAIR) RUN_LOG_NAME_STEM=4_2_shift_repair

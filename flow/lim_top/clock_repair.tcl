@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 set block [ord::get_db_block]
 set ::tile_clock_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 
