@@ -67,6 +67,9 @@ set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 set obstructions [tile_m5_free_of_pins $block $tile_spine_band $height]
 lappend obstructions {*}[tile_pin_access_rects $block $tile_pin_access $tile_clock_column $tile_spine_band]
+set band_shapes [tile_band_m5_shapes $block $tile_spine_band]
+lappend obstructions {*}$band_shapes
+utl::info FLW 1004 "tile LEF: [llength $band_shapes] M5 obstructions over the tile's own wires in the ${tile_spine_band} um spine band"
 set holes [llength [$block getBTerms]]
 
 set text "  OBS\n"
@@ -95,7 +98,7 @@ if {![regsub {  OBS\n.*?\n  END\nEND lim_tile} $lef $text lef]} {
 set file [open $out/lim_tile.lef w]
 puts -nonewline $file $lef
 close $file
-utl::info FLW 954 "tile LEF: $holes pins, [llength $obstructions] M5 obstructions above the ${tile_spine_band} um spine band"
+utl::info FLW 954 "tile LEF: $holes pins, [llength $obstructions] M5 obstructions"
 
 # ROUTING VIEW
 # The global router halves M6 over every M5 obstruction of a macro that is

@@ -56,7 +56,14 @@ proc tile_m5_free_of_pins {block y_low y_high {access 0.0} {column 0.0}} {
     }
   }
 
-  # A VDD strap and its VSS neighbour share one hole.
+  # A VDD strap and its VSS neighbour share one hole. Holes join by x alone,
+  # so the holes of the pins at both long edges, which overlap in x over the
+  # bus pin rows, join into columns open over the whole range: in the
+  # tile's band blockage of run 59, x 39.5 to 81.8 and 82.8 to 108.6 um, where
+  # the tile routed 3,080 M5 shapes of its own. With the holes clipped to the
+  # range first, the tile's global route ended with an overflow of 377, 282
+  # of it on M5 (run 64), so the tile keeps this blockage, and the abstract
+  # names the tile's own M5 shapes in the band (tile_band_m5_shapes).
   set merged {}
   foreach hole [lsort -real -index 0 $holes] {
     lassign [lindex $merged end] left right bottom top
@@ -157,6 +164,116 @@ proc tile_pin_access_rects {block access {column 0.0} {band 0.0}} {
           lappend rects [list $left $bottom $right $top]
         }
       }
+    }
+  }
+  return $rects
+}
+
+# The tile's own M5 in the band along its spine edge, which the band blockage
+# above does not keep free: every M5 shape of a signal or clock net below
+# band, wire and via landing alike, as rectangles in um, each end lengthened
+# by the kit's M5 end-to-end spacing (M5.S.2, 0.040 um), and shapes on one
+# track that touch joined into one. The top's router cannot see the tile's
+# wires, so without them it drew M5 against them: six M5.S.2 markers and
+# shorts between the tiles' port nets in run 59.
+proc tile_band_m5_shapes {block band} {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set band_dbu [ord::microns_to_dbu $band]
+  set end_space [ord::microns_to_dbu 0.040]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set by_track [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [[$shape getVia] getTechVia]
+          }
+          lassign [$shape getViaXY] via_x via_y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m5} {
+              lappend boxes [list [expr {[$box xMin] + $via_x}] [expr {[$box yMin] + $via_y}] \
+                                  [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $m5} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {$y1 >= $band_dbu} {
+            continue
+          }
+          dict lappend by_track "$x1 $x2" [list [expr {max(0, $y1 - $end_space)}] [expr {$y2 + $end_space}]]
+        }
+      }
+    }
+  }
+  # A shape over or beside a signal pin stops at the pin's top, so that the
+  # pin keeps the access that tile_pin_access_rects leaves it from the spine.
+  set pins {}
+  set margin [ord::microns_to_dbu 0.072]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set spans_kept [dict create]
+  dict for {track spans} $by_track {
+    lassign $track x1 x2
+    set kept {}
+    foreach span $spans {
+      lassign $span y1 y2
+      foreach pin $pins {
+        lassign $pin p_x1 p_x2 p_y1 p_y2
+        if {$x1 < $p_x2 && $x2 > $p_x1 && $y1 < $p_y2 && $y2 > $p_y1} {
+          set y1 [expr {max($y1, $p_y2)}]
+        }
+      }
+      if {$y2 > $y1} {
+        lappend kept [list $y1 $y2]
+      }
+    }
+    dict set spans_kept $track $kept
+  }
+  set by_track $spans_kept
+
+  set rects {}
+  dict for {track spans} $by_track {
+    lassign $track x1 x2
+    set low ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if {$low ne "" && $y1 <= $high} {
+        set high [expr {max($high, $y2)}]
+        continue
+      }
+      if {$low ne ""} {
+        lappend rects [lmap value [list $x1 $low $x2 $high] {ord::dbu_to_microns $value}]
+      }
+      set low $y1
+      set high $y2
+    }
+    if {$low ne ""} {
+      lappend rects [lmap value [list $x1 $low $x2 $high] {ord::dbu_to_microns $value}]
     }
   }
   return $rects
