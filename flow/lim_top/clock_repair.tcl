@@ -343,6 +343,10 @@ proc delay_chain_ends {net} {
       continue
     }
     set out [[$inst findITerm Y] getNet]
+    # The builder's dummy loads are buffers whose output drives nothing.
+    if {$out eq "NULL"} {
+      continue
+    }
     if {[string match delaybuf* [$inst getName]]} {
       set chain_goes_on 0
       foreach load [$out getITerms] {
