@@ -703,3 +703,33 @@ this file.
      -
      -
      - ``26-mesh-and-eco.rst``
+   * - 63
+     - top
+     - run 59's placement, the tree with the builder's leaf buffers moved to their sinks, to the repair sessions after the tree (``make top-cts``)
+     - +42.3
+     - 0
+     - clock slew at clk's registers 37.0 ps (run 59's tree: 115.9)
+     -
+     -
+     -
+     - ``27-leaves-band-reset.rst``
+   * - 64
+     - tile
+     - run 59's tree with the spine band blockage's holes clipped to the band, to global route
+     -
+     -
+     -
+     - 377 (282 on M5)
+     -
+     -
+     - ``27-leaves-band-reset.rst``
+   * - 65
+     - top
+     - ``2801157`` with the west feed's dummy-load fix (``a28a0c2``) on run 59's tile, synthesis to global route
+     -
+     -
+     -
+     - 1,473 (run 59: 753)
+     -
+     -
+     - ``27-leaves-band-reset.rst``
