@@ -196,9 +196,11 @@ By the congestion report, the overflow added in run 65 lies at x 100 to
 160 um and y 105 to 140 um: the spine and the M6 over the west tiles'
 bands beside it, where the tiles' own M5 wires now take M5 that the
 climbs onto M6 used before. The moved leaves alone cost about 100. The
-band obstructions stay: by their names, most of run 59's 120 LVS shorts
-join nets of the tiles' ports to each other or to top nets (for instance
-``gth_req_addr[121]`` to ``gth_req_addr[156]`` to ``gth_req_addr[72]``,
-``prb_rsp_data[80]`` to ``probe_data[9]``), against 21 shorts in the
-router's own markers, which is what top wires drawn over the tiles' band
-wires give. The detailed route and the sign-off of this state are run 66.
+band obstructions stay: run 59's LVS found 120 shorts against 21 in the
+router's own markers, and of the five that its report names, three join
+nets of the tiles' ports to each other or to top nets
+(``gth_req_addr[121]`` to ``gth_req_addr[156]`` to ``gth_req_addr[72]``,
+``prb_rsp_data[80]`` to ``probe_data[9]``, ``gth_rsp_data[72]`` to
+``scan_in_stage[1]``), which is what top wires drawn over the tiles' band
+wires give. The other 115 are not named, so how many of them have this
+cause is not known until run 66's LVS. The detailed route and the sign-off of this state are run 66.
