@@ -58,7 +58,10 @@ from run 15's hold report), and the masks as one flat vector (`95339a5`,
 for the four-state simulation, which failed to build). The crossbar's
 gather select split by tile column (`22a36ee`, from run 19's route report)
 was reverted (`83d56d3`) once it had added half again to the crossbar's
-wire at placement (run 20).
+wire at placement (run 20). A reset register for each crossbar station
+(`b181ede`, from run 59's setup report, where the core reset into the
+stations missed by up to 130.9 ps on 75 endpoints) makes a station leave
+reset one cycle after the rest of the core domain.
 
 ## Targets
 
