@@ -11,7 +11,7 @@ PAIRS = 2 * 16 * 16  # both phases, every request port to every serve port
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RTL = ["sim/fakeregfile_64x64.sv", "sim/fakeram7_128x64.sv", "sim/fakeram7_256x32.sv",
        "lim_ram_64x64_1r1w.sv", "lim_ram_128x64.sv", "lim_ram_256x32.sv", "lim_clock_gate.sv", "lim_mult.sv",
-       "lim_bank.sv", "lim_sched.sv", "lim_tile_cfg.sv", "lim_gate.sv", "lim_lane.sv", "lim_tile.sv",
+       "lim_bank.sv", "lim_sched.sv", "lim_tile_cfg.sv", "lim_gate.sv", "lim_lane.sv", "lim_tile.sv", "lim_reset_stage.sv",
        "lim_xbar.sv"]
 SOURCES = [ROOT / "rtl" / name for name in RTL] + [ROOT / "tests/unit/ICGx1_ASAP7_75t_L.sv",
                                                    ROOT / "tests/gather/lim_gather_tb.sv"]

@@ -63,6 +63,12 @@ module lim_xbar_tb;
   logic [3:0]  launch_bank [CYCLES+16][16];
   logic [5:0]  launch_word [CYCLES+16][16];
 
+  // Each station takes reset_n through a register of its own, so its
+  // registers see at edge m the value that reset_n had at edge m - 1.
+  function automatic logic station_reset_high(int m);
+    return m > 0 ? reset_high[m-1] : 1'b0;
+  endfunction
+
   function automatic void predict(int n);
     logic alive;
     logic [15:0] taken;
@@ -70,13 +76,13 @@ module lim_xbar_tb;
     taken = '0;
     alive = 1'b1;
     for (int k = 1; k <= 5; k++) begin
-      alive = alive & reset_high[n+k];
+      alive = alive & station_reset_high(n+k);
     end
     for (int p = 0; p < 16; p++) begin
       expect_data[n][p] = '0;
       if (launch_valid[n][p]) begin
         if (taken[launch_bank[n][p]]) begin
-          if (reset_high[n+1] && reset_high[n+2]) begin
+          if (station_reset_high(n+1) && station_reset_high(n+2)) begin
             expect_conflict[n][launch_bank[n][p] / 4] = 1'b1;
           end
         end else begin
@@ -89,7 +95,7 @@ module lim_xbar_tb;
     end
   endfunction
 
-  // Reset value seen by the registers at each edge, planned ahead
+  // Value of reset_n at each edge, planned ahead
   initial begin
     for (int n = 0; n < CYCLES + 16; n++) begin
       reset_high[n] = !(n < 5 || (n >= 1500 && n < 1504) || (n >= 2600 && n < 2601));

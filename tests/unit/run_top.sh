@@ -27,7 +27,7 @@ run_test() {
   fi
 }
 
-run_test lim_xbar_tb "$rtl/lim_xbar.sv" "$unit/lim_xbar_tb.sv"
+run_test lim_xbar_tb "$rtl/lim_reset_stage.sv" "$rtl/lim_xbar.sv" "$unit/lim_xbar_tb.sv"
 
 run_test lim_link_tb "$rtl/lim_pkg.sv" "$rtl/lim_sync.sv" "$rtl/lim_clock_gate.sv" \
   "$unit/ICGx1_ASAP7_75t_L.sv" "$rtl/lim_reset.sv" "$rtl/lim_link_rx.sv" \
