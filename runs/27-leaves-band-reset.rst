@@ -204,3 +204,109 @@ nets of the tiles' ports to each other or to top nets
 ``scan_in_stage[1]``), which is what top wires drawn over the tiles' band
 wires give. The other 115 are not named, so how many of them have this
 cause is not known until run 66's LVS. The detailed route and the sign-off of this state are run 66.
+
+Run 66: ``make signoff`` at ``a28a0c2``
+---------------------------------------
+
+One uninterrupted ``make signoff`` from a clean checkout of ``a28a0c2``
+with an empty HOME, 09:22 to about 12:20 (the first attempt, at
+``2801157``, was stopped in the tile's sign-off once run 65 had shown the
+tree stage's stop). The tile is run 59's: the same sources give the same
+tile, ``SIGNOFF PASS`` at ``tile_signoff``. The top::
+
+    SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: slack, record; open: routing, ir, drc, lvs, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The detailed route, ten passes kept as ``make signoff`` runs it::
+
+    Number of violations = 23810, 8616, 8685, 1984, 870, 610, 362, 277, 236, 208
+    marker_map: 208 markers (M2-M4 92, M5 74, M6 18, M7 12, V2-V4 9, V5 2, V6 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, sign-off
+     - run 59 (``98f472c``)
+     - run 66 (``a28a0c2``)
+   * - global route overflow
+     - 753
+     - 1,473
+   * - router markers
+     - 68
+     - 208
+   * - LVS shorts
+     - 120
+     - 26
+   * - DRC markers on the deck's windows
+     - 6 (M5.S.2, over the tiles' band wires)
+     - 13 (M5.S.2 6, M4.S.2 2, M4.AUX.3 2, M6.S.2 2, V4.S.1-2-3 1), each within 0.02 um of a router marker (x 120 to 181 um)
+   * - clock slew, TT
+     - 240.1 ps on 648 pins
+     - 109.2 ps on 1 pin (``u_probe/phy_word[3]``)
+   * - ``clk`` port skew, SS / TT / FF
+     - 62.0 / 68.1 / 72.3 ps
+     - 92.8 / 78.9 / 70.6 ps (72 to 74 of 103 registers over 44.4 ps)
+   * - setup, func SS
+     - -130.9 ps (126 endpoints)
+     - -272.1 ps (215)
+   * - hold, func SS / TT / FF
+     - -20.8 / -18.5 / -35.3 ps
+     - -116.1 / -86.4 / -75.7 ps (310 / 352 / 569 endpoints)
+   * - hold, shift FF
+     - -38.2 ps (156)
+     - -75.7 ps (696)
+   * - slew over 0.32 ns, SS
+     - 3,218 pins, up to 0.963 ns
+     - 3,176 pins, up to 1.181 ns
+   * - capacitance
+     - up to 70.8 fF
+     - up to 78.9 fF (18 to 19 pins)
+   * - IR drop, VDD / VSS
+     - 3.29% / 3.49%
+     - 3.29% / 3.49%
+   * - power
+     - 411.5 mW
+     - 411.3 mW
+   * - flat timing, func SS
+     - -130.9 ps
+     - -286.5 ps (tile port budgets NE -183.8, NW -131.0, SE -286.5, SW -130.4)
+
+What each change did:
+
+* The station resets removed the reset class: no failing setup endpoint
+  starts at ``u_reset/u_sync_core/q``.
+* The leaves at their sinks took the clock slew class from 648 pins to
+  one.
+* The band obstructions took the LVS shorts from 120 to 26, which confirms
+  that most of run 59's shorts were top wires over the tiles' band wires;
+  the six M5.S.2 markers at the tiles' band wires are gone, and the DRC
+  markers left stand at the router's own markers.
+* The price is the route and the gated clock branches. The global route's
+  overflow doubled where the climbs lost the tiles' band M5, the router
+  kept three times the markers, and the crossbar's responses, detoured
+  further, miss setup by up to 272.1 ps (69 endpoints).
+* The link core's gated branches came late. The failing func SS endpoints
+  are 262 holds from ``u_link_fifo/read_data`` into the frame buffers'
+  D, 131 setups from the frame buffers to the east tiles' ``gate_data``
+  pins, and the port skew's worst register is
+  ``u_link_core/staged_probe_slots[160]`` (+93 ps at SS). In run 65's tree
+  stage the frame branches stood +59.0 to +126.1 ps after the mean of the
+  registers of clk before repair (run 59: +53.8 to +71.3 ps; run 63 on
+  run 59's placement: +55.2 to +85.3 ps), and the gate moves up the tree
+  were held back by the enables' slack. The worst hold path shows the
+  frame clock's ICG (``ICGx1``) driving 19.1 fF at 244 ps of slew into
+  the branch's first buffer. Moving the gated branches' last buffers to
+  their sinks lengthened the wire ahead of them; that part of
+  ``clock_leaves.tcl`` is the first thing to take back or to follow with
+  a sized gate.
+
+Own checks: scan shift through every chain of both levels, four-state
+simulation, utilization, channels, SLVT share, VDDA and the PHY view
+check pass; flat timing fails in 3 of 4 sessions (func SS -286.5 ps, func
+FF -75.7 ps, shift FF -28.8 ps, shift SS passes). The gather round trip
+check failed to build: its source list lacked ``lim_reset_stage.sv`` at
+``a28a0c2``. With the list fixed (``6567aa2``) it passes on the same RTL
+(7 cycles in all 512 gathers); it is an RTL simulation and does not read
+the databases.
+
+``signoff run --record --only slack,power`` on run 66's databases wrote
+the new setup, hold and power figures to ``runs/signoff.csv``.

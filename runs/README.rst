@@ -733,3 +733,13 @@ this file.
      -
      -
      - ``27-leaves-band-reset.rst``
+   * - 66
+     - both
+     - ``make signoff`` from a clean checkout of ``a28a0c2`` with an empty HOME: tile ``SIGNOFF PASS`` (run 59's tile), top ``SIGNOFF FAIL`` (failed: slack, record; open: routing, ir, drc, lvs, clocks, electrical)
+     - -272.1 (extracted)
+     -
+     - -75.7 at FF, -116.1 at SS (extracted)
+     - 1,473
+     - 13 markers, 26 LVS shorts, 208 router markers
+     - 75,686 um2 die
+     - ``27-leaves-band-reset.rst``
