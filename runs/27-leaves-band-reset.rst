@@ -270,6 +270,15 @@ The detailed route, ten passes kept as ``make signoff`` runs it::
      - -130.9 ps
      - -286.5 ps (tile port budgets NE -183.8, NW -131.0, SE -286.5, SW -130.4)
 
+The marker maps of both runs (tiles grey; M2 to M4 blue, M5 green, M6
+orange, M7 and V6 red):
+
+.. image:: ../doc/images/lim_top_markers_run59.png
+   :alt: run 59's router markers
+
+.. image:: ../doc/images/lim_top_markers.png
+   :alt: run 66's router markers
+
 What each change did:
 
 * The station resets removed the reset class: no failing setup endpoint

@@ -7,44 +7,54 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![routed top of run 59, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
+![routed top of run 66, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. The last full run is run 59: one
-uninterrupted `make signoff` from a clean checkout of `98f472c` with an
-empty HOME (record `runs/26-mesh-and-eco.rst`). It took both levels to GDS
-and through `signoff run` in both modes, ran flat timing and every own
-check on the final databases, and built the hand-off views from them:
+The block is **not signed off**. The last full run is run 66: one
+uninterrupted `make signoff` from a clean checkout of `a28a0c2` with an
+empty HOME (record `runs/27-leaves-band-reset.rst`). It took both levels to
+GDS and through `signoff run` in both modes, ran flat timing and every own
+check on the final databases, and built the hand-off views from them
+(`handoff-check: 9 passed`):
 
 * the tile: `SIGNOFF PASS lim_tile: 28 passed` (setup +41.1 ps, hold
-  +11.1 ps), the same tile as in runs 33 to 59;
+  +11.1 ps), the same tile as in runs 33 to 66; under `signoff run
+  --release` on run 66's databases, `SIGNOFF PASS lim_tile: 28 passed`;
 * the top: `SIGNOFF FAIL lim_top (not signed off): 21 passed; failed:
-  record; open: routing, ir, drc, lvs, slack, clocks, electrical`. The
-  record failed because setup, hold and power had moved, all for the
-  better, from run 53's recorded figures; `signoff run --record --only
-  slack,power` on run 59's databases wrote them again, so every remaining
-  failure is on a pending row. Under `signoff run --release`, which allows
-  nothing open, the tile gives `SIGNOFF PASS lim_tile: 28 passed` and the
-  top `SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing,
-  ir, drc, lvs, slack, clocks, electrical`. Against run 53, the new supply mesh took
-  the IR drop from 8.54% to 3.29% on VDD, the DRC markers went from 17 to
-  6 (one rule, M5.S.2), the router's markers from 85 to 68, setup from
-  -166.1 to -130.9 ps and the worst hold from -123.4 to -38.2 ps, with
-  the `clk` port skew at 62.0 to 72.3 ps against 44.4 ps;
+  slack, record; open: routing, ir, drc, lvs, clocks, electrical`. Slack
+  failed on a new class (output hold, -0.5 ps at FF on `probe_data[29]`),
+  now a pending row, and record because setup and hold moved from run 59's
+  recorded figures; `signoff run --record --only slack,power` on run 66's
+  databases wrote them again;
+* against run 59 (`98f472c`), the three changes of this run did what they
+  were for and cost the route and the gated clock branches. The crossbar
+  stations' own reset registers removed the reset paths from the setup
+  misses; the clock tree's leaf buffers, moved to their sinks, took the
+  clock slew misses from 648 pins (240.1 ps) to one (109.2 ps); the tiles'
+  own M5 wires in the spine band, now obstructions in the tile's abstract,
+  took the LVS shorts from 120 to 26 and the DRC markers at the tiles'
+  band wires away. But the global route's overflow went from 753 to 1,473,
+  the router kept 208 markers (68), setup went from -130.9 to -272.1 ps
+  (crossbar responses and the link core's frame buffers into the east
+  tiles' `gate_data`), hold from -38.2 to -116.1 ps (`read_data` into the
+  frame buffers, whose gated clock branches came late), and the `clk` port
+  skew from 62.0 to 92.8 ps at SS. Run 59 remains the better top on
+  setup, hold, port skew and router markers; run 66 on clock slew, LVS and
+  DRC;
 * own checks: scan shift through every chain of both levels, four-state
-  simulation, utilization, channels, SLVT share, gather round trip and the
-  PHY view check pass. The VDDA check measured 0.33% but failed on a
-  structure rule written for the old grid; with the rule brought to the
-  new grid (`591111f`) it passes on run 59's database. Flat timing fails
-  in 3 of 4 sessions (pending).
+  simulation, utilization, channels, SLVT share, VDDA (0.33%), the PHY
+  view check and the hand-off read-back pass. The gather round trip check
+  failed to build in run 66, its source list lacking the new reset
+  register's file; fixed in `6567aa2`, it passes on the same RTL (7
+  cycles). Flat timing fails in 3 of 4 sessions (pending).
 
-Release 1.0 is not made: the top is not signed off. Since `98f472c` the
-ECO (`make top-eco`) is hold repair on the routed top (run 60), outside
-`make signoff`, and the VDDA check's structure rule follows the new grid;
-nothing else in the flow has changed.
+Release 1.0 is not made: the top is not signed off, and `signoff run
+--release` on run 66's top fails on the open classes. Since `a28a0c2`
+only the unit test and the gather check's source lists (`6567aa2`) and
+the records have changed.
 
-![markers of run 59's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+![markers of run 66's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
-![static VDD drop of run 59 in 2 um bins, from sign-off's voltage file (make top-ir-map): green 0 mV, yellow at the top's 10.5 mV, red at 30 mV; the squares are the tiles' and the PHY's supply points](doc/images/lim_top_ir_vdd.png)
+![static VDD drop of run 66 in 2 um bins, from sign-off's voltage file (make top-ir-map): green 0 mV, yellow at the top's 10.5 mV, red at 30 mV; the squares are the tiles' and the PHY's supply points](doc/images/lim_top_ir_vdd.png)
 
 ![routed tile of run 33](doc/images/lim_tile.png)
 
@@ -65,37 +75,37 @@ reset one cycle after the rest of the core domain.
 
 ## Targets
 
-Figures of run 59, the `make signoff` run from a clean checkout of
-`98f472c`, unless the row names another source (run numbers as in
+Figures of run 66, the `make signoff` run from a clean checkout of
+`a28a0c2`, unless the row names another source (run numbers as in
 `runs/README.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 59 |
-| hold, tile | >= 0 | +11.1 ps | run 59 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | -130.9 ps on 126 endpoints, crossbar paths, extracted on a route with 68 markers; shift met | run 59 |
-| hold, top | >= 0 | func -20.8 ps (SS), -35.3 ps (FF); shift -20.8 ps (SS), -38.2 ps (FF), link FIFO into `read_data` in shift and scan inputs; +7.7 ps at worst after the hold ECO on run 55's route (run 60) | run 59 |
-| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 62.0 ps at SS, 68.1 ps at TT, 72.3 ps at FF | run 59 |
-| top layout | no routing, DRC or LVS error | 68 router markers, 6 DRC markers in one rule (M5.S.2) on the windows drawn, 120 shorts | run 59 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' mid-height row where sign-off draws each tile's current (run 53: 8.54%) | run 59 |
-| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 59 |
-| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 59 |
-| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 59 |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 59 |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 59 |
-| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 59 |
-| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 59 |
-| SLVT share | <= 35% of cells | tile 22.2%, top 19.6% | `make check-slvt-tile check-slvt-top`, run 59 |
-| PHY VDDA drop | within the top's 1.5% | 0.33% at 15 mA (the check's structure rule updated after the run, `591111f`) | `make check-vdda` on run 59's database |
-| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 59, CI |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 66 |
+| hold, tile | >= 0 | +11.1 ps | run 66 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -272.1 ps on 215 endpoints: crossbar responses and the link core's frame buffers into the east tiles' `gate_data`, extracted on a route with 208 markers; shift met (run 59: -130.9 ps on 126) | run 66 |
+| hold, top | >= 0 | func -116.1 ps (SS), -75.7 ps (FF); shift the same at SS and FF, `read_data` into the link core's frame buffers behind their late gated clock branches; output hold -0.5 ps at FF on `probe_data[29]` (run 59: -20.8 and -38.2 ps; +7.7 ps at worst after the hold ECO on run 55's route, run 60) | run 66 |
+| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 92.8 ps at SS, 78.9 ps at TT, 70.6 ps at FF (run 59: 62.0 to 72.3 ps) | run 66 |
+| top layout | no routing, DRC or LVS error | 208 router markers, 13 DRC markers in five rules on the windows drawn, all at the router's markers, 26 shorts (run 59: 68, 6 and 120) | run 66 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' mid-height row where sign-off draws each tile's current (run 53: 8.54%) | run 66 |
+| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 66 |
+| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 66 |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 66 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather` at `6567aa2` on run 66's RTL (in run 66 the check did not build) |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 66 |
+| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 66 |
+| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 66 |
+| SLVT share | <= 35% of cells | tile 22.2%, top 19.8% | `make check-slvt-tile check-slvt-top`, run 66 |
+| PHY VDDA drop | within the top's 1.5% | 0.33% at 15 mA | `make check-vdda`, run 66 |
+| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 66, CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 33 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,287 after synthesis | run 59 |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,199 after synthesis | run 66 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `92a15c7` |
 | mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (29 of 30, 16 of 20 by the top's bench alone, which binds at a release) | mutant check at commit `92a15c7` |
 | coverage, top | 90% lines and branches | 98.8%, 97.1% | run 33, and CI |
 | coverage, tile | 90% lines and branches | 100%, 100% | run 33, and CI |
-| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -130.9 ps (tile port budgets NE -103.6, SE -103.7, NW -44.6, SW -44.9 ps), func FF -38.0 ps, shift FF -35.3 ps; shift SS passes | `make flat-timing`, run 59 |
-| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 59 |
+| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -286.5 ps (tile port budgets NE -183.8, NW -131.0, SE -286.5, SW -130.4 ps), func FF -75.7 ps, shift FF -28.8 ps; shift SS passes (run 59: func SS -130.9 ps) | `make flat-timing`, run 66 |
+| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 66 |
 
 ## Use
 
@@ -155,26 +165,26 @@ and is never committed.
 
 ## Status
 
-Figures from run 59 (`make signoff` at `98f472c`) unless named otherwise.
+Figures from run 66 (`make signoff` at `a28a0c2`) unless named otherwise.
 
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
   schedule compiler and the twelve-run self-checking bench, passing at both
   levels, with mutants and coverage above their bars in CI and in runs 38,
-  43, 50, 53 and 59;
+  43, 50, 53, 59 and 66;
 * RTL freeze at `52e1a77`, with the changes since then listed above;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
-  33, 38, 43, 50, 53 and 59, and under `signoff run --release` on the databases of
-  runs 33, 38, 53 and 59, with the spine band (M5 left to the top within 20 um of
+  33, 38, 43, 50, 53, 59 and 66, and under `signoff run --release` on the databases of
+  runs 33, 38, 53, 59 and 66, with the spine band (M5 left to the top within 20 um of
   the spine edge) and the clock column (`a3c106e`), which mended run 32's
   clock slew of 0.3246 ns against 0.32 ns;
-* one uninterrupted `make signoff` from a clean checkout (run 59, as runs
-  33, 38, 43, 50 and 53 before it) that took both levels to GDS and through
+* one uninterrupted `make signoff` from a clean checkout (run 66, as runs
+  33, 38, 43, 50, 53 and 59 before it) that took both levels to GDS and through
   `signoff run`, with flat timing, every own check and the hand-off views
   built on its final databases;
 * `rtl` on the routed top: every register and macro input pairs with the
-  RTL in runs 38, 43, 50, 53 and 59. The synthesis hook
+  RTL in runs 38, 43, 50, 53, 59 and 66. The synthesis hook
   (`flow/lim_top/synth_keep.tcl`, run by `make signoff`) maps each crossbar
   station's `served_select` to a register a word and keeps the four tile
   reset registers apart (`c573518`);
@@ -193,10 +203,19 @@ Closed:
   8.54% on VDD (runs 50 and 53). The halo is two rows beside the tiles
   since (run 56), which took away the 12 M5.AUX.3 markers of run 53, and
   the mesh is 2 um M8 and M9 straps at 6 um with the PHY's straps in the
-  core's columns (run 58): 3.29% on VDD in run 59;
+  core's columns (run 58): 3.29% on VDD in runs 59 and 66;
 * lockup latches where a chain leaves rising-edge link flops for its tail
   of clk flops (`5df8857`): shift hold went from -123.4 ps (run 53) to
   -38.2 ps (run 59);
+* the crossbar stations take the core reset through registers of their
+  own (`b181ede`): no failing setup path starts at the reset synchronizer
+  since run 66 (75 endpoints, -130.9 ps, in run 59);
+* the clock tree's leaf buffers stand at their sinks (`8590623`): clock
+  slew over 60 ps on one clock pin in run 66 (109.2 ps), against 648 pins
+  up to 240.1 ps in run 59;
+* the tile's abstract names the tile's own M5 wires in the spine band
+  (`2801157`), so the top's router keeps off them: LVS shorts went from 120
+  to 26, and the M5.S.2 markers at the tiles' band wires are gone (run 66);
 * the project's own checks, each seen to fail on its bad case: scan shift
   through every chain of both levels, four-state simulation, tile
   utilization, channel widths, SLVT share, gather round trip, VDDA drop,
@@ -206,34 +225,49 @@ Closed:
 Open:
 
 * the top's detailed route: capped at ten passes in `make signoff` and kept
-  with 68 markers in run 59 (run 55: 42, run 53: 85), all in the spine
-  along the west tiles' edges at x 110 to 180 um, where 537 tile pins per
-  tile stand on M5 at down to 0.096 um pitch and the crossbar's nets climb
-  to M6 and M7. Run 43's route uncapped held between 17 and 24 markers
+  with 208 markers in run 66 (run 59: 68, run 55: 42), in the spine at x
+  115 to 135 um and at the west tiles' pins at x 145 to 165 um, where 537
+  tile pins per tile stand on M5 at down to 0.096 um pitch and the
+  crossbar's nets climb to M6 and M7. The global route's overflow doubled
+  (753 to 1,473) once the tiles' band wires became obstructions: the climbs
+  had used that M5. Run 43's route uncapped held between 17 and 24 markers
   from pass 22 to pass 43 (run 44), so more passes alone do not end it.
   Earlier attempts: the spine band (runs 30 to 33), the top's M6 straps
   off the bands beside the spine (run 34), the mirror (runs 35, 40, 43),
   a further route on a kept route (run 36);
+* the tile's spine band blockage (`spine_band.tcl`) joins pin holes by x
+  alone and leaves x 39.5 to 81.8 and 82.8 to 108.6 um of the band open,
+  where the tile routes about 3,000 M5 shapes of its own. With the holes
+  clipped to the band the tile's global route overflowed (377, run 64), so
+  the tile keeps its route and the top works round its wires;
 * what follows from the unfinished route and the crossbar's long wires:
-  drc (6 markers of M5.S.2 in run 59), lvs (120 shorts), setup -130.9 ps
-  at SS on crossbar paths, electrical (slew up to 0.963 ns on 3,218 pins,
-  capacitance up to 70.1 fF at SS and 70.8 fF at FF on crossbar response registers), clock slew
-  (240.1 ps at TT on crossbar station registers whose leaf buffers stand
-  at the channel crossing, up to 86 um from their sinks). Repair on the
-  global route's parasitics without its hold step took slew to 1,024 pins
-  and setup to -148.0 ps on run 55's route but left 1,118 router markers
-  (run 57), so it is not taken;
-* hold on extracted parasitics in run 59: func -20.8 ps (SS) to -35.3 ps
-  (FF), shift -20.8 ps (SS) to -38.2 ps (FF), on the link FIFO's entries
-  into `read_data` in shift and on crossbar and link core scan inputs;
-  the repair sessions after the tree run on the placement's estimate only;
-* the `clk` port skew: 62.0 ps at SS to 72.3 ps at FF against 44.4 ps in
-  run 59, with the chains' input registers on the west feed late;
-* IR drop: VDD 3.29% and VSS 3.49% against 1.5% in run 59 (8.54% in run
-  53). What is left is each tile's mid-height row, where sign-off draws a
-  tile's 136 mA at the middle of its 79 M5 supply pins (15 to 25 mV
-  through the top's M6 straps and V5 vias); denser M6 or M7 over the die
-  took 4 to 5 mV off in run 58's trials;
+  drc (13 markers in five rules at the router's markers in run 66), lvs
+  (26 shorts), setup -272.1 ps at SS, of which 69 endpoints are crossbar
+  responses whose routed nets carry 2.5 to 3.5 times the placement's
+  capacitance estimate, electrical (slew up to 1.181 ns on 3,176 pins,
+  capacitance up to 78.9 fF on crossbar response registers). Repair on
+  the global route's parasitics without its hold step took slew to 1,024
+  pins and setup to -148.0 ps on run 55's route but left 1,118 router
+  markers (run 57), so it is not taken;
+* the link core's gated clock branches came late in run 66: its frame
+  branches stood up to 126.1 ps after the mean of clk's registers in the
+  tree stage (run 59: up to 71.3 ps), and the repair's gate moves were held
+  back by the enables' slack. That gives run 66's hold misses (-116.1 ps at
+  SS, `read_data` into the frame buffers), 131 of its setup misses (frame
+  buffers into the east tiles' `gate_data`) and its worst port register
+  (`staged_probe_slots[160]`, +93 ps). Moving the gated branches' last
+  buffers to their sinks lengthened the wire from the gate; taking that
+  part of `clock_leaves.tcl` back, or a stronger gate, is the next trial;
+* hold on extracted parasitics in run 66: -116.1 ps (SS) to -75.7 ps (FF)
+  in both modes, and output hold -0.5 ps at FF on `probe_data[29]`; the
+  repair sessions after the tree run on the placement's estimate only;
+* the `clk` port skew: 92.8 ps at SS to 70.6 ps at FF against 44.4 ps in
+  run 66 (run 59: 62.0 to 72.3 ps);
+* IR drop: VDD 3.29% and VSS 3.49% against 1.5% in runs 59 and 66 (8.54%
+  in run 53). What is left is each tile's mid-height row, where sign-off
+  draws a tile's 136 mA at the middle of its 79 M5 supply pins (15 to
+  25 mV through the top's M6 straps and V5 vias); denser M6 or M7 over the
+  die took 4 to 5 mV off in run 58's trials;
 * the ECO (`make top-eco`) is hold repair on the routed top, one mode a
   session on the extracted wires, and is not part of `make signoff`. On
   run 55's route (run 60) it met hold at every corner in both modes (worst
@@ -254,11 +288,11 @@ Open:
   pads tile inputs that sign-off passes. On the flow's own global route the
   trunk's estimate is close to extraction (run 62, 93.5 ps against
   78.8 ps), so the trunk's route has to be kept through the repair first;
-* flat timing misses in three of four sessions: func SS -130.9 ps (tile
-  port budgets NE -103.6, SE -103.7, NW -44.6, SW -44.9 ps), func FF
-  -38.0 ps, shift FF -35.3 ps (`doc/tile_budgets.rst`, from run 59);
+* flat timing misses in three of four sessions: func SS -286.5 ps (tile
+  port budgets NE -183.8, NW -131.0, SE -286.5, SW -130.4 ps), func FF
+  -75.7 ps, shift FF -28.8 ps (`doc/tile_budgets.rst`, from run 66);
 * release 1.0 is not made: the top is not signed off, and `signoff run
-  --release` on run 59's top fails on the open classes above;
+  --release` on run 66's top fails on the open classes above;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
   edge that the link input register captures on. Only sign-off's shift
