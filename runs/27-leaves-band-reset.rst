@@ -319,3 +319,9 @@ the databases.
 
 ``signoff run --record --only slack,power`` on run 66's databases wrote
 the new setup, hold and power figures to ``runs/signoff.csv``.
+
+Under ``signoff run --release`` on run 66's databases, each level with a
+folder of its own::
+
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults

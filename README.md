@@ -47,8 +47,9 @@ check on the final databases, and built the hand-off views from them
   register's file; fixed in `6567aa2`, it passes on the same RTL (7
   cycles). Flat timing fails in 3 of 4 sessions (pending).
 
-Release 1.0 is not made: the top is not signed off, and `signoff run
---release` on run 66's top fails on the open classes. Since `a28a0c2`
+Release 1.0 is not made: the top is not signed off. `signoff run
+--release` on run 66's top gives `SIGNOFF FAIL lim_top (not signed off): 22
+passed; failed: routing, ir, drc, lvs, slack, clocks, electrical`. Since `a28a0c2`
 only the unit test and the gather check's source lists (`6567aa2`) and
 the records have changed.
 
@@ -176,8 +177,9 @@ Closed:
 * RTL freeze at `52e1a77`, with the changes since then listed above;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
   33, 38, 43, 50, 53, 59 and 66, and under `signoff run --release` on the databases of
-  runs 33, 38, 53, 59 and 66, with the spine band (M5 left to the top within 20 um of
-  the spine edge) and the clock column (`a3c106e`), which mended run 32's
+  runs 33, 38, 53, 59 and 66, with the spine band (M5 meant for the top within 20 um of
+  the spine edge, which the tile's own blockage leaves partly open; see
+  Open) and the clock column (`a3c106e`), which mended run 32's
   clock slew of 0.3246 ns against 0.32 ns;
 * one uninterrupted `make signoff` from a clean checkout (run 66, as runs
   33, 38, 43, 50, 53 and 59 before it) that took both levels to GDS and through
