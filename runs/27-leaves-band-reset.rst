@@ -303,10 +303,7 @@ What each change did:
   run 59's placement: +55.2 to +85.3 ps), and the gate moves up the tree
   were held back by the enables' slack. The worst hold path shows the
   frame clock's ICG (``ICGx1``) driving 19.1 fF at 244 ps of slew into
-  the branch's first buffer. Moving the gated branches' last buffers to
-  their sinks lengthened the wire ahead of them; that part of
-  ``clock_leaves.tcl`` is the first thing to take back or to follow with
-  a sized gate.
+  the branch's first buffer. Run 67 below separates the two causes.
 
 Own checks: scan shift through every chain of both levels, four-state
 simulation, utilization, channels, SLVT share, VDDA and the PHY view
@@ -325,3 +322,44 @@ folder of its own::
 
     SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Run 67: run 66's placement with only the clustered leaves moved
+---------------------------------------------------------------
+
+To tell the leaf moves from the new placement, run 67 ran the tree stage
+on run 65's ``3_place.odb`` (the same synthesis and placement as run 66)
+with ``clock_leaves.tcl`` moving the clustered leaves alone
+(``clkbuf_leaf_*``), and was stopped after the stage's balancing, before
+its repair::
+
+    [INFO FLW-1002] leaf buffers as built: 152 leaf buffers, 89 more than 5.0 um from their sinks' mean, worst 85.0 um
+    [INFO FLW-1003] 89 leaf buffers moved to their sinks
+    [INFO FLW-0957] port registers of clk: 103, from -28.6 to +26.5 ps about the mean of 549.1 ps, 0 beyond 44.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame and staged branches against the mean of clk's registers
+     - run 66 (every leaf moved)
+     - run 67 (clustered leaves only)
+   * - ``g_frame[0]`` (enable slack)
+     - +126.1 ps (52.6 ps)
+     - +112.5 ps (54.8 ps)
+   * - ``g_frame[1]``
+     - +59.0 ps (8.7 ps)
+     - +52.8 ps (10.1 ps)
+   * - ``g_frame[2]``
+     - +85.5 ps (24.6 ps)
+     - +73.4 ps (24.2 ps)
+   * - ``g_frame[3]``
+     - +62.9 ps (49.5 ps)
+     - +56.5 ps (50.2 ps)
+   * - staged gate
+     - +50.2 ps, moved up one level
+     - +52.2 ps, moved up one level
+
+The gated leaves' move adds 6 to 14 ps; most of the lateness came with run
+66's placement. None of the frame gates moves up the tree, since each
+level up would cost its enable more than the slack it has. Both estimates
+put the port registers within 44.4 ps, where run 66's extraction found 72
+of 103 beyond it. The flow is left as run 66 ran it.

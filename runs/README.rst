@@ -743,3 +743,13 @@ this file.
      - 13 markers, 26 LVS shorts, 208 router markers
      - 75,686 um2 die
      - ``27-leaves-band-reset.rst``
+   * - 67
+     - top
+     - run 65's placement (run 66's synthesis), the tree with the clustered leaves alone moved, stopped after the tree stage's balancing
+     -
+     -
+     - frame branches +52.8 to +112.5 ps after the mean (run 66: +59.0 to +126.1)
+     -
+     -
+     -
+     - ``27-leaves-band-reset.rst``

@@ -257,9 +257,13 @@ Open:
   back by the enables' slack. That gives run 66's hold misses (-116.1 ps at
   SS, `read_data` into the frame buffers), 131 of its setup misses (frame
   buffers into the east tiles' `gate_data`) and its worst port register
-  (`staged_probe_slots[160]`, +93 ps). Moving the gated branches' last
-  buffers to their sinks lengthened the wire from the gate; taking that
-  part of `clock_leaves.tcl` back, or a stronger gate, is the next trial;
+  (`staged_probe_slots[160]`, +93 ps). On run 66's placement with only
+  the clustered leaves moved (run 67) the first frame branch still stood
+  +112.5 ps late, so most of the lateness came with the new placement and
+  about 14 ps with the gated leaves' move. The gates stay where they are
+  because moving one up the tree would cost its enable more than the 8.7 to
+  54.8 ps of slack it has; a gate with room to move, or balancing these
+  branches on the extraction, is the next step;
 * hold on extracted parasitics in run 66: -116.1 ps (SS) to -75.7 ps (FF)
   in both modes, and output hold -0.5 ps at FF on `probe_data[29]`; the
   repair sessions after the tree run on the placement's estimate only;
