@@ -176,9 +176,9 @@ set_max_delay $period -ignore_clock_latency -to $phy_request
 
 # LINK FIFO
 if {$mode eq "func"} {
-  # Every path between clk and link_clk is a FIFO Gray pointer into its
-  # two-flop synchronizer, or a FIFO word that is read only after its write
-  # pointer has passed the synchronizer. One core period keeps a pointer's
+  # Every path between clk and link_clk is a FIFO Gray pointer or the
+  # qualified lock loss into its two-flop synchronizer, or a FIFO word that
+  # is read only after its write pointer has passed the synchronizer. One core period keeps a pointer's
   # bits within one code step and bounds the words the same way.
   set_max_delay $period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
   set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]

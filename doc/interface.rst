@@ -38,7 +38,8 @@ port                          dir    width   edge    description
 ``rst_n`` must be held low for at least 24 ``clk`` cycles, so that the FIFO's
 read side can discard up to 15 words and the tiles' reset pipeline can act,
 and ``link_rst_n`` for at least 4 ``rx_clk`` cycles. A lock loss counts as a
-link reset only when ``rx_locked`` stays low for 4 ``rx_clk`` cycles.
+link reset only when ``rx_locked`` is seen low at 4 ``rx_clk`` edges in a row,
+after a two-flop synchronizer. A shorter dip resets neither domain.
 
 The sticky statuses are in this bit order for the control packet's clear
 mask: 0 conflict, 1 schedule error, 2 overrun, 3 frame error, 4 FIFO
@@ -100,6 +101,11 @@ header while a frame is collected                   partial frame dropped, ``sta
 FIFO full                                           rest of the frame dropped, ``status_fifo_overflow`` and
                                                     ``status_frame_error`` set
 core reset, link reset or lock loss mid-frame       the frame dropped whole, no status (block plan, Resets)
+``rx_locked`` low at fewer than 4 ``rx_clk`` edges  no reset, the words that the PHY delivers are taken
+core reset while a PHY access is open               ``reg_req`` stays high until ``reg_ack`` rises, the access
+                                                    completes at the PHY, a read word is not sent, no status
+link reset while a PHY access is open               ``reg_req`` falls while the PHY is in reset, the access is
+                                                    lost, no status
 first link word after a reset ends                  taken if the front end already sees the reset ended,
                                                     else its whole frame is dropped
 link word launched after ``status_link_up`` rises   taken
@@ -183,7 +189,7 @@ pin              dir    width  description
 ``reg_wdata``    in     16     write data; held
 ``reg_ack``      out    1      acknowledge, asynchronous, no limit on its delay
 ``reg_rdata``    out    16     read data, stable while ``reg_ack`` is 1
-``rst_n``        in     1      PHY reset, from ``link_rst_n``
+``rst_n``        in     1      PHY reset, from ``link_rst_n``; ends any register access
 ``rx_p``         in     1      serial input, analog
 ``rx_n``         in     1      serial input, analog
 ===============  =====  =====  ======================================================
@@ -194,3 +200,7 @@ Supplies: ``VDDA`` (0.7 V, 15 mA, four bumps above it, off the core grid),
 against the earliest launch. The SDC adds the other 80 ps to the setup
 uncertainty of paths from ``rx_clk`` (107 ps in place of 27). The register
 pins have no arcs to a clock.
+
+The request stays high until the acknowledge has risen and rises again only
+after the acknowledge has fallen, through a reset of the core. Only a PHY
+reset ends an access early, and the PHY then holds ``reg_ack`` low.

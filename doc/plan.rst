@@ -422,17 +422,28 @@ until then. A read word is held in a one-word buffer and sent on the probe
 stream in the first cycle that carries no probe word, so probe timing never
 moves.
 
+The bridge is reset only by the PHY's reset (``link_rst_n`` through its own
+synchronizer into ``clk``). A core reset does not withdraw a request, since
+the PHY may complete one that it has latched at any later time. The access
+runs to the end of its handshake, its read word is discarded, and the bridge
+takes no new access before the acknowledge has fallen.
+
 Resets
 ------
 
 Two reset ports, ``rst_n`` (core domain) and ``link_rst_n`` (link front end
 and PHY), are active low and may be asserted at any time. The PHY losing lock
-(``rx_locked`` low) acts on the front end like ``link_rst_n``. Every flop of
+acts on the front end like ``link_rst_n``. The lock is qualified in one place:
+``rx_locked`` passes a two-flop synchronizer into the link clock, and one
+register (``lock_lost``) sets after 4 edges in a row that see it low and
+clears at the first edge that sees it high. Both domains take that register,
+so a shorter dip resets neither and a longer one resets both. Every flop of
 the block but the synchronizers themselves is reset synchronously, because
 ASAP7's scan flops have no asynchronous reset. Each domain has two-flop
 synchronizers of each reset (``lim_reset``), and a domain is in reset from the
 second of its clock edges after a reset port falls until the second edge after
-it rises. Datapath registers have no reset. The tiles receive a pipelined
+it rises. A link reset also sets ``lock_lost``, so the link domain leaves it
+one edge later, at the first edge after that which sees the PHY locked. Datapath registers have no reset. The tiles receive a pipelined
 copy of the core reset on their ``rst_n`` pin. The probe logic, at the east
 end of the spine, takes the core reset through one more register beside it
 and so enters and leaves reset one cycle after the rest of the core domain,

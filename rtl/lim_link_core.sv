@@ -5,6 +5,7 @@ module lim_link_core
   input  logic         clk,
   input  logic         core_reset_n,
   input  logic         core_link_reset_n,
+  input  logic         core_phy_reset_n,
   input  logic         scan_en,
 
   // FIFO words
@@ -162,7 +163,10 @@ module lim_link_core
   assign execute_control = frame_good && header_kind == KIND_CONTROL;
   assign execute_phy = frame_good && header_kind == KIND_PHY;
   assign memory_start = execute_memory && !solver_enable && !seq_busy && !engine_active;
-  assign phy_start = execute_phy && !solver_enable && !seq_busy && !bridge_open;
+
+  // The bridge runs on through a core reset, so it takes no access that
+  // the reset's first cycle decodes.
+  assign phy_start = execute_phy && core_reset_n && !solver_enable && !seq_busy && !bridge_open;
 
   // STATUS EVENTS
   assign event_frame_error = (is_header && collecting) || (is_bad && collecting) || is_overflow || (is_good && collecting && !frame_good);
@@ -280,6 +284,7 @@ module lim_link_core
 
   bridge_state_t bridge_state;
   logic          ack_seen;
+  logic          access_cut;    // a core reset came while the access was open
 
   lim_sync #(.WIDTH(1)) u_sync_ack (
     .clk(clk),
@@ -290,15 +295,15 @@ module lim_link_core
   assign bridge_open = bridge_state != BRIDGE_IDLE;
   assign phy_read_addr = reg_addr;
 
-  // After a core reset the bridge waits for the acknowledge to fall, since
-  // an access may still be open at the PHY.
+  // A core reset does not withdraw a request, since the PHY may still answer
+  // it: the access runs to the end of its handshake and only its read word
+  // is discarded. A PHY reset ends the access, and the bridge then waits for
+  // the acknowledge to fall.
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_phy_reset_n) begin
       bridge_state <= BRIDGE_RELEASE;
       reg_req <= 1'b0;
-      phy_read_valid <= 1'b0;
     end else begin
-      phy_read_valid <= 1'b0;
       case (bridge_state)
         BRIDGE_IDLE: begin
           if (phy_start) begin
@@ -312,7 +317,6 @@ module lim_link_core
         BRIDGE_REQUEST: begin
           if (ack_seen) begin
             reg_req <= 1'b0;
-            phy_read_valid <= !reg_write;
             bridge_state <= BRIDGE_RELEASE;
           end
         end
@@ -322,6 +326,22 @@ module lim_link_core
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_phy_reset_n || bridge_state == BRIDGE_IDLE) begin
+      access_cut <= 1'b0;
+    end else if (!core_reset_n) begin
+      access_cut <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      phy_read_valid <= 1'b0;
+    end else begin
+      phy_read_valid <= bridge_state == BRIDGE_REQUEST && ack_seen && !reg_write && !access_cut;
     end
   end
 

@@ -66,6 +66,7 @@ module lim_top (
   // RESETS
   logic       core_reset_n;
   logic       core_link_reset_n;
+  logic       core_phy_reset_n;
   logic       link_reset_n;
   logic       link_core_reset_n;
   logic [3:0] tile_reset_n;
@@ -78,6 +79,7 @@ module lim_top (
     .rx_locked        (rx_locked),
     .core_reset_n     (core_reset_n),
     .core_link_reset_n(core_link_reset_n),
+    .core_phy_reset_n (core_phy_reset_n),
     .link_reset_n     (link_reset_n),
     .link_core_reset_n(link_core_reset_n),
     .tile_reset_n     (tile_reset_n)
@@ -154,6 +156,7 @@ module lim_top (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
     .core_link_reset_n  (core_link_reset_n),
+    .core_phy_reset_n   (core_phy_reset_n),
     .scan_en            (scan_en),
     .word_valid         (word_valid),
     .word_tag           (word[130:128]),

@@ -91,13 +91,14 @@ reason = "upper bits of the probe word's tag in [63:60]; the tags in use, 1 for 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_fifo.write_gray", "u_link_fifo.read_gray", "u_link_fifo.clear_request", "u_link_fifo.clear_ack",
-        "u_phy.reg_ack", "u_phy.rx_locked"]
-reason = "link FIFO Gray pointers and its clear handshake between the link and core clocks; the PHY's register acknowledge and lock status have no clock"
+        "u_phy.reg_ack", "u_phy.rx_locked", "u_reset.lock_lost"]
+reason = "link FIFO Gray pointers and its clear handshake between the link and core clocks; the PHY's register acknowledge and lock status have no clock; the qualified lock loss is a link clock register read by the core"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "link_rst_n"]
-to = ["u_reset.u_sync_core.meta", "u_reset.u_sync_link_core.meta", "u_reset.u_sync_link.meta", "u_reset.u_sync_core_link.meta"]
+to = ["u_reset.u_sync_core.meta", "u_reset.u_sync_link_core.meta", "u_reset.u_sync_link.meta", "u_reset.u_sync_core_link.meta",
+      "u_reset.u_sync_core_phy.meta"]
 reason = "each domain sees each reset through its own reset synchronizer"
 
 [[crossing]]

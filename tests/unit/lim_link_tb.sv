@@ -35,6 +35,7 @@ module lim_link_tb;
 
   logic         core_reset_n;
   logic         core_link_reset_n;
+  logic         core_phy_reset_n;
   logic         link_reset_n;
   logic         link_core_reset_n;
   logic [3:0]   tile_reset_n;
@@ -74,6 +75,7 @@ module lim_link_tb;
     .rx_locked        (rx_locked),
     .core_reset_n     (core_reset_n),
     .core_link_reset_n(core_link_reset_n),
+    .core_phy_reset_n (core_phy_reset_n),
     .link_reset_n     (link_reset_n),
     .link_core_reset_n(link_core_reset_n),
     .tile_reset_n     (tile_reset_n)
@@ -108,6 +110,7 @@ module lim_link_tb;
     .clk                (clk),
     .core_reset_n       (core_reset_n),
     .core_link_reset_n  (core_link_reset_n),
+    .core_phy_reset_n   (core_phy_reset_n),
     .scan_en            (1'b0),
     .word_valid         (word_valid),
     .word_tag           (word[130:128]),
@@ -172,7 +175,8 @@ module lim_link_tb;
   endfunction
 
   // LINK DRIVER
-  // One word a link clock, launched 60 ps after the edge.
+  // One word a link clock, launched 60 ps after the edge. A word due while
+  // the lock is low is lost, as the PHY delivers none then.
   logic [127:0] send_queue [$];
   logic         send_gap [$];       // 1 for an idle cycle in place of a word
   int           words_sent = 0;
@@ -185,7 +189,7 @@ module lim_link_tb;
         void'(send_gap.pop_front());
         void'(send_queue.pop_front());
       end else begin
-        rx_valid = 1'b1;
+        rx_valid = rx_locked;
         rx_data = send_queue.pop_front();
         void'(send_gap.pop_front());
         words_sent++;
@@ -535,11 +539,13 @@ module lim_link_tb;
     $display("lim_link_tb: crossing done, %0d of 300 frames applied, %0d errors", complete, errors);
 
     // RESET OF ONE DOMAIN ALONE
-    // Each reset hits a frame of three payload words after its first or
-    // second payload, often when the core side already holds part of it.
+    // Each reset hits a frame of five payload words after its first or
+    // second payload, often when the core side already holds part of it. A
+    // lock loss lasts 5 to 8 link clocks, so that it counts as a link reset.
     // That frame must be dropped whole, the frame before applied, and the
     // frame sent in the first link cycle after the reset applied whole or
-    // dropped.
+    // dropped. The last frame goes out once the FIFO clear has finished, as
+    // status_link_up would show, and must be applied.
     for (int kind = 0; kind < 3; kind++) begin
       for (int trial = 0; trial < 40; trial++) begin
         int before_id;
@@ -565,8 +571,10 @@ module lim_link_tb;
         endcase
         if (kind == 0) begin
           repeat ($urandom_range(1, 12)) @(posedge clk);
-        end else begin
+        end else if (kind == 1) begin
           repeat ($urandom_range(1, 6)) @(posedge rx_clk);
+        end else begin
+          repeat ($urandom_range(5, 8)) @(posedge rx_clk);
         end
         #($urandom_range(0, 3000));
         wait (send_queue.size() == 0);
@@ -577,6 +585,9 @@ module lim_link_tb;
         after_id = new_memory_frame(words);
         send(words);
         idle(4);
+        wait (send_queue.size() == 0);
+        wait (core_reset_n && core_link_reset_n && !u_link_fifo.read_clearing);
+        @(posedge rx_clk);
         last_id = new_memory_frame(words);
         send(words);
         drain();
