@@ -122,7 +122,8 @@ into a port register, outputs come from registers.
 port                    dir    width  kind  description
 ======================  =====  =====  ====  ===============================================================
 ``clk``                 in     1            core clock
-``rst_n``               in     1      reg   synchronous reset from the top's pipelined copy
+``rst_n``               in     1      reg   synchronous reset from the top's pipelined copy. A transfer
+                                            sampled at the first edge that samples ``rst_n`` high is ignored.
 ``seq_start``           in     1      reg   capture: active gates take the staged ones, lane state clears
 ``seq_issue``           in     1      reg   a slot issues this cycle
 ``seq_phase``           in     1      reg   0 branch phase, 1 node phase, held between phases
@@ -166,8 +167,8 @@ Tile timing, counted in edges of ``clk`` at the tile's pins:
   Writes to an address beyond the memory's depth or to targets 12 to 15 are
   ignored. Configuration writes are only sent while the tile is idle.
 * Sequencer: a slot issued at edge m (port register) writes back at edge
-  m+16. Serve requests of a phase are only sent after ``seq_phase`` has
-  changed to it.
+  m+16. Serve requests of a phase are only sent after edge n + 5, where n is
+  the edge that samples the change of ``seq_phase`` to it.
 
 PHY
 ---

@@ -173,7 +173,9 @@ order, so a node op carries no node index. Each port has a node counter that
 starts at word 0 at capture and moves on at each close. A node with no
 branches still takes one gather (valid clear, last set). With LANES = 1 the
 single lane runs half 0's schedule and then half 1's, with the same op
-format.
+format. Each port's node counter starts again at word 0 for half 1, and a sum
+left open at the end of half 0 goes into that port's first close of half 1.
+A port closes at most 64 nodes in a half.
 
 Held close
 ----------
@@ -190,9 +192,9 @@ tile reports a schedule error. The hardware never stalls.
 The schedule fits when the backlog never exceeds one. With c(s) closes in
 slot s, b(-1) = 0 and b(s) = max(0, b(s-1) + c(s) - 1), the rule is
 b(s-1) + c(s) - 1 <= 1 in every slot. A ring of 1,024 nodes, where both ports
-close in every odd slot, fits, and so does any circuit with at most 128
-branch ends in each node bank, because each port closes at most once a
-slot and the flush cycle finishes the last held close.
+close in every odd slot, fits. Other circuits fit when the host orders each
+port's nodes and pads its gathers so that the rule holds, and not every
+circuit with at most 128 branch ends a bank can.
 
 Schedule and step
 -----------------
@@ -202,7 +204,8 @@ schedule memory k, one branch a slot, so 128 slots hold a half's 128
 branches. Node phase: lane k runs op 128+s. Full capacity is 128 branch
 slots and 128 node slots in every lane, the schedule memory's depth, and it
 holds 1,024 branches and 1,024 nodes with up to 2,048 branch ends, any node
-degree, as long as every node bank has at most 128 branch ends. The host
+degree, as long as every node bank has at most 128 branch ends and the node
+phase meets the rule of Held close. The host
 balances branch ends over the banks.
 
 The schedule is bank-conflict-free by construction. In each slot every bank
@@ -212,7 +215,8 @@ the others and sets the conflict status. It never stalls.
 
 Crossbar request port p = 4 * tile + 2 * lane + j. Serve port q = 4 * tile +
 bank, where bank is a node bank in the branch phase and a branch bank in the
-node phase.
+node phase. In the branch phase j = 0 gathers the ``from`` end and j = 1 the
+``to`` end.
 
 Step sequence
 ~~~~~~~~~~~~~
@@ -233,12 +237,15 @@ probe reads                                                              16
 probe tail                                                               4
 =============================  ========================================  ====================
 
-At full capacity the step is 4 + 128 + 16 + 129 + 16 + 16 + 4 = 313 cycles,
-against 320. The tail is 4 cycles because a probe read passes the tile's port
-register and the bank before its data reaches the top. The first probe word
-leaves at cycle NB + NN + 49 (305 at full capacity), against 360, and at
-exactly the same cycle in every step, because every phase length is fixed by
-configuration, not by data.
+The tail is 4 cycles because a probe read passes the tile's port register
+and the bank before its data reaches the top. The first probe word is on
+``probe_data`` after edge C + NB + NN + 49 and ``status_busy`` is low after
+edge C + NB + NN + 57, in every step at the same edges, because every phase
+length is fixed by configuration, not by data. A count of cycles runs to the
+edge that samples the output: from C to the first probe word is NB + NN + 50
+cycles (306 at full capacity, against 360), and from the trigger edge C - 1
+to ``status_busy`` low is NB + NN + 59 (315 at full capacity, against 320).
+The testbench counts the same way.
 
 At capture the staged gate vector is copied into the active gate registers
 of all tiles, and the staged control values (phase lengths and probe slots)
@@ -346,8 +353,8 @@ memory write   [111:110]   tile
                            word 2w in [63:0] and 2w+1 in [127:64]; count =
                            ceil(words / 2)
 control        [111]       enable
-               [110:102]   branch slots NB (0 to 256)
-               [101:93]    node slots NN (0 to 256)
+               [110:102]   branch slots NB (0 to 128)
+               [101:93]    node slots NN (0 to 128)
                [92:85]     status clear mask, one bit per sticky status
                            (bit order of ``status_*`` in the interface document)
                            ; payload holds 16 probe slots of 12 bits, slot i in

@@ -85,8 +85,8 @@ Figures of run 72, the `make signoff` run from a clean checkout of
 | `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 62.9 ps at SS, 64.1 ps at TT, 65.3 ps at FF, 33 to 57 of 103 registers over (run 66: 92.8 to 70.6 ps) | run 72 |
 | top layout | no routing, DRC or LVS error | 103 router markers, 3 DRC markers in two rules on the windows drawn, at the router's markers, 10 shorts (run 66: 208, 13 and 26; run 59: 68, 6 and 120) | run 72 |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' nodes, where sign-off draws each tile's current over its 0.12 um M5 supply pins (run 53: 8.54%) | run 72 |
-| full-capacity step | <= 320 cycles | 315 (trigger to idle) | bench `workload`, run 72 |
-| capture to first probe | <= 360 cycles | 306 | bench `workload`, run 72 |
+| full-capacity step | <= 320 cycles | 315, from the trigger edge to the edge that samples `status_busy` low (block plan, Step sequence) | bench `workload`, run 72 |
+| capture to first probe | <= 360 cycles | 306, from the capture edge to the edge that samples the first word | bench `workload`, run 72 |
 | capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 72 |
 | gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 72 |
 | tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 72 |
