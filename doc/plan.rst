@@ -495,7 +495,8 @@ reset                  outcome
 =====================  =====================================================================
 core (``rst_n``)       Solver disabled, phase lengths and probe slots cleared, sticky statuses
                        clear, sequencer idle, tiles' pipelines and gate bits cleared, decoder
-                       hunting for a header, PHY bridge waiting for the acknowledge to be low.
+                       hunting for a header. An open PHY access runs to the end of its
+                       handshake and its read word is discarded.
                        A step in progress is cut and may leave memories partly updated, as may
                        a memory write in its 8 cycles. SRAM contents are otherwise kept. The
                        front end drops link words while it sees the core reset and restarts at
@@ -503,8 +504,10 @@ core (``rst_n``)       Solver disabled, phase lengths and probe slots cleared, s
 link (``link_rst_n``)  PHY and front end in reset, ``status_link_up`` low. The core side
                        discards FIFO words and drops a partial frame without a status. A
                        running step, the configuration and the statuses are unchanged. An open
-                       PHY access completes once the PHY answers.
-lock loss              As a link reset, except that the PHY itself is not reset.
+                       PHY access is lost, and ``reg_req`` falls while the PHY is in reset.
+lock loss              As a link reset, except that the PHY itself is not reset and an open PHY
+                       access completes. Only ``rx_locked`` low at 4 ``rx_clk`` edges in a row
+                       counts.
 =====================  =====================================================================
 
 After either reset, no frame is executed twice or in part. A frame whose
