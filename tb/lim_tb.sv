@@ -163,6 +163,16 @@ module lim_tb;
   longint unsigned link_hold_edges = 0;
   longint unsigned link_free_edges = 0;
 
+  // LINK UP BOUNDS
+  // In clk edges after the pins change, at the worst clock phases. A lock
+  // loss is qualified at the 6th rx_clk edge after rx_locked falls. The
+  // latest rise follows the shortest lock loss, whose lock_lost sets at the
+  // 2nd rx_clk edge after the lock returns and only then starts the FIFO
+  // clear: the acknowledge rises 4 rx_clk edges later, the request falls 4
+  // clk edges after that and the acknowledge falls 5 rx_clk edges after it rose.
+  localparam int LINK_DOWN_EDGES = 25;        // 6 * 3.2 + 3 * 0.889 = 21.9 ns = 24.6 periods
+  localparam int LINK_UP_EDGES = 43;          // (2 + 4 + 5) * 3.2 + 3 * 0.889 = 37.9 ns = 42.6 periods
+
   // MONITOR
   // Outputs are looked at on the falling edge, and a value seen there is the
   // one that the next rising edge samples.
@@ -298,9 +308,9 @@ module lim_tb;
           sticky_rise[bit_index] = sampled;
 
       // link up
-      if (link_hold_edges > 24 && status_link_up)
+      if (link_hold_edges > LINK_DOWN_EDGES && status_link_up)
         fail("status_link_up is high while the link is held in reset");
-      if (link_free_edges > 24 && core_free_edges > 24 && !status_link_up)
+      if (link_free_edges > LINK_UP_EDGES && core_free_edges > LINK_UP_EDGES && !status_link_up)
         fail("status_link_up is low with the link out of reset and locked");
     end
 
