@@ -65,13 +65,13 @@
       "+test=half_bridge",
       "+test=saturation",
       "+test=reset_core",
-      "+test=reset_link,link_up",
+      "+test=reset_link,link_up,lock_dip",
       "+test=conflict",
       "+test=bad_frame",
       "+test=busy_access",
       "+test=sched_reload",
       "+test=overflow +core_period_ns=8",
-      "+test=phy_access"
+      "+test=phy_access,phy_reset_core,phy_reset_link"
     ]
   },
   "spec": "doc/interface.rst",

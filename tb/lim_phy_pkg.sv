@@ -20,10 +20,15 @@ package lim_phy_pkg;
 
   // REGISTERS
   logic [15:0]     registers [256];
+  int unsigned     register_writes [256];
   longint unsigned register_accesses = 0;
+  longint unsigned requests_seen = 0;
+  longint unsigned accesses_lost = 0;   // ended by the PHY reset
+  realtime         ack_rise_delay = 0.0; // in ns for every later access, 0 for the model's list
+  realtime         ack_fall_delay = 0.0;
 
   // HANDSHAKE CHECKS
-  logic            checks_on = 1'b0;    // cleared while the core is in reset
+  logic            checks_on = 1'b0;    // set once the power-on reset has acted
   string           fault = "";
 
 endpackage

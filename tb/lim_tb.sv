@@ -79,6 +79,7 @@ module lim_tb;
   longint unsigned link_items_sent = 0;
   longint unsigned words_since_reset = 0;     // link words sent since rst_n was last low
   int unsigned     command_index = 0;
+  bit              link_up_kept = 1'b0;       // status_link_up must stay high
 
   // SENDS AFTER LINK UP
   int unsigned     link_up_sends = 0;
@@ -312,6 +313,8 @@ module lim_tb;
         fail("status_link_up is high while the link is held in reset");
       if (link_free_edges > LINK_UP_EDGES && core_free_edges > LINK_UP_EDGES && !status_link_up)
         fail("status_link_up is low with the link out of reset and locked");
+      if (link_up_kept && !status_link_up)
+        fail("status_link_up fell where no reset is due");
     end
 
     busy_before = status_busy;
@@ -436,16 +439,12 @@ module lim_tb;
     if (kind == 8'd1) begin
       repeat (delay) @(negedge clk);
       rst_n = 1'b0;
-      checks_on = 1'b0;
       repeat (hold) @(negedge clk);
       rst_n = 1'b1;
-      repeat (8) @(negedge clk);
-      checks_on = rst_n;
     end else if (kind == 8'd4) begin
       // both resets, released as at power-on
       repeat (delay) @(negedge clk);
       rst_n = 1'b0;
-      checks_on = 1'b0;
       @(posedge rx_clock);
       #0.7;
       link_rst_n = 1'b0;
@@ -454,8 +453,6 @@ module lim_tb;
       @(posedge rx_clock);
       #0.7;
       link_rst_n = 1'b1;
-      repeat (8) @(negedge clk);
-      checks_on = rst_n;
     end else if (kind == 8'd2 || kind == 8'd3) begin
       // Move the pin 0.7 ns after the rx_clk edge so that it never meets the edge.
       repeat (delay) @(posedge rx_clock);
@@ -473,6 +470,42 @@ module lim_tb;
     end else begin
       fail($sformatf("reset command with argument %0d", kind));
     end
+  endtask
+
+  // The pin moves at a fixed time after an rx_clk edge, so the edges that
+  // see it low are known to the picosecond.
+  task automatic lock_dip(input int unsigned edges, input int unsigned start_ps,
+                          input int unsigned length_ps);
+    repeat (edges) @(posedge rx_clock);
+    #(start_ps / 1000.0);
+    lock_lost = 1'b1;
+    #(length_ps / 1000.0);
+    lock_lost = 1'b0;
+  endtask
+
+  task automatic set_ack_delays(input int unsigned rise_ps, input int unsigned fall_ps);
+    ack_rise_delay = rise_ps / 1000.0;
+    ack_fall_delay = fall_ps / 1000.0;
+  endtask
+
+  task automatic wait_phy_request();
+    longint unsigned seen;
+    longint unsigned deadline;
+    seen = requests_seen;
+    deadline = edge_number + 2000;
+    while (requests_seen == seen) begin
+      @(negedge clk);
+      aligned = 1'b1;
+      if (edge_number > deadline)
+        fail("the PHY saw no register request");
+    end
+  endtask
+
+  task automatic expect_phy_register(input logic [7:0] address, input logic [15:0] value,
+                                     input int unsigned writes);
+    if (registers[address] !== value || register_writes[address] != writes)
+      fail($sformatf("PHY register %02h holds %04h after %0d writes, expected %04h after %0d",
+                     address, registers[address], register_writes[address], value, writes));
   endtask
 
   // The rise is taken in the instant that the clk edge sets the status, so
@@ -566,8 +599,8 @@ module lim_tb;
       $display("%0d frames sent 0 to %0d cycles after status_link_up rose, %0.3f to %0.3f ns before an rx_clk edge",
                link_up_sends, link_up_cycles_max, link_up_gap_min, link_up_gap_max);
     if (!failed) begin
-      $display("%0d steps, %0d probe words checked, %0d link items, %0d PHY register accesses",
-               steps_done, probe_words_checked, link_items_sent, register_accesses);
+      $display("%0d steps, %0d probe words checked, %0d link items, %0d PHY register accesses, %0d lost to a PHY reset",
+               steps_done, probe_words_checked, link_items_sent, register_accesses, accesses_lost);
       $display("BENCH PASS");
     end
     $finish;
@@ -620,6 +653,7 @@ module lim_tb;
         8'h06: budget_ns += period_ns * 4;
         8'h0b: budget_ns += period_ns * (800 + data[31:0]);
         8'h0c: budget_ns += 3.2 * 3;
+        8'h10: budget_ns += period_ns * 2000;
         default: ;
       endcase
     end
@@ -710,6 +744,18 @@ module lim_tb;
           8'h0a: no_probe_window = 1'b1;
           8'h0b: wait_link_up(data[31:0]);
           8'h0c: place_rx_clock(data[31:0]);
+          8'h0d: begin
+            automatic int unsigned edges = data[95:64];
+            automatic int unsigned start_ps = data[63:32];
+            automatic int unsigned length_ps = data[31:0];
+            fork
+              lock_dip(edges, start_ps, length_ps);
+            join_none
+          end
+          8'h0e: link_up_kept = argument[0];
+          8'h0f: set_ack_delays(data[63:32], data[31:0]);
+          8'h10: wait_phy_request();
+          8'h11: expect_phy_register(data[23:16], data[15:0], data[63:32]);
           PAST_END: fail($sformatf("%s has no end command", script_path));
           default: fail($sformatf("unknown command %02h at entry %0d", command, command_index));
         endcase

@@ -93,6 +93,7 @@ module serdes_rx_phy (
   // REGISTER PORT
   realtime     ack_delays [8] = '{2.3, 0.9, 231.7, 14.2, 1.6, 387.5, 6.1, 95.3};
   int unsigned delay_index = 0;
+  bit          access_open = 1'b0;   // from the latched request until reg_ack falls
   logic [7:0]  request_addr;
   logic        request_write;
   logic [15:0] request_wdata;
@@ -100,7 +101,10 @@ module serdes_rx_phy (
   realtime     change_time = -1.0;
 
   function automatic realtime next_delay();
-    return ack_delays[delay_index % 8];
+    realtime delay;
+    delay = ack_delays[delay_index % 8];
+    delay_index++;
+    return delay;
   endfunction
 
   function automatic void report(input string text);
@@ -111,63 +115,94 @@ module serdes_rx_phy (
   initial begin
     reg_ack = 1'b0;
     reg_rdata = '0;
-    for (int index = 0; index < 256; index++)
+    for (int index = 0; index < 256; index++) begin
       registers[index] = '0;
+      register_writes[index] = 0;
+    end
   end
 
-  // The acknowledge follows the request, so a request that a core reset
-  // withdraws is never answered and takes no delay from the list. A request
-  // held through the PHY's own reset is answered after the reset.
+  // A request is latched when it rises and is completed even if it falls
+  // before the acknowledge, as a PHY may do. The PHY's own reset ends an
+  // access at any point and holds reg_ack low.
   initial begin
+    realtime rise_delay;
+    realtime fall_delay;
+
     forever begin
-      wait (reg_req === 1'b1 && reg_ack === 1'b0);
+      wait (reg_req === 1'b1 && reg_ack === 1'b0 && rst_n === 1'b1);
+      access_open = 1'b1;
       request_time = $realtime;
+      requests_seen++;
       if (change_time == request_time)
         report("reg_addr, reg_write or reg_wdata changed with reg_req");
       request_addr = reg_addr;
       request_write = reg_write;
       request_wdata = reg_wdata;
+      if (ack_rise_delay > 0.0) begin
+        rise_delay = ack_rise_delay;
+        fall_delay = ack_fall_delay;
+      end else begin
+        rise_delay = next_delay();
+        fall_delay = next_delay();
+      end
 
-      #(next_delay());
-      wait (rst_n === 1'b1);
-      if (reg_req === 1'b1) begin
-        delay_index++;
-        request_addr = reg_addr;
-        request_write = reg_write;
-        request_wdata = reg_wdata;
-        if (request_write)
+      fork
+        #(rise_delay);
+        wait (rst_n !== 1'b1);
+      join_any
+      disable fork;
+
+      if (rst_n === 1'b1) begin
+        if (request_write) begin
           registers[request_addr] = request_wdata;
-        else
+          register_writes[request_addr]++;
+        end else begin
           reg_rdata = registers[request_addr];
+        end
         #0.05;
         reg_ack = 1'b1;
         register_accesses++;
 
-        wait (reg_req === 1'b0);
-        #(next_delay());
-        delay_index++;
+        fork
+          begin
+            wait (reg_req === 1'b0);
+            #(fall_delay);
+          end
+          wait (rst_n !== 1'b1);
+        join_any
+        disable fork;
         reg_ack = 1'b0;
         reg_rdata = 16'($urandom);
+      end else begin
+        accesses_lost++;
       end
+      access_open = 1'b0;
     end
   end
 
   // HANDSHAKE CHECKS
   always @(reg_addr or reg_write or reg_wdata) begin
     change_time = $realtime;
-    if ((reg_req === 1'b1 || reg_ack === 1'b1)
-        && {reg_addr, reg_write, reg_wdata} !== {request_addr, request_write, request_wdata})
+    if (access_open && {reg_addr, reg_write, reg_wdata} !== {request_addr, request_write, request_wdata})
       report("reg_addr, reg_write or reg_wdata changed while an access was open");
   end
 
   always @(negedge reg_req) begin
-    if (reg_ack !== 1'b1)
+    if (reg_ack !== 1'b1 && rst_n === 1'b1)
       report("reg_req fell before reg_ack rose");
   end
 
+  // The request that opens an access is latched in the instant it rises,
+  // so only a rise during an older access is a fault.
   always @(posedge reg_req) begin
-    if (reg_ack === 1'b1)
+    if (access_open && request_time != $realtime)
       report("reg_req rose again before reg_ack fell");
+  end
+
+  // The request of an access that the reset ended must be gone by then.
+  always @(posedge rst_n) begin
+    if (reg_req === 1'b1)
+      report("reg_req still high when the PHY reset ended");
   end
 
 endmodule

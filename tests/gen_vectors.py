@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -23,7 +24,13 @@ FRAME_ERROR_BIT = 1 << lm.FRAME_ERROR
 # testbench commands and reset kinds beyond the host model's
 WAIT_LINK_UP = 0x0B
 RX_CLOCK_PHASE = 0x0C
+LOCK_DIP = 0x0D
+LINK_UP_KEPT = 0x0E
+ACK_DELAYS = 0x0F
+WAIT_REQUEST = 0x10
+EXPECT_REGISTER = 0x11
 POWER_ON = 4
+LINK_PS = 3200
 
 
 # COMMON
@@ -99,6 +106,11 @@ def probe_steps(script, probe_sets, branch_slots, node_slots, following):
         def during(probes=probe_sets[index + 1]):
             script.control(True, branch_slots, node_slots, probes)
         script.step(during)
+
+
+def ack_delays(script, rise_ns, fall_ns):
+    """Acknowledge delays of every later PHY access; 0 returns to the PHY model's own list."""
+    script.add(ACK_DELAYS, 0, round(1000 * rise_ns) << 32 | round(1000 * fall_ns))
 
 
 def chunks(items, size=16):
@@ -693,8 +705,195 @@ def link_up():
     return script
 
 
+def lock_dip():
+    # An 8-word write to node bank 2 of tile 1 is sent one word a link cycle,
+    # with rx_locked low from start_ps after the frame's rx_clk edge `after`
+    # (1 launches the header) for length_ps. The PHY drops a word whose edge
+    # sees the lock low, so lost words cut the frame short: four zero words
+    # end it with a bad trailer, and the front end skips the rest while it
+    # hunts.
+    script = lh.Script("lock_dip")
+    generator = random.Random(31)
+    tile, bank, base = 1, 2, 8
+    addresses = [tile << 8 | bank << 6 | base + offset for offset in range(8)]
+    probes = [0] * 16
+    for index, where in enumerate(addresses):
+        probes[2 * index] = lm.probe_slot(NODE, where)
+
+    def words():
+        return [lm.node_word(generator.randint(100_000, 4_000_000) * generator.choice((-1, 1)), 0, 0)
+                for _ in addresses]
+
+    def read_back():
+        script.control(True, 0, 0, probes)
+        script.settle()
+        script.step()
+        script.control(False, 0, 0)
+        script.settle()
+
+    def dip(after, start_ps, length_ps):
+        script.add(LOCK_DIP, 0, after << 64 | start_ps << 32 | length_ps)
+
+    def lost_words(after, start_ps, length_ps):
+        first = (after * LINK_PS + start_ps) // LINK_PS + 1
+        last = (after * LINK_PS + start_ps + length_ps - 1) // LINK_PS
+        return max(0, min(last, 6) - first + 1)
+
+    # from a core reset, since an earlier script may have run steps
+    script.reset(lh.CORE_RESET, 2, 28)
+    script.add(WAIT_LINK_UP, 0, 0)
+    script.solver.core_reset()
+    script.write_words(tile, bank, base, words())
+    script.settle()
+    read_back()
+    script.add(LINK_UP_KEPT, 1)
+
+    # Dips between two rx_clk edges, after the header, the first payload word
+    # or a later one, with rx_clk at four phases against clk.
+    cases = [(0, 2, 100, 900), (200, 2, 300, 1800), (200, 2, 850, 1800), (500, 1, 60, 1700),
+             (500, 4, 500, 1300), (800, 2, 700, 1250), (800, 3, 450, 900)]
+    for phase, after, start_ps, length_ps in cases:
+        assert lost_words(after, start_ps, length_ps) == 0
+        script.add(RX_CLOCK_PHASE, 0, phase + 50)
+        dip(after, start_ps, length_ps)
+        script.write_words(tile, bank, base, words())
+        script.settle()
+        script.expect_status(0)
+        read_back()
+
+    # Dips that span 1 to 3 edges of the frame after its first payload word:
+    # the frame is dropped with a frame error, and nothing resets.
+    for edges, start_ps in itertools.product((1, 2, 3), (300, 3150)):
+        length_ps = (edges - 1) * LINK_PS + (LINK_PS if start_ps == 300 else 100)
+        assert lost_words(2, start_ps, length_ps) == edges
+        dip(2, start_ps, length_ps)
+        script.write_words(tile, bank, base, words(), executed=False)
+        script.send([0] * 4)
+        script.settle()
+        script.solver.set_status(lm.FRAME_ERROR)
+        script.expect_status()
+        script.control(False, 0, 0, clear=FRAME_ERROR_BIT)
+        script.settle()
+        script.expect_status(0)
+        read_back()
+
+    # Dips of 1 to 3 clk cycles on an idle link, at several phases.
+    for cycles in (1, 2, 3):
+        for start_ps in (120, 1400, 2900):
+            dip(1, start_ps, round(cycles * lh.CORE_NS * 1000))
+            script.idle(4)
+    script.wait(100)
+    script.expect_status(0)
+    script.write_words(tile, bank, base, words())
+    script.settle()
+    read_back()
+    script.add(LINK_UP_KEPT, 0)
+
+    # rx_locked low at exactly 4 edges is a lock loss: the frame is dropped
+    # whole without a status, and a frame sent as the link comes up is taken.
+    for start_ps in (1000, 3150):
+        length_ps = 4 * LINK_PS if start_ps == 1000 else 3 * LINK_PS + 100
+        dip(2, start_ps, length_ps)
+        script.write_words(tile, bank, base, words(), executed=False)
+        script.add(WAIT_LINK_UP, 0, 0)
+        script.write_words(tile, bank, base, words())
+        script.settle()
+        script.expect_status(0)
+        read_back()
+    script.expect_status(0)
+    return script
+
+
+def phy_reset_core():
+    # A core reset lands while a PHY access waits for its acknowledge. The
+    # acknowledge delays put it inside the reset, after the reset and before
+    # status_link_up, or after the next access has been decoded.
+    script = lh.Script("phy_reset_core")
+    values = {0x11: 0xA511, 0x22: 0x5A22, 0x33: 0x0033}
+    for address, value in values.items():
+        script.phy_register(address, value)
+    script.control(False, 0, 0, clear=0x3F)
+    script.settle()
+
+    def cut(write, address, data, rise_ns, fall_ns):
+        ack_delays(script, rise_ns, fall_ns)
+        script.phy_access(write, address, data)
+        script.add(WAIT_REQUEST)
+        ack_delays(script, 3.1, 2.2)
+        script.reset(lh.CORE_RESET, 2, 24)
+        script.add(WAIT_LINK_UP, 0, 0)
+        script.solver.core_reset()
+
+    # acknowledge in the reset, then after it: the next read is taken
+    for rise_ns in (10.0, 27.0):
+        script.expect_no_probe()
+        cut(False, 0x11, 0, rise_ns, 2.0)
+        script.phy_access(False, 0x22)
+        script.expect_probe(lm.phy_read_word(0x22, values[0x22]))
+        script.wait(200)
+        script.expect_status(0)
+
+    # acknowledge 150 ns after the request: the read sent on link-up finds
+    # the access open and is dropped
+    script.expect_no_probe()
+    cut(False, 0x11, 0, 150.0, 5.0)
+    script.phy_access(False, 0x22)
+    script.wait(250)
+    script.solver.set_status(lm.DROPPED_WRITE)
+    script.expect_status()
+    script.control(False, 0, 0, clear=bit(lm.DROPPED_WRITE))
+    script.settle()
+    script.expect_status(0)
+    script.phy_access(False, 0x22)
+    script.expect_probe(lm.phy_read_word(0x22, values[0x22]))
+    script.wait(200)
+
+    # writes cut by the reset are applied once
+    writes = 0
+    for rise_ns, data in ((10.0, 0xC0DE), (27.0, 0xBEE5)):
+        cut(True, 0x33, data, rise_ns, 2.0)
+        writes += 1
+        script.phy_access(False, 0x33)
+        script.expect_probe(lm.phy_read_word(0x33, data))
+        script.wait(200)
+        script.add(EXPECT_REGISTER, 0, writes << 32 | 0x33 << 16 | data)
+    script.expect_status(0)
+    ack_delays(script, 0, 0)
+    return script
+
+
+def phy_reset_link():
+    # A link reset resets the PHY while an access waits for its acknowledge:
+    # the access is lost without a status and the next one is answered.
+    script = lh.Script("phy_reset_link")
+    values = {0x11: 0xA511, 0x22: 0x5A22, 0x44: 0x0044}
+    for address, value in values.items():
+        script.phy_register(address, value)
+    script.control(False, 0, 0, clear=0x3F)
+    script.settle()
+    for write, address, data in ((False, 0x11, 0), (True, 0x44, 0xFACE)):
+        script.expect_no_probe()
+        ack_delays(script, 100.0, 2.0)
+        script.phy_access(write, address, data)
+        script.add(WAIT_REQUEST)
+        ack_delays(script, 3.1, 2.2)
+        script.reset(lh.LINK_RESET, 1, 6)
+        script.add(WAIT_LINK_UP, 0, 0)
+        script.phy_access(False, address)
+        script.expect_probe(lm.phy_read_word(address, values[address]))
+        script.wait(200)
+        script.expect_status(0)
+        script.add(EXPECT_REGISTER, 0, 0x44 << 16 | values[0x44])
+    script.phy_access(False, 0x22)
+    script.expect_probe(lm.phy_read_word(0x22, values[0x22]))
+    script.wait(200)
+    script.expect_status(0)
+    ack_delays(script, 0, 0)
+    return script
+
+
 RUNS = [workload, lc_tank, half_bridge, saturation, reset_core, reset_link, conflict, bad_frame,
-        busy_access, sched_reload, overflow, phy_access, link_up]
+        busy_access, sched_reload, overflow, phy_access, link_up, lock_dip, phy_reset_core, phy_reset_link]
 
 
 def main():
