@@ -64,14 +64,27 @@ code     command             action
                              that sets the status, so 0 sends the next word at once
 8'h0c    place rx_clk        the PHY model stretches one low phase so that its next
                              ``rx_clk`` edge falls data [31:0] ps after a ``clk`` edge
+8'h0d    lock dip            ``rx_locked`` falls data [63:32] ps after ``rx_clk`` edge
+                             data [95:64], counted from now, and stays low for data [31:0]
+                             ps, while later commands go on
+8'h0e    link up kept        argument 1: ``status_link_up`` must stay high until the
+                             command comes again with argument 0
+8'h0f    acknowledge delays  the PHY answers every later request data [63:32] ps after
+                             it rises and drops ``reg_ack`` data [31:0] ps after the
+                             request falls. 0 returns to the model's own list
+8'h10    wait PHY request    wait until the PHY latches a new request
+                             (watchdog-bounded)
+8'h11    PHY register check  PHY register data [23:16] holds data [15:0] and has been
+                             written data [63:32] times through the port
 =======  ==================  =========================================================
 
 Runs
 ----
 
 Twelve runs, under 40 s together, each with a watchdog. Twelve is the most
-that the sign-off command accepts, so ``link_up`` runs in the same simulation
-as ``reset_link`` (``+test=reset_link,link_up``).
+that the sign-off command accepts, so some scripts share a simulation:
+``+test=reset_link,link_up,lock_dip`` and
+``+test=phy_access,phy_reset_core,phy_reset_link``.
 
 ==================  ==========================================================================
 run                 what it shows
@@ -104,7 +117,45 @@ sched_reload        a schedule word reloaded between steps. Memory writes of 1 t
                     memory's depth or to targets 12 to 15 change nothing
 overflow            core clock slowed below the link rate: the FIFO overflows
 phy_access          PHY register reads and writes with late acknowledges
+lock_dip            ``rx_locked`` dips while an 8-word memory write goes out one word a
+                    link cycle, and the words are read back through probes.
+                    Dips of 0.9 to 1.8 ns between two ``rx_clk`` edges, at four phases of
+                    ``rx_clk`` against ``clk``, leave the frame applied. Dips seen at 1, 2
+                    and 3 edges lose those words at the PHY, and the frame is dropped with
+                    ``status_frame_error``. Dips of 1 to 3 ``clk`` cycles on an idle link
+                    change nothing. In all of these ``status_link_up`` stays high. A dip
+                    seen at 4 edges is a lock loss: the frame is dropped without a status
+                    and the next, sent as the status rises, is applied
+phy_reset_core      a 24-cycle core reset while a read of register 0x11 or a write waits
+                    for ``reg_ack``, which comes inside the reset, after it, or once the
+                    next read (of 0x22, sent as ``status_link_up`` rises) has been decoded.
+                    That read returns 0x22's data, or in the last case is dropped with
+                    ``status_dropped_write``. 0x11's word never reaches the probe stream,
+                    and each cut write is applied exactly once
+phy_reset_link      a link reset while a read or a write waits for ``reg_ack``: the access
+                    is lost without a status and the next access is answered
 ==================  ==========================================================================
+
+The monitor also holds ``status_link_up`` to the block plan's Resets section
+at the worst clock phases. It must fall within 25 ``clk`` edges after a link
+reset or a lock loss starts, since the loss is qualified at the sixth
+``rx_clk`` edge (19.2 ns) and the status falls three edges later. It must
+rise within 43 edges after both resets have ended and the PHY is locked. The latest rise follows the
+shortest lock loss that counts, which starts the FIFO clear only at the second
+``rx_clk`` edge after the lock returns (6.4 ns), and the clear takes nine
+``rx_clk`` cycles and three ``clk`` edges more (37.9 ns in all).
+
+The PHY model latches a register request when it rises and completes it
+after its acknowledge delay, also when ``reg_req`` falls first, as a real PHY
+may. Its own reset (``rst_n`` low) ends an access, holds ``reg_ack`` low and
+takes no new one. From the end of the power-on reset, through every later
+reset, it reports these as faults, which fail the run:
+
+* ``reg_req`` falls before ``reg_ack`` rises, unless the PHY is in reset;
+* ``reg_req`` rises again before ``reg_ack`` of the last access has fallen;
+* ``reg_addr``, ``reg_write`` or ``reg_wdata`` change with the request or
+  while the access is open;
+* ``reg_req`` is still high when the PHY's reset ends.
 
 The testbench drives ``link_rx_p`` and ``link_rx_n`` as a toggling
 differential pair, and the PHY model asserts ``rx_locked`` only while the two
