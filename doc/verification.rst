@@ -125,7 +125,9 @@ lock_dip            ``rx_locked`` dips while an 8-word memory write goes out one
                     ``status_frame_error``. Dips of 1 to 3 ``clk`` cycles on an idle link
                     change nothing. In all of these ``status_link_up`` stays high. A dip
                     seen at 4 edges is a lock loss: the frame is dropped without a status
-                    and the next, sent as the status rises, is applied
+                    and the next, sent as the status rises, is applied. Last, a link reset
+                    inside a lock loss that lasts 17 ``rx_clk`` cycles longer, during which
+                    the status must stay low
 phy_reset_core      a 24-cycle core reset while a read of register 0x11 or a write waits
                     for ``reg_ack``, which comes inside the reset, after it, or once the
                     next read (of 0x22, sent as ``status_link_up`` rises) has been decoded.
@@ -133,7 +135,9 @@ phy_reset_core      a 24-cycle core reset while a read of register 0x11 or a wri
                     ``status_dropped_write``. 0x11's word never reaches the probe stream,
                     and each cut write is applied exactly once
 phy_reset_link      a link reset while a read or a write waits for ``reg_ack``: the access
-                    is lost without a status and the next access is answered
+                    is lost without a status and the next access is answered. A lock loss
+                    does not reset the PHY, so a read that it meets completes and its word
+                    is sent
 ==================  ==========================================================================
 
 The monitor also holds ``status_link_up`` to the block plan's Resets section

@@ -800,6 +800,15 @@ def lock_dip():
         script.settle()
         script.expect_status(0)
         read_back()
+
+    # A link reset inside a lock loss, with the lock back 17 rx_clk cycles
+    # after the reset ends: status_link_up stays low until the lock returns.
+    script.reset(lh.LOCK_LOSS, 1, 30)
+    script.reset(lh.LINK_RESET, 8, 6)
+    script.add(WAIT_LINK_UP, 0, 0)
+    script.write_words(tile, bank, base, words())
+    script.settle()
+    read_back()
     script.expect_status(0)
     return script
 
@@ -864,7 +873,8 @@ def phy_reset_core():
 
 def phy_reset_link():
     # A link reset resets the PHY while an access waits for its acknowledge:
-    # the access is lost without a status and the next one is answered.
+    # the access is lost without a status and the next one is answered. A
+    # lock loss leaves the PHY out of reset, so its access completes.
     script = lh.Script("phy_reset_link")
     values = {0x11: 0xA511, 0x22: 0x5A22, 0x44: 0x0044}
     for address, value in values.items():
@@ -884,6 +894,15 @@ def phy_reset_link():
         script.wait(200)
         script.expect_status(0)
         script.add(EXPECT_REGISTER, 0, 0x44 << 16 | values[0x44])
+
+    ack_delays(script, 60.0, 2.0)
+    script.phy_access(False, 0x11)
+    script.add(WAIT_REQUEST)
+    ack_delays(script, 3.1, 2.2)
+    script.reset(lh.LOCK_LOSS, 1, 6)
+    script.add(WAIT_LINK_UP, 0, 0)
+    script.expect_probe(lm.phy_read_word(0x11, values[0x11]))
+    script.expect_status(0)
     script.phy_access(False, 0x22)
     script.expect_probe(lm.phy_read_word(0x22, values[0x22]))
     script.wait(200)
