@@ -144,10 +144,11 @@ The monitor also holds ``status_link_up`` to the block plan's Resets section
 at the worst clock phases. It must fall within 25 ``clk`` edges after a link
 reset or a lock loss starts, since the loss is qualified at the sixth
 ``rx_clk`` edge (19.2 ns) and the status falls three edges later. It must
-rise within 43 edges after both resets have ended and the PHY is locked. The latest rise follows the
-shortest lock loss that counts, which starts the FIFO clear only at the second
-``rx_clk`` edge after the lock returns (6.4 ns), and the clear takes nine
-``rx_clk`` cycles and three ``clk`` edges more (37.9 ns in all).
+rise within 43 edges after both resets have ended and the PHY is locked. The
+latest rise follows the shortest lock loss that counts, which starts the FIFO
+clear only at the second ``rx_clk`` edge after the lock returns (6.4 ns), and
+the clear takes nine ``rx_clk`` cycles and three ``clk`` edges more (37.9 ns
+in all).
 
 The PHY model latches a register request when it rises and completes it
 after its acknowledge delay, also when ``reg_req`` falls first, as a real PHY
