@@ -78,9 +78,15 @@ constraints  ``lim_top_{func,shift}.sdc``     ``lim_tile_{func,shift}.sdc``     
   resolve its port budgets to a reference register clock pin at the mean
   clock arrival. Times are in ps and capacitances in fF, as in the kit's
   Liberty.
-* The PHY's behavioural model needs ``lim_phy_pkg.sv`` and is driven by the
-  project's testbench. It assumes that ``rx_clk`` runs while the PHY is
-  unlocked or in reset, which the PHY sheet does not state.
+* The PHY's behavioural model needs ``lim_phy_pkg.sv`` and takes no word from
+  ``rx_p`` and ``rx_n``. A testbench drives it through that package. It takes
+  link words from ``link_queue`` (an item is one word for one ``rx_clk``
+  cycle, or a count of idle cycles), holds ``rx_locked`` low while
+  ``lock_lost`` is set, while its ``rst_n`` is low or while ``rx_p`` equals
+  ``rx_n``, keeps its registers in ``registers``, and reports a broken
+  register handshake in ``fault`` while ``checks_on`` is set. It assumes that
+  ``rx_clk`` runs while the PHY is unlocked or in reset, which the PHY sheet
+  does not state.
 * ``build/handoff/flat_timing/`` holds the flat timing reports of both levels
   (func and shift, SS and FF). ``build/handoff/MANIFEST`` gives the size and
   SHA-256 of every view, the build folders it came from and the commit of the
