@@ -5,8 +5,9 @@ FLAT_DAMAGED_SOURCE ?= $(FLAT_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6
 .PHONY: flat-timing flat-timing-development flat-timing-damaged
 
 # FLAT TIMING
-# Both levels' final netlists and SPEF, four sessions (func and shift at SS
-# and FF). Inputs are overridden by the variables that flat_timing.sh reads.
+# Both levels' final netlists and SPEF, one session a mode and corner: setup
+# and hold at SS, hold at FF. Inputs are overridden by the variables that
+# flat_timing.sh reads.
 flat-timing:
 	$(FLAT_ROOT)/flow/flat_timing.sh
 

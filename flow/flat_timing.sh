@@ -88,9 +88,13 @@ if [ "$FLAT_DEVELOPMENT" = 1 ]; then
 fi
 
 # SESSIONS
-# One corner a session, setup at SS and hold at FF.
+# One corner a session, setup and hold at SS and hold at FF. A figure that
+# is missing or not a number fails the session.
 value() {
   awk -v key="$2" -F ' = ' '$1 == key { print $2; found = 1 } END { exit !found }' "$1"
+}
+number() {
+  value "$@" | grep -Ex -- '-?[0-9]+(\.[0-9]+)?'
 }
 negative() {
   awk -v number="$1" 'BEGIN { exit !(number < 0) }'
@@ -102,16 +106,16 @@ for mode in $FLAT_MODES; do
   for corner in $FLAT_CORNERS; do
     name=${mode}_$corner
     case $corner in
-      ss) libs=$SS_LIBS tile_spef=$TILE_SPEF_SS top_spef=$TOP_SPEF_SS ;;
-      ff) libs=$FF_LIBS tile_spef=$TILE_SPEF_FF top_spef=$TOP_SPEF_FF ;;
+      ss) libs=$SS_LIBS tile_spef=$TILE_SPEF_SS top_spef=$TOP_SPEF_SS checks="setup hold" ;;
+      ff) libs=$FF_LIBS tile_spef=$TILE_SPEF_FF top_spef=$TOP_SPEF_FF checks="hold" ;;
     esac
     [ "$FLAT_DEVELOPMENT" = 1 ] && top_spef=""
     summary=$FLAT_OUT/$name.txt
     log=$FLAT_OUT/$name.log
-    rm -f "$summary"
+    rm -f "$summary" "$FLAT_OUT/${name}"_*
 
     begin=$(date +%s)
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$FLAT_OUT FLAT_LIBS="$libs" \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CHECKS="$checks" FLAT_OUT=$FLAT_OUT FLAT_LIBS="$libs" \
       FLAT_PHY_LIB=views/serdes_rx_phy_$corner.lib FLAT_TILE_NETLIST=$TILE_NETLIST \
       FLAT_TILE_SPEF=$tile_spef FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$top_spef \
       FLAT_SDC="$FLAT_SDC" \
@@ -133,19 +137,27 @@ for mode in $FLAT_MODES; do
     spef_warnings=$(grep -c '^Warning [0-9]*: .*\.spef line' "$log")
     [ "$spef_warnings" -eq 0 ] || problems+=("$spef_warnings SPEF reader warnings, first: $(grep -m1 '^Warning [0-9]*: .*\.spef line' "$log")")
 
-    row="$mode $corner"
     if [ -s "$summary" ]; then
-      for key in worst_slack_ps tns_ps failing_endpoints; do
-        figure=$(value "$summary" $key) || { problems+=("no $key in $summary"); figure=-; }
-        row="$row $figure"
+      [ "$(value "$summary" checks)" = "$checks" ] || problems+=("the summary does not hold the checks $checks")
+      tiles=$(value "$summary" instances)
+      [ "$(wc -w <<< "$tiles")" -eq 4 ] || problems+=("the summary does not name four tiles")
+      for check in $checks; do
+        row="$mode $corner $check"
+        for key in worst_slack_ps tns_ps failing_endpoints; do
+          figure=$(number "$summary" $check.$key) || { problems+=("$check: no $key"); figure=-; }
+          row="$row $figure"
+        done
+        worst=$(number "$summary" $check.worst_slack_ps) && negative "$worst" &&
+          problems+=("$check: worst slack $worst ps, $(value "$summary" $check.failing_endpoints) failing endpoints")
+        for tile in $tiles; do
+          slack=$(number "$summary" $check.boundary_slack_ps.$tile) || { problems+=("$check: no boundary slack for $tile"); slack=-; }
+          row="$row $tile:$slack"
+          [ "$slack" != - ] && negative "$slack" &&
+            problems+=("$check: $tile port budget $slack ps, $(value "$summary" $check.boundary_failing_endpoints.$tile) failing endpoints")
+        done
+        table="$table$row ${seconds}s"$'\n'
       done
-      worst=$(value "$summary" worst_slack_ps) && negative "$worst" && problems+=("worst slack $worst ps")
-      for tile in $(value "$summary" instances); do
-        slack=$(value "$summary" boundary_slack_ps.$tile) || { problems+=("no boundary slack for $tile"); slack=-; }
-        row="$row $tile:$slack"
-        [ "$slack" != - ] && negative "$slack" && problems+=("$tile port budget $slack ps")
-      done
-      owners="$(value "$summary" instances)"
+      owners=$tiles
       if [ "$FLAT_DEVELOPMENT" = 1 ]; then
         echo "flat_timing: $name: annotation of the top's own nets not checked (development run)"
       else
@@ -154,28 +166,32 @@ for mode in $FLAT_MODES; do
       for owner in $owners; do
         gaps=0
         for key in unannotated_drivers partially_annotated_drivers; do
-          count=$(value "$summary" $key.$owner) || { problems+=("no $key for $owner"); count=0; }
+          count=$(value "$summary" $key.$owner | grep -Ex '[0-9]+') || { problems+=("no $key for $owner"); count=0; }
           gaps=$(( gaps + count ))
         done
         [ $gaps -le "$FLAT_ANNOTATION_LIMIT" ] ||
           problems+=("$owner: $gaps drivers without complete parasitics (limit $FLAT_ANNOTATION_LIMIT), e.g. $(value "$summary" annotation_examples.$owner)")
       done
+    else
+      table="$table$mode $corner - no summary ${seconds}s"$'\n'
     fi
-    table="$table$row ${seconds}s"$'\n'
 
     if [ ${#problems[@]} -eq 0 ]; then
       echo "flat_timing: $name: pass in $seconds s"
     else
       failures=$(( failures + 1 ))
       for problem in "${problems[@]}"; do
-        echo "flat_timing: FAIL $name: $problem" >&2
+        case $problem in
+          setup:* | hold:*) echo "flat_timing: FAIL $name $problem" >&2 ;;
+          *) echo "flat_timing: FAIL $name: $problem" >&2 ;;
+        esac
       done
     fi
   done
 done
 
 # REPORT
-echo "mode corner worst_slack_ps tns_ps failing_endpoints boundary_slack_ps... time"
+echo "mode corner check worst_slack_ps tns_ps failing_endpoints boundary_slack_ps... time"
 printf '%s' "$table"
 [ "$FLAT_DEVELOPMENT" = 1 ] && echo "flat_timing: top parasitics: none (development run)"
 if [ $failures -ne 0 ]; then

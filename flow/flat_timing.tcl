@@ -1,15 +1,18 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
+set checks $::env(FLAT_CHECKS)
 set name ${mode}_$corner
 set start_time [clock seconds]
 if {$mode ni {func shift} || $corner ni {ss ff}} {
   error "flat_timing: no mode $mode or corner $corner"
 }
-set delay_type [expr {$corner eq "ss" ? "max" : "min"}]
+if {![llength $checks] || [llength [lsearch -all -inline -not -regexp $checks {^(setup|hold)$}]]} {
+  error "flat_timing: checks '$checks' are not setup or hold"
+}
 
 proc progress {step} {
-  puts [format "flat_timing: %-12s %4d s" $step [expr {[clock seconds] - $::start_time}]]
+  puts [format "flat_timing: %-16s %4d s" $step [expr {[clock seconds] - $::start_time}]]
 }
 
 proc need {file} {
@@ -208,60 +211,7 @@ dict for {driver loads} $partial {
 }
 progress annotation
 
-# WHOLE DESIGN
-set wns [sta::worst_slack -$delay_type]
-set tns [sta::total_negative_slack -$delay_type]
-set failing [sta::endpoint_violation_count $delay_type]
-report_checks -path_delay $delay_type -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout input_pin} -digits 1 > $out/${name}_paths.rpt
-
-# ENDPOINTS BY LEVEL
-# Each endpoint is counted where it stands, so a tile's figures hold its own
-# paths and those that enter it from the top.
-set regions {}
-foreach where [concat top $tiles] {
-  dict set regions $where {worst 1e30 failing 0}
-}
-foreach pin [sta::endpoints] {
-  set slack [get_property $pin slack_$delay_type]
-  set where [level [get_full_name $pin]]
-  dict update regions $where entry {
-    dict set entry worst [expr {min([dict get $entry worst], $slack)}]
-    if {$slack < 0} {
-      dict incr entry failing
-    }
-  }
-}
-progress design
-
-# TILE BOUNDARIES
-# A path through a tile's signal pins starts or ends inside the tile, so the
-# worst of them is the check of the tile's port budgets in this placement.
-set boundary {}
-file delete $out/${name}_boundary.rpt
-foreach tile $tiles {
-  set pins [lsearch -all -inline -not [get_pins $tile/*] [get_pins $tile/clk]]
-  set paths [find_timing_paths -through $pins -path_delay $delay_type -group_path_count 1 \
-               -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    error "flat_timing: no constrained path crosses $tile"
-  }
-  set worst [lindex $paths 0]
-  set from [get_full_name [get_property $worst startpoint]]
-  set to [get_full_name [get_property $worst endpoint]]
-  set slack [get_property $worst slack]
-  set crossing_failing [llength [find_timing_paths -through $pins -path_delay $delay_type \
-                                   -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  dict set boundary $tile [list $slack $crossing_failing $from $to]
-  report_checks -through $pins -path_delay $delay_type -group_path_count 1 -endpoint_path_count 1 \
-    -sort_by_slack -fields {slew cap fanout input_pin} -digits 1 >> $out/${name}_boundary.rpt
-}
-progress boundaries
-
-# PORT GROUPS
-# The worst path through each group of a tile's pins, and its arrival where
-# it crosses the tile's edge: at the first cell inside on the way in, at the
-# last one on the way out. The tile budget table is written from these.
+# TILE PORT GROUPS
 set port_groups {
   reset rst_n
   sequencer seq_*
@@ -278,39 +228,122 @@ set port_groups {
   scan_input scan_in*
   scan_output scan_out*
 }
-set groups [open $out/${name}_groups.txt.new w]
-foreach tile $tiles {
-  foreach {group pattern} $port_groups {
-    set pins [get_pins $tile/$pattern]
-    if {![llength $pins]} {
-      error "flat_timing: no pin $tile/$pattern"
+
+# CHECKS
+# Setup and hold share the session, whose SDC counts the port budgets from
+# one mean clock arrival for both.
+set figures {}
+foreach check $checks {
+  set delay_type [expr {$check eq "setup" ? "max" : "min"}]
+  set result ${name}_$check
+
+  # WHOLE DESIGN
+  set wns [sta::worst_slack -$delay_type]
+  set tns [sta::total_negative_slack -$delay_type]
+  set failing [sta::endpoint_violation_count $delay_type]
+  if {$wns > 1e20} {
+    error "flat_timing: no constrained $check endpoint"
+  }
+  report_checks -path_delay $delay_type -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pin} -digits 1 > $out/${result}_paths.rpt
+
+  # ENDPOINTS BY LEVEL
+  # Each endpoint is counted where it stands, so a tile's figures hold its own
+  # paths and those that enter it from the top.
+  set regions {}
+  foreach where [concat top $tiles] {
+    dict set regions $where {worst 1e30 failing 0}
+  }
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_$delay_type]
+    set where [level [get_full_name $pin]]
+    dict update regions $where entry {
+      dict set entry worst [expr {min([dict get $entry worst], $slack)}]
+      if {$slack < 0} {
+        dict incr entry failing
+      }
     }
-    set direction [get_property [lindex $pins 0] direction]
+  }
+  progress "$check design"
+
+  # TILE BOUNDARIES
+  # A path through a tile's signal pins starts or ends inside the tile, so the
+  # worst of them is the check of the tile's port budgets in this placement.
+  set boundary {}
+  file delete $out/${result}_boundary.rpt
+  foreach tile $tiles {
+    set pins [lsearch -all -inline -not [get_pins $tile/*] [get_pins $tile/clk]]
     set paths [find_timing_paths -through $pins -path_delay $delay_type -group_path_count 1 \
                  -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
-      puts $groups "$tile.$group = $direction unconstrained"
-      continue
+      error "flat_timing: no constrained path crosses $tile"
     }
-    set path [lindex $paths 0]
-    set inside [lmap point [get_property $path points] {
-      expr {[string first $tile/ [get_full_name [get_property $point pin]]] == 0 ? $point : [continue]}
-    }]
-    set edge [lindex $inside [expr {$direction eq "input" ? 0 : "end"}]]
-    puts $groups [format "%s.%s = %s slack %.1f edge_arrival %.1f edge_pin %s start %s end %s" $tile $group \
-      $direction [get_property $path slack] [get_property $edge arrival] [get_full_name [get_property $edge pin]] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set worst [lindex $paths 0]
+    set from [get_full_name [get_property $worst startpoint]]
+    set to [get_full_name [get_property $worst endpoint]]
+    set slack [get_property $worst slack]
+    set crossing_failing [llength [find_timing_paths -through $pins -path_delay $delay_type \
+                                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    dict set boundary $tile [list $slack $crossing_failing $from $to]
+    report_checks -through $pins -path_delay $delay_type -group_path_count 1 -endpoint_path_count 1 \
+      -sort_by_slack -fields {slew cap fanout input_pin} -digits 1 >> $out/${result}_boundary.rpt
+  }
+  progress "$check boundaries"
+
+  # PORT GROUPS
+  # The worst path through each group of a tile's pins, and its arrival where
+  # it crosses the tile's edge: at the first cell inside on the way in, at the
+  # last one on the way out. The tile budget table is written from these.
+  set groups [open $out/${result}_groups.txt.new w]
+  foreach tile $tiles {
+    foreach {group pattern} $port_groups {
+      set pins [get_pins $tile/$pattern]
+      if {![llength $pins]} {
+        error "flat_timing: no pin $tile/$pattern"
+      }
+      set direction [get_property [lindex $pins 0] direction]
+      set paths [find_timing_paths -through $pins -path_delay $delay_type -group_path_count 1 \
+                   -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        puts $groups "$tile.$group = $direction unconstrained"
+        continue
+      }
+      set path [lindex $paths 0]
+      set inside [lmap point [get_property $path points] {
+        expr {[string first $tile/ [get_full_name [get_property $point pin]]] == 0 ? $point : [continue]}
+      }]
+      set edge [lindex $inside [expr {$direction eq "input" ? 0 : "end"}]]
+      puts $groups [format "%s.%s = %s slack %.1f edge_arrival %.1f edge_pin %s start %s end %s" $tile $group \
+        $direction [get_property $path slack] [get_property $edge arrival] [get_full_name [get_property $edge pin]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $groups
+  file rename -force $out/${result}_groups.txt.new $out/${result}_groups.txt
+  progress "$check groups"
+
+  # FIGURES
+  lappend figures [format "%s.worst_slack_ps = %.1f" $check $wns]
+  lappend figures [format "%s.wns_ps = %.1f" $check [expr {min($wns, 0.0)}]]
+  lappend figures [format "%s.tns_ps = %.1f" $check $tns]
+  lappend figures "$check.failing_endpoints = $failing"
+  dict for {where entry} $regions {
+    lappend figures [format "%s.endpoint_slack_ps.%s = %.1f" $check $where [dict get $entry worst]]
+    lappend figures "$check.failing_endpoints.$where = [dict get $entry failing]"
+  }
+  dict for {tile entry} $boundary {
+    lassign $entry slack crossing_failing from to
+    lappend figures [format "%s.boundary_slack_ps.%s = %.1f" $check $tile $slack]
+    lappend figures "$check.boundary_failing_endpoints.$tile = $crossing_failing"
+    lappend figures "$check.boundary_path.$tile = $from -> $to"
   }
 }
-close $groups
-file rename -force $out/${name}_groups.txt.new $out/${name}_groups.txt
-progress groups
 
 # SUMMARY
 set summary [open $out/$name.txt.new w]
 puts $summary "mode = $mode"
 puts $summary "corner = $corner"
-puts $summary "check = [expr {$delay_type eq "max" ? "setup" : "hold"}]"
+puts $summary "checks = [join $checks { }]"
 puts $summary "top_netlist = $::env(FLAT_TOP_NETLIST)"
 puts $summary "tile_netlist = $::env(FLAT_TILE_NETLIST)"
 if {$top_spef eq ""} {
@@ -333,19 +366,8 @@ dict for {where entry} $gaps {
   puts $summary "partially_annotated_drivers.$where = [dict get $entry partial]"
   puts $summary "annotation_examples.$where = [join [lrange [dict get $entry examples] 0 4] { }]"
 }
-puts $summary [format "worst_slack_ps = %.1f" $wns]
-puts $summary [format "wns_ps = %.1f" [expr {min($wns, 0.0)}]]
-puts $summary [format "tns_ps = %.1f" $tns]
-puts $summary "failing_endpoints = $failing"
-dict for {where entry} $regions {
-  puts $summary [format "endpoint_slack_ps.%s = %.1f" $where [dict get $entry worst]]
-  puts $summary "failing_endpoints.$where = [dict get $entry failing]"
-}
-dict for {tile entry} $boundary {
-  lassign $entry slack crossing_failing from to
-  puts $summary [format "boundary_slack_ps.%s = %.1f" $tile $slack]
-  puts $summary "boundary_failing_endpoints.$tile = $crossing_failing"
-  puts $summary "boundary_path.$tile = $from -> $to"
+foreach line $figures {
+  puts $summary $line
 }
 puts $summary "runtime_s = [expr {[clock seconds] - $start_time}]"
 close $summary

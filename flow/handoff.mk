@@ -22,7 +22,9 @@ HANDOFF_INPUTS = \
   $(addprefix $(HANDOFF_ROOT)/tb/,serdes_rx_phy_model.sv lim_phy_pkg.sv)
 
 HANDOFF_FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
-HANDOFF_FLAT_REPORTS  = $(foreach session,$(HANDOFF_FLAT_SESSIONS),$(addprefix $(session),.txt .log _paths.rpt _boundary.rpt _annotation.rpt))
+HANDOFF_FLAT_RESULTS  = func_ss_setup func_ss_hold func_ff_hold shift_ss_setup shift_ss_hold shift_ff_hold
+HANDOFF_FLAT_REPORTS  = $(foreach session,$(HANDOFF_FLAT_SESSIONS),$(addprefix $(session),.txt .log _annotation.rpt)) \
+  $(foreach result,$(HANDOFF_FLAT_RESULTS),$(addprefix $(result),_paths.rpt _boundary.rpt))
 
 # Kit corners by their names in the flow and in sign-off
 HANDOFF_CORNERS = ss tt ff
@@ -242,6 +244,6 @@ tile-budgets:
 tile-budget-timing:
 	mkdir -p $(HANDOFF)/budgets
 	-FLAT_OUT=$(HANDOFF)/budgets/flat $(HANDOFF_ROOT)/flow/flat_timing.sh > $(HANDOFF)/budgets/flat_timing.log 2>&1
-	for session in $(HANDOFF_FLAT_SESSIONS); do \
-	  test -s $(HANDOFF)/budgets/flat/$${session}_groups.txt || { echo "tile-budget-timing: no $${session}_groups.txt"; exit 1; }; \
+	for result in $(HANDOFF_FLAT_RESULTS); do \
+	  test -s $(HANDOFF)/budgets/flat/$${result}_groups.txt || { echo "tile-budget-timing: no $${result}_groups.txt"; exit 1; }; \
 	done
