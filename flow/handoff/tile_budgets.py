@@ -26,6 +26,7 @@ GROUPS = [
 ]
 PLACEMENTS = [("u_tile_nw", "NW"), ("u_tile_ne", "NE"), ("u_tile_sw", "SW"), ("u_tile_se", "SE")]
 MODES = ["func", "shift"]
+CHECKS = [("ss", "setup"), ("ff", "hold"), ("ss", "hold")]
 
 
 def fail(text):
@@ -94,6 +95,13 @@ def read_values(path):
     return values
 
 
+def figure(values, key, path):
+    try:
+        return float(values[key])
+    except (KeyError, ValueError):
+        fail(f"no figure {key} in {path}")
+
+
 def read_groups(path):
     groups = {}
     for key, value in read_values(path).items():
@@ -132,33 +140,37 @@ def main():
     sdc = read_sdc(arguments.sdc)
     entries = tomllib.loads(arguments.config.read_text()).get("timing", {}).get("port", [])
 
-    # One setup session at SS and one hold session at FF in each mode
+    # Setup and hold at SS and hold at FF in each mode, two sessions a mode
     sessions = {}
     for mode in MODES:
-        for corner in ("ss", "ff"):
+        for corner, check in CHECKS:
             summary = arguments.flat / f"{mode}_{corner}.txt"
-            groups = arguments.flat / f"{mode}_{corner}_groups.txt"
+            groups = arguments.flat / f"{mode}_{corner}_{check}_groups.txt"
             for path in (summary, groups):
                 if not path.is_file():
                     fail(f"no flat timing report {path}")
             values = read_values(summary)
-            sessions[(mode, corner)] = (float(values["clock_mean_arrival_ps"]), read_groups(groups), values)
+            if check not in values.get("checks", "").split():
+                fail(f"{summary} has no {check} check")
+            sessions[(mode, corner, check)] = (figure(values, "clock_mean_arrival_ps", summary), read_groups(groups))
             known = {group for group, _ in GROUPS}
-            unknown = {group for _, group in sessions[(mode, corner)][1]} - known
+            unknown = {group for _, group in sessions[(mode, corner, check)][1]} - known
             if unknown:
                 fail(f"{groups} has groups this table does not know: {' '.join(sorted(unknown))}")
 
             # The worst group of each tile must be the worst crossing of the
             # reference run, or the two runs timed different databases.
             if arguments.reference:
-                reference = read_values(arguments.reference / f"{mode}_{corner}.txt")
+                path = arguments.reference / f"{mode}_{corner}.txt"
+                reference = read_values(path)
                 for tile, _ in PLACEMENTS:
-                    figures = [entry[1] for (where, _), entry in sessions[(mode, corner)][1].items()
+                    figures = [entry[1] for (where, _), entry in sessions[(mode, corner, check)][1].items()
                                if where == tile and entry[1] is not None]
                     worst = min(figures)
-                    expected = float(reference[f"boundary_slack_ps.{tile}"])
+                    expected = figure(reference, f"{check}.boundary_slack_ps.{tile}", path)
                     if abs(worst - expected) > 0.05:
-                        fail(f"{mode} {corner} {tile}: worst group {worst:.1f} ps, reference run {expected:.1f} ps")
+                        fail(f"{mode} {check} at {corner.upper()} {tile}: worst group {worst:.1f} ps, "
+                             f"reference run {expected:.1f} ps")
 
     # TABLES
     introduction = [
@@ -175,8 +187,8 @@ def main():
         "cell inside the tile, counted from the mean clock arrival. For an output, it is the period less the time "
         "that the top needs from the last cell inside the tile to its capture. The margin is the budgeted delay "
         "less the top's share, so a negative margin is the amount by which the top overruns its budget.",
-        "Hold, at FF: the margin of the earliest arrival against the delay's minimum (0 ps on inputs, and outputs "
-        "held 30 ps past the mean edge).",
+        "Hold, at FF and at SS: the margin of the earliest arrival against the delay's minimum (0 ps on inputs, "
+        "and outputs held 30 ps past the mean edge).",
         "Each figure comes from the worst path through the group in that placement.",
         "A dash marks a group without a constrained path. ``scan_en`` is held constant in both modes, and in "
         "shift every flop takes its scan input, so the gather ports, which reach only flop data inputs, have none.",
@@ -195,16 +207,20 @@ def main():
     lines += [""]
     for mode in MODES:
         period = sdc[0][mode]
-        for corner, check in (("ss", "setup"), ("ff", "hold")):
-            mean, groups, _ = sessions[(mode, corner)]
-            title = f"Mode {mode} ({period:g} ps), {check} at {corner.upper()}"
+        for check, corners in (("setup", ["ss"]), ("hold", ["ff", "ss"])):
             bound = "max" if check == "setup" else "min"
-            header = ["group", "port", "delay"] + (["bar"] if check == "setup" else []) + [name for _, name in PLACEMENTS]
+            title = f"Mode {mode} ({period:g} ps), {check} at {' and '.join(corner.upper() for corner in corners)}"
+            columns = [(corner, tile, name) for corner in corners for tile, name in PLACEMENTS]
+            if check == "setup":
+                header = ["group", "port", "delay", "bar"] + [name for _, _, name in columns]
+            else:
+                header = ["group", "port", "delay"] + [f"{corner.upper()} {name}" for corner, _, name in columns]
             rows = []
             for group, port in GROUPS:
-                if (PLACEMENTS[0][0], group) not in groups:
-                    fail(f"no {group} in the {mode} {corner} report")
-                direction = groups[(PLACEMENTS[0][0], group)][0]
+                for corner in corners:
+                    if (PLACEMENTS[0][0], group) not in sessions[(mode, corner, check)][1]:
+                        fail(f"no {group} in the {mode} {check} report at {corner.upper()}")
+                direction = sessions[(mode, corners[0], check)][1][(PLACEMENTS[0][0], group)][0]
                 delay = sdc_delay(sdc, port, direction, bound, mode)
                 bar = sign_off_bar(entries, port, direction, mode)
                 if check == "setup":
@@ -212,7 +228,8 @@ def main():
                 else:
                     budget = [f"{delay:.1f}"]
                 cells = []
-                for tile, _ in PLACEMENTS:
+                for corner, tile, _ in columns:
+                    mean, groups = sessions[(mode, corner, check)]
                     _, slack, arrival = groups[(tile, group)]
                     if slack is None:
                         cells.append("-")
@@ -235,7 +252,7 @@ def main():
             if check == "setup":
                 lines += ["Each placement gives the time left to the tile in ps, and the margin in parentheses.", ""]
             else:
-                lines += ["Each placement gives the hold margin in ps.", ""]
+                lines += ["Each placement gives the hold margin in ps, at FF and then at SS.", ""]
             lines += table(header, rows)
 
     # WORST CROSSING
@@ -248,16 +265,18 @@ def main():
                                  f"{arguments.reference_source}, and the port group it runs through.", 100), ""]
         rows = []
         for mode in MODES:
-            for corner, check in (("ss", "setup"), ("ff", "hold")):
-                reference = read_values(arguments.reference / f"{mode}_{corner}.txt")
-                groups = sessions[(mode, corner)][1]
+            for corner, check in CHECKS:
+                path = arguments.reference / f"{mode}_{corner}.txt"
+                reference = read_values(path)
+                groups = sessions[(mode, corner, check)][1]
                 cells = []
                 for tile, _ in PLACEMENTS:
                     slack, group = min((entry[1], name) for (where, name), entry in groups.items()
                                        if where == tile and entry[1] is not None)
-                    cells.append(f"{float(reference[f'boundary_slack_ps.{tile}']):+.1f} ({group.replace('_', ' ')})")
+                    expected = figure(reference, f"{check}.boundary_slack_ps.{tile}", path)
+                    cells.append(f"{expected:+.1f} ({group.replace('_', ' ')})")
                 rows.append([f"{mode}, {check} at {corner.upper()}"] + cells)
-        lines += table(["session"] + [name for _, name in PLACEMENTS], rows)
+        lines += table(["check"] + [name for _, name in PLACEMENTS], rows)
 
     arguments.out.write_text("\n".join(lines).rstrip() + "\n")
     print(f"tile_budgets: {arguments.out}")
