@@ -88,9 +88,9 @@ constraints  ``lim_top_{func,shift}.sdc``     ``lim_tile_{func,shift}.sdc``     
   ``rx_clk`` runs while the PHY is unlocked or in reset, which the PHY sheet
   does not state.
 * ``build/handoff/flat_timing/`` holds the flat timing reports of both levels
-  (func and shift, SS and FF). ``build/handoff/MANIFEST`` gives the size and
-  SHA-256 of every view, the build folders it came from and the commit of the
-  generators.
+  (func and shift, setup and hold at SS, hold at FF).
+  ``build/handoff/MANIFEST`` gives the size and SHA-256 of every view, the
+  build folders it came from and the commit of the generators.
 
 Outline and pins
 ----------------

@@ -311,8 +311,8 @@ scan shift, top             ``make scan-check-top``, 16 chains through the     `
 four-state                  ``tests/fourstate/run.sh`` (Icarus), every         the first FIFO design, whose pointers were
                             output known 200 cycles after reset                never cleared
 flat timing                 ``make flat-timing``: both final netlists, the     ``make flat-timing-damaged``: a tile SPEF with
-                            top's SPEF and the tile's on each instance,        every 50th net cut
-                            func and shift, SS and FF
+                            top's SPEF and the tile's on each instance,        every 50th net cut, and a hold uncertainty of
+                            func and shift, setup and hold at SS, hold at FF   1 ns (hold at SS, all four tiles)
 tile utilization            ``make check-tile-utilization``, against 53%       1,000 extra buffers in a copy of the tile
 channel and spine           ``make check-tile-channels``, against 10 um        the west tiles moved 2 um west
 SLVT share                  ``make check-slvt-tile check-slvt-top``, 35%       LVT cells swapped to their SLVT twins

@@ -132,7 +132,7 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make top-bumps` | writes `signoff/lim_top.power.toml` (bump feed points) from the top's floorplan |
 | `make phy-views phy-check` | PHY views and their check against the sheet |
 | `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
-| `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, SS and FF |
+| `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, setup and hold at SS, hold at FF |
 | `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
 | `make top-eco` | timing ECO on the routed top (extracted parasitics, tile trunk re-balance, setup and hold repair, reroute) in the flow variant `eco`; not part of `make signoff`: on run 33's route its setup repair crashed (run 39), on run 40's it stopped with EST-0104 on the global route's parasitics (run 45), and a trial on run 43's route inside the router's incremental bracket ran but moved cells up to 61 um (run 51); `eco.tcl` has not taken that bracket |
 | `make handoff` | the chip team's views of both levels and the PHY (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes) and the flat timing reports, into `build/handoff/` from the build folder that `make signoff` leaves |
