@@ -437,8 +437,8 @@ sessions (pending)::
 
 The routed top and its marker map:
 
-.. image:: ../doc/images/lim_top_6_final.png
+.. image:: ../doc/images/lim_top_6_final_run72.png
    :alt: run 72's routed top
 
-.. image:: ../doc/images/lim_top_markers.png
+.. image:: ../doc/images/lim_top_markers_run72.png
    :alt: run 72's router markers

@@ -823,3 +823,13 @@ this file.
      - 3 markers, 10 LVS shorts, 103 router markers
      - 75,686 um2 die
      - ``28-gates-dummies.rst``
+   * - 75
+     - both
+     - lock qualification and PHY bridge (``64e3526``): tile stages built at ``73b0c17``, top stages at ``64e3526``, then ``make signoff`` at ``3928eaf`` with an empty HOME; tile ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` (failed: clocks, record; open: routing, ir, drc, lvs, slack, electrical)
+     - -304.6 (extracted)
+     - -10,330 (extracted)
+     - -56.2 at FF, -21.5 at SS (extracted)
+     - 1,231
+     - 4 markers, 22 LVS shorts, 103 router markers
+     - 75,686 um2 die
+     - ``29-lock-bridge.rst``

@@ -20,13 +20,13 @@ lim_top,bench_step_cycles,315
 lim_top,cell_area_um2,4091.92
 lim_top,core_area_um2,74491.8
 lim_top,die_area_um2,75686.1
-lim_top,excepted_endpoints,728
+lim_top,excepted_endpoints,730
 lim_top,exceptions,14
-lim_top,hold_slack_ns,-0.078029
+lim_top,hold_slack_ns,-0.056238
 lim_top,max_delays_ns,5.8888
 lim_top,period_ns,0.8888
-lim_top,power_mw,411.183
-lim_top,setup_slack_ns,-0.276426
+lim_top,power_mw,411.095
+lim_top,setup_slack_ns,-0.304574
 lim_top,synth_cells,23287
 lim_top,timed_endpoints,21638
 lim_top,wire_length_um,674282
