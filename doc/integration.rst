@@ -8,43 +8,33 @@ which is a black box in this project. The chip team gets the views of all
 three, built by ``make handoff`` into ``build/handoff/`` from the build folder
 that ``make signoff`` leaves, and read back by ``make handoff-check``.
 
-The views and figures below are those of run 59, one ``make signoff`` at
-commit ``98f472c`` from a clean checkout with an empty HOME. A figure from
-another run names that run. Two complete runs followed (runs 66 and 72;
-records ``runs/27-leaves-band-reset.rst`` and ``runs/28-gates-dummies.rst``).
-Run 72 at ``31a2eb1`` has the same tile and is the better top on every
-layout class (103 router markers, 3 DRC markers and 10 LVS shorts against
-68, 6 and 120), on the worst ``clk`` port skew over the corners (65.3 ps against 72.3 ps)
-and on clock slew, and the worse
-one on setup (-276.4 ps against -130.9 ps at SS) and on hold at FF (-67.0
-ps against -35.3 ps); the README gives its figures. These notes keep run
-59's until one run is the better on both. The tile is signed off and the
-top is not:
+The views and figures below are those of run 75, one ``make signoff`` at
+commit ``3928eaf`` on the tile's stages built at ``73b0c17`` and the top's at
+``64e3526``. A figure from another run names that run. The views come from
+run 75 because the top's RTL changed at ``64e3526`` (lock qualification and
+the PHY register bridge), so no earlier run's views match it. The tile is
+signed off and the top is not:
 
-========  ==============================================================================
-level     verdict of ``signoff run`` in run 59
-========  ==============================================================================
+========  ================================================================================
+level     verdict of ``signoff run`` in run 75
+========  ================================================================================
 tile      ``SIGNOFF PASS lim_tile: 28 passed`` (setup +41.1 ps, hold +11.1 ps, extracted)
-top       ``SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: record; open:
-          routing, ir, drc, lvs, slack, clocks, electrical``
-========  ==============================================================================
+top       ``SIGNOFF FAIL lim_top (not signed off): 21 passed; failed: clocks, record;
+          open: routing, ir, drc, lvs, slack, electrical``
+========  ================================================================================
 
-The top's record failed only because its setup, hold and power figures had
-moved, all for the better, from the recorded ones of run 53 (-166.1 ps,
--123.4 ps and 422.1 mW), and it has since been written with run 59's
-figures. ``signoff run --release`` on run 59's databases gave ``SIGNOFF PASS
-lim_tile: 28 passed`` for the tile and ``SIGNOFF FAIL lim_top (not signed
-off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical``
-for the top.
+The top's clocks check failed because clock slew, now met, still had a
+pending row (its port skew is open). Its record failed because setup, hold
+and the excepted endpoint count had moved from the recorded figures of
+run 72 (-276.4 ps, -78.0 ps and 728, against -304.6 ps, -56.2 ps and 730).
+The row has since been removed and the record written with run 75's
+figures.
 
-In run 59 the project's own checks passed (scan shift through every chain,
+In run 75 the project's own checks passed (scan shift through every chain,
 four-state simulation, tile utilization, channels, SLVT share, gather round
-trip, PHY views and the hand-off read-back), except two. Flat timing failed
-in three of its four sessions (shift at SS passed). The VDDA drop check
-measured 0.33% but failed on its structure rule, which still expected the
-VDDA straps of the previous grid. With the rule brought to the new grid, the
-check passes on run 59's database at 0.33%. What is open is listed under
-Known limits, and it applies to every view of the top.
+trip, VDDA drop, PHY views and the hand-off read-back), except flat timing,
+which failed in all four of its sessions. What is open is listed under Known
+limits, and it applies to every view of the top.
 
 Views
 -----
@@ -64,12 +54,12 @@ constraints  ``lim_top_{func,shift}.sdc``     ``lim_tile_{func,shift}.sdc``     
   (``PVT_0P63V_100C``, ``PVT_0P7V_25C``, ``PVT_0P77V_0C``) and the supply
   pins as ``pg_pin``. The top's views hold 113 signal pins and ``VDD``,
   ``VDDA`` and ``VSS``, and the tile's 537 signal pins and ``VDD`` and ``VSS``
-  (``make handoff-check``, run 59). The top's views are written one corner a
+  (``make handoff-check``, run 75). The top's views are written one corner a
   session from the routed top and the sign-off SPEF of that corner, in mode
   ``func``. The tile's views are those that the top was built with.
 * The ``.pg.v`` netlists hold the supply connections and the fillers, decaps
-  and taps (71,031 instances at the top, 44,000 of them fillers, decaps and
-  taps, in run 59). The plain netlists hold neither.
+  and taps (69,926 instances at the top, 43,149 of them fillers, decaps and
+  taps, in run 75). The plain netlists hold neither.
 * The SPEF files are the sign-off's final extraction. ASAP7 has one set of
   extraction rules, so the three corners' files are identical.
 * The SDC files are written from ``constraints/lim_top.sdc`` and
@@ -97,7 +87,7 @@ Outline and pins
 
 The die is 307.692 x 245.98 um. The tiles (119.772 x 117.99 um each) stand in
 two columns about a 10.000 um spine, with a 9.816 um channel between the
-columns (``make check-tile-channels``, run 59). Each tile faces the spine with
+columns (``make check-tile-channels``, run 75). Each tile faces the spine with
 the edge that carries its pins, and the west tiles are mirrored about the
 vertical axis, so that the sequencer and configuration pins of all four tiles
 stand nearest the channel.
@@ -112,7 +102,7 @@ instance       origin (um)         orientation  spine edge
 =============  ==================  ===========  ===============
 
 The tile's pin groups then stand at these x positions on the spine (pin
-centres, from the tile's abstract and run 59's placement):
+centres, from the tile's abstract and run 75's placement):
 
 ===============================================  ==================  ==================
 tile pin group                                   west tiles (um)     east tiles (um)
@@ -127,7 +117,7 @@ The PHY stands at (0.3, 67.968) um, centred on the spine against the west
 edge. Its keep-out band covers x 0 to 58.3 um and y 59.968 to 185.968 um,
 and the west tiles begin 0.032 um east of it.
 
-The top's pins, as placed in run 59 (pin centres):
+The top's pins, as placed in run 75 (pin centres):
 
 =====  =====  ======================================================  =========================================
 edge   layer  ports                                                   position (um)
@@ -165,12 +155,12 @@ Supplies and bumps
   (20, 20) um, ``VDD`` and ``VSS`` alternating as a checkerboard, 19 of each,
   none over the PHY. Each pad feeds its net's M9 straps beneath it at
   points 4 um apart. ``make top-bumps`` writes them to
-  ``signoff/lim_top.power.toml``, which sign-off read in run 59 as 228 feed
+  ``signoff/lim_top.power.toml``, which sign-off read in run 75 as 228 feed
   points for ``VDD``, 228 for ``VSS`` and 30 for ``VDDA``.
 * ``VDDA`` has five 2 um M9 straps over the PHY, one column in three at
   9 um pitch (centres x 8.08 to 44.08 um, y 71.168 to 168.768 um), fed by
   four bumps at x 25.3 um and y 81.718, 109.218, 136.718 and 164.218 um
-  (run 59). It is never joined to ``VDD``.
+  (run 75). It is never joined to ``VDD``.
 
 The static IR budget is 2%, split 0.5% to the tile and 1.5% to the top,
 because their drops add.
@@ -178,37 +168,37 @@ because their drops add.
 ==========  ======  =======================================================  ======
 supply      budget  static drop                                              source
 ==========  ======  =======================================================  ======
-tile        0.5%    0.33% on ``VDD``, 0.32% on ``VSS``                       run 59
-top         1.5%    3.29% on ``VDD``, 3.49% on ``VSS`` (open, see below)     run 59
-``VDDA``    1.5%    0.05% in sign-off, 0.33% at the PHY's 15 mA in           run 59
+tile        0.5%    0.33% on ``VDD``, 0.32% on ``VSS``                       run 75
+top         1.5%    3.29% on ``VDD``, 3.49% on ``VSS`` (open, see below)     run 75
+``VDDA``    1.5%    0.05% in sign-off, 0.33% at the PHY's 15 mA in           run 75
                     ``make check-vdda``
 ==========  ======  =======================================================  ======
 
 The worst drop of both nets is at the tiles' supply points. Sign-off draws
 a tile's current (about 136 mA at 95.5 mW) at the middle of its M5 supply
 pins, so it enters the tile along one row at mid-height, through the top's
-M6 straps and their V5 vias. In run 59 the north-east tile is the worst, at
+M6 straps and their V5 vias. In run 75 the north-east tile is the worst, at
 23.0 mV on ``VDD`` at ``u_tile_ne`` (247.98, 186.987) um and 24.4 mV on
 ``VSS`` at (248.532, 186.979) um. The other tiles follow at 17.8 to 22.1 mV
 on ``VDD`` and 14.4 to 20.7 mV on ``VSS``, the south-west tile lowest.
 
-The PHY's supply pins are no longer the worst, at 17.1 mV on ``VDD`` and
+The PHY's supply pins are not the worst, at 17.0 mV on ``VDD`` and
 14.6 mV on ``VSS``. Sign-off draws the PHY's whole 14 mW from its Liberty
 view (3.5 mW of ``VDD`` and 10.5 mW of ``VDDA`` leakage) on each supply.
 That is 20 mA on each, where the PHY sheet gives 5 mA from ``VDD`` and
 15 mA from ``VDDA``, so the PHY's figures are pessimistic.
 
-The IR logs give an average drop of 4.2 mV on ``VDD`` and 3.6 mV on ``VSS``.
-At the top's own instances the ``VDD`` drop is 0.1 to 12.0 mV, under 10 mV
-at 98% of them, and the ``VSS`` drop 0.4 to 8.7 mV. Only 431 instances
-(0.6%) exceed the top's 10.5 mV on ``VDD``, all at x 1 to 24 um and y 186
+The IR logs give an average drop of 4.15 mV on ``VDD`` and 3.60 mV on
+``VSS``. At the top's own instances the ``VDD`` drop is 0.1 to 11.6 mV, under
+10 mV at 98% of them, and the ``VSS`` drop 0.25 to 8.9 mV. Only 357 instances
+(0.5%) exceed the top's 10.5 mV on ``VDD``, all at x 1 to 26 um and y 186
 to 197 um, just north of the PHY's keep-out, where the array leaves out the
 ``VDD`` pad at (20, 180) um because it would overlap the PHY. The mesh
 therefore meets the top's share almost everywhere, and the tiles' supply
 points keep the top open.
 
-Sign-off puts the block's power at 411.5 mW at TT in the bench's workload
-(run 59), each tile at 95.5 mW and the PHY at 14.1 mW.
+Sign-off puts the block's power at 411.1 mW at TT in the bench's workload
+(run 75), each tile at 95.5 mW and the PHY at 14.1 mW.
 
 Clocks and resets
 -----------------
@@ -230,16 +220,15 @@ period (44.4 ps):
 ======  ===================================  ======================
 corner  mean arrival at the port registers   skew at port registers
 ======  ===================================  ======================
-SS      571.1 ps                             62.0 ps
-TT      437.1 ps                             68.1 ps
-FF      362.9 ps                             72.3 ps
+SS      548.8 ps                             49.3 ps
+TT      420.2 ps                             50.2 ps
+FF      350.1 ps                             52.4 ps
 ======  ===================================  ======================
 
-These are run 59's figures in func, and every corner is over the bar, with
-28 to 35 of the 104 registers outside it. The farthest from the mean is a
-chain input register, ``scan_in_stage[13]`` at SS and ``scan_in_stage[9]``
-at TT and FF, both late. Shift gives the same figures against a bar of
-250 ps and passes.
+These are run 75's figures in func, and every corner is over the bar, with
+6, 18 and 22 of the 104 registers outside it. The farthest from the mean at
+every corner is a probe output register, ``u_probe/probe_data[7]``, which
+is early. Shift gives the same figures against a bar of 250 ps and passes.
 
 Both resets are active low and may be asserted at any time. Each domain
 synchronizes each reset on its own. ``rst_n`` must be held low for at least
@@ -254,11 +243,16 @@ core (``rst_n``)          Solver disabled, statuses and staged control cleared, 
                           pipelines and gate bits cleared. A running step or memory write is cut
                           and may leave memories partly written. SRAM contents are otherwise kept.
                           FIFO words are discarded, and the link restarts at the next frame header.
+                          An open PHY access keeps ``reg_req`` high until ``reg_ack`` rises, and
+                          its read word is discarded.
 link (``link_rst_n``)     PHY and front end in reset, ``status_link_up`` low. The core side drops
                           FIFO words and a partial frame without a status. A running step, the
-                          configuration and the statuses are kept. An open PHY access completes
-                          once the PHY answers.
-PHY lock loss             As a link reset, but the PHY itself is not reset.
+                          configuration and the statuses are kept. An open PHY access is lost
+                          without a status.
+PHY lock loss             As a link reset, but neither the PHY nor its register bridge is reset,
+                          so an open PHY access completes. It counts only when ``rx_locked`` is
+                          seen low at 4 ``rx_clk`` edges in a row, and a shorter dip resets neither
+                          domain.
 ========================  ==========================================================================
 
 After either reset no frame is executed twice or in part (block plan,
@@ -269,7 +263,7 @@ Constraints
 
 Mode ``func`` runs at 888.8 ps with ``scan_mode`` and ``scan_en`` held at 0.
 Mode ``shift`` runs every flop from ``clk`` at 5 ns, with both held at 1. In
-run 59 the top has 16 chains of 1,140 to 1,142 flops, each through one tile
+run 75 the top has 16 chains of 1,141 to 1,143 flops, each through one tile
 (``make scan-check-top``). Port delays count from the mean clock arrival at
 the top's registers, which the written SDC gives as a reference pin. What the
 chip must provide at each port:
@@ -294,20 +288,20 @@ output delay. Every output leaves a register. The reset ports enter only the
 reset synchronizers and are bounded to one period with no hold check.
 
 The top's Liberty holds mode ``func``. There ``scan_en``, ``scan_mode`` and
-``probe_data[63:62]`` are constant and have no arcs. Every chain now ends on
+``probe_data[63:62]`` are constant and have no arcs. Every chain ends on
 a flop clocked by ``clk``, so all 16 ``scan_out`` pins have an arc from
-``clk`` (run 59). Scan timing at the chip uses the netlist, its SPEF and
+``clk`` (run 75). Scan timing at the chip uses the netlist, its SPEF and
 ``lim_top_shift.sdc``.
 
-The tile's port budgets within the top are in the tile budget table
-(``doc/tile_budgets.rst``), which gives run 59's figures by port group.
-The flat timing margins of run 59 are under Known limits.
+The tile's port budgets within the top, with the margin of each port group,
+are in Tile port budgets. The flat timing margins of run 75 are under Known
+limits.
 
 PHY sheet and views
 -------------------
 
 The views are written by ``flow/phy/make_phy_views.py`` and held to the sheet
-by ``make phy-check``. In run 59 it passed with 0 failures and failed, as it
+by ``make phy-check``. In run 75 it passed with 0 failures and failed, as it
 must, on a view with a late launch. CI runs it as well.
 
 ==========================  ======================================  ===============================================
@@ -324,10 +318,10 @@ launch window               40 to 120 ps after ``rx_clk``           40 ps in eve
 register port               16-bit request and acknowledge          no arcs to any clock, bounded to one core
                                                                     period in the SDC
 keep-out                    8 um free of cells, no signal over it   keep-out band x 0 to 58.3 um, y 59.968 to
-                                                                    185.968 um (run 59). The LEF obstructs M1
+                                                                    185.968 um (run 75). The LEF obstructs M1
                                                                     to M7 over the PHY
 supply                      15 mA from its own 0.7 V ``VDDA``,      ``VDDA`` straps and four bumps over the PHY,
-                            5 mA from ``VDD``                       drop 0.33% (``make check-vdda``, run 59)
+                            5 mA from ``VDD``                       drop 0.33% (``make check-vdda``, run 75)
 ==========================  ======================================  ===============================================
 
 What is estimated
@@ -346,101 +340,106 @@ What is estimated
   the power that the project's Liberty view gives it.
 * Some checks are partial. The kit has no LVS deck, so LVS traces the GDS's
   metal and vias to the cells' pins and extracts no device. The top's DRC ran
-  on 155 of the die's 775 windows (run 59). Equivalence is checked with
-  ``scan_en`` at 0, and 32 of 15,482 compare points (the link CRC among them)
-  rest on 20,000 random cycles (run 59).
+  on 155 of the die's 775 windows (run 75). Equivalence is checked with
+  ``scan_en`` at 0, and 32 of 15,519 compare points (the link CRC among them)
+  rest on 20,000 random cycles (run 75).
 
 Known limits
 ------------
 
 The top is not signed off. Its detailed route is capped at ten passes in
-``make signoff`` and kept with its markers. The open items of run 59, as
-``signoff/pending`` lists them:
+``make signoff`` and kept with its markers. The open items of run 75 are
+these:
 
-* 68 router markers (M5 37, M2 9, M4 7, M3 6, M6 3, M7 3, V2 1, V4 1, V5 1)
-  at x 116 to 179 um and y 112 to 130 um, all within 5 um of the spine
-  along the west tiles' spine edges. An uncapped trial of run 43's route
-  (run 44) held between 17 and 24 markers from pass 22 to pass 43, so more
-  passes alone do not end it.
-* 120 shorts in LVS, one of which joins ``VDD`` to ``cfg_data[21]``,
-  ``cfg_data[24]`` and ``cfg_data[27]``.
-* 6 DRC markers in one rule (M5.S.2), in pairs at (102.83, 129.19),
-  (281.63, 113.72) and (285.28, 113.53) um, each within 5 um of the spine.
+* 103 router markers (M5 39, M6 29, M7 16, V6 8, M2 5, M3 3, M4 1, V3 1,
+  V4 1), all but two within 5 um of the spine and 91 of them at x 130 to
+  150 um and y 117 to 130 um, along the west tiles' spine edges. An uncapped
+  trial of run 43's route (run 44) held between 17 and 24 markers from
+  pass 22 to pass 43, so more passes alone do not end it.
+* 22 shorts in LVS, two of which join a supply to signal nets (``VDD`` to
+  ``u_xbar/_10066_``, ``u_xbar/net5557`` and ``u_xbar/net5798``, ``VSS`` to
+  ``net5403`` and ``u_xbar/net6243``).
+* 4 DRC markers in three rules, two of M5.AUX.3 at (151.56, 127.86) and
+  (151.56, 127.89) um, one of V4.S.1-2-3 at (138.28, 124.00) um and one of
+  V6.S.1-2-3 at (149.01, 117.87) um, each in the spine or within 0.2 um
+  of it.
 * The top's static IR drop in the table above, taken on the unfinished route.
 * The ``clk`` port skew in the clock table above.
-* Clock slew up to 240.1 ps at TT against 60 ps on 648 of 4,646 clock pins,
-  at crossbar station 2's request registers.
-* Signal slew up to 0.963 ns against 0.32 ns on 3,218 pins at SS, and
-  capacitance up to 70.8 fF against 46.1 fF on 13 to 15 pins, on crossbar
+* Signal slew up to 1.14 ns against 0.32 ns on 2,959 pins at SS, and
+  capacitance up to 86.0 fF against 46.1 fF on 23 to 25 pins, on crossbar
   nets.
 * The setup and hold misses and the flat timing misses in the tables below.
-  No ECO ran on run 59's route.
+  No ECO ran on run 75's route.
 
 ``link_rx_p`` and ``link_rx_n`` have a wire to the PHY, since the PHY stands
 0.3 um in from the edge, and every loaded net of the top has parasitics
-(run 59).
+(run 75).
 
-Timing of the top in run 59, sign-off with extracted parasitics on the
+Timing of the top in run 75, sign-off with extracted parasitics on the
 unfinished route (slack in ps, failing endpoints in parentheses):
 
 =============  =============  =============  ===================  ==================
 mode, corner   setup          hold           output setup         output hold
 =============  =============  =============  ===================  ==================
-func SS        -130.9 (126)   -20.8 (5)      +106.6               +78.2
-func TT        +126.5         -18.5 (16)     +179.2               +39.6
-func FF        +253.6         -35.3 (79)     +221.3               +15.6
-shift SS       +1,496.9       -20.8 (5)      +2,162.2             +78.2
-shift TT       +1,790.8       -20.2 (44)     +2,234.8             +39.6
-shift FF       +1,954.7       -38.2 (156)    +2,276.9             +15.6
+func SS        -304.6 (108)   -21.5 (21)     +176.8               +76.1
+func TT        +44.4          -38.1 (110)    +250.8               +44.5
+func FF        +198.2         -56.2 (367)    +294.7               +24.9
+shift SS       +1,479.6       -21.5 (21)     +2,232.4             +76.1
+shift TT       +1,783.2       -38.1 (163)    +2,306.3             +44.5
+shift FF       +1,953.7       -56.2 (421)    +2,350.3             +24.9
 =============  =============  =============  ===================  ==================
 
-* The setup miss at SS is on crossbar paths. The worst starts at the core
-  reset synchronizer (``u_reset/u_sync_core/q``), which is clocked late from
-  the west feed, and runs through four placement buffers and an AND5
-  (``u_xbar/_19956_``, 24 fF at a 380 ps slew) into
-  ``u_xbar/g_station[0].served[2][3]``. The next ones run from the stations'
-  response registers into other stations' ``gather_data`` registers (worst
-  ``u_xbar/g_station[2].response[3][13]`` to
-  ``u_xbar/g_station[3].gather_data[1][13]``, -123.3 ps).
-* In func the worst hold paths end on scan inputs. At SS the worst is
-  ``u_link_core/header_fields[95]`` into
-  ``u_link_core/g_frame[0].buffer[45]``, and at TT and FF a path between
-  crossbar station 2's gather registers
-  (``u_xbar/g_station[2].gather_data[2][11]`` into ``gather_data[3][12]``).
-  Shift has the same worst path as func at SS. At TT and FF in shift the
-  link FIFO's entries miss hold into its ``read_data`` registers
-  (``u_link_fifo/g_entry[7].entry_data[43]`` into
-  ``u_link_fifo/read_data[43]``).
+* The setup miss at SS is mostly on crossbar paths. 100 of the 108
+  endpoints are stations' ``gather_data`` registers fed from other stations'
+  response registers (worst ``u_xbar/g_station[2].response[1][0]`` into
+  ``u_xbar/g_station[1].gather_data[3][0]``). The other eight run from the
+  link core into the east tiles' ``gate_data`` (4, from the frame buffers)
+  and ``cfg_data`` (4).
+* Most hold misses end on the link core's frame buffers, from the link
+  FIFO's ``read_data`` registers or from other buffers. The worst in both
+  modes ends on a buffer's scan input, ``u_link_fifo/read_data[39]`` into
+  ``u_link_core/g_frame[0].buffer[33]`` at SS and ``read_data[27]`` into
+  ``g_frame[1].buffer[49]`` at TT and FF. At FF the crossbar's response
+  registers also miss hold from ``u_tile_nw``'s ``srv_rsp_data`` (80
+  endpoints), and in shift the link FIFO's entries miss into its
+  ``read_data`` registers.
 * Output setup and hold are met in both modes.
 
-Flat timing over both levels in run 59 (``make flat-timing``, slack in ps),
+Flat timing over both levels in run 75 (``make flat-timing``, slack in ps),
 with the margin of each tile's port budgets:
 
-==========  ========  ========  ========  ========  ========
-session     worst     NW        NE        SW        SE
-==========  ========  ========  ========  ========  ========
-func SS     -130.9    -44.6     -103.6    -44.9     -103.7
-func FF     -38.0     -9.5      -15.6     -9.2      -38.0
-shift SS    +1,496.9  +4,066.6  +4,007.6  +4,066.3  +4,007.5
-shift FF    -35.3     +32.0     +10.2     +6.5      +4.5
-==========  ========  ========  ========  ========  ========
+==============  ========  ========  ========  ========  ========
+session         worst     NW        NE        SW        SE
+==============  ========  ========  ========  ========  ========
+func SS setup   -304.6    -79.4     -177.1    -77.9     -133.8
+func SS hold    -21.5     +27.6     +61.9     +60.1     +62.1
+func FF hold    -56.2     -13.7     +9.3      +4.9      -6.1
+shift SS setup  +1,479.6  +4,031.8  +3,976.1  +4,033.3  +3,977.4
+shift SS hold   -0.6      +27.6     +61.9     +60.1     +62.1
+shift FF hold   -30.6     -13.7     +23.1     +4.9      +33.8
+==============  ========  ========  ========  ========  ========
 
-At func SS the tile port groups that miss are these (margin in ps):
+At func SS the tile port groups that miss setup are these (margin in ps):
 
 =================  ======  ======  ======  ======
 group              NW      NE      SW      SE
 =================  ======  ======  ======  ======
-configuration      -44.6   -103.6  -44.9   -103.7
-sequencer          -18.0   -47.3   -17.8   -47.3
-gate vector        +174.3  -25.7   +113.1  -56.0
+configuration      -79.4   -135.1  -77.9   -133.8
+sequencer          -29.4   -80.9   -27.9   -79.7
+gate vector        +168.3  -177.1  +178.5  -69.8
 =================  ======  ======  ======  ======
 
-The configuration misses start at ``u_link_core/cfg_target[3]`` and the
-sequencer misses at ``u_seq/seq_slot[6]``, in all four tiles. Every other
-group meets its budget. At FF in func the gather response of every tile
-misses hold, from the crossbar stations' ``gather_data`` registers, and the
-SE tile's is the worst path of the session. In shift the worst path at FF
-lies inside the top, and every tile port meets hold.
+The configuration misses start at ``u_link_core/cfg_data[34]`` and the
+sequencer misses at ``u_seq/seq_slot[4]``, in all four tiles, and the east
+tiles' gate vector misses at the link core's frame buffers. Every other
+group meets its budget. Hold at SS meets every tile's budgets, and its
+misses are the top's own. At FF in func the NW tile misses hold on its
+serve response (-13.7 ps, into the crossbar's response registers) and
+gather request (-9.4 ps), and the SE tile on its gather response
+(-6.1 ps). The worst path of that session is the top's frame buffer path
+above. In shift both worst hold paths lie inside the crossbar
+(``u_xbar/g_station[0].gather_data[2][10]`` into ``response[3][13]``), and at
+FF the NW tile's serve response misses by 13.7 ps.
 
 Building the views
 ------------------
@@ -455,7 +454,7 @@ Building the views
     make tile-budgets TILE_BUDGET_FLAT=build/handoff/budgets/flat TILE_BUDGET_SOURCE="..."
 
 ``make handoff`` fails when a database, a sign-off SPEF or a flat timing
-report is missing. In run 59 ``make handoff-check`` gave 9 passed, 0 failed,
+report is missing. In run 75 ``make handoff-check`` gave 9 passed, 0 failed,
 and ``make handoff`` and ``make handoff-check`` took about two minutes
 together. On run 24's build at four threads ``make handoff`` took 64 to 82 s,
 ``make handoff-check`` about one minute and ``make handoff-check-damaged``
