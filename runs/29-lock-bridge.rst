@@ -69,7 +69,11 @@ fails under the pending row lim_top:clocks:slew/*: remove the row``), and
 record because setup, hold and the excepted endpoint count moved from run
 72's figures. The row is removed, ``signoff run --record --only
 slack,power`` and ``--only exceptions`` on run 75's databases wrote the
-figures again, and the pending rows were brought to run 75.
+figures again, and the pending rows were brought to run 75. With the new
+rows, ``signoff run --only
+slack,clocks,electrical,lvs,routing,ir,record,exceptions`` on run 75's
+databases gave each failing group OPEN, every failing item under its row,
+and record and exceptions PASS.
 
 The RTL change added 28 cells to the synthesized top (23,287 to 23,315), so
 placement, tree and route all differ from run 72. The changes in the table
@@ -148,6 +152,16 @@ Hold at SS meets every tile's port budgets (27.6 ps at worst, NW). Its
 misses are the top's own frame buffer paths, which the top's sign-off
 reports too. ``doc/tile_budgets.rst`` was written from these reports.
 
+``make flat-timing-damaged`` on run 75's databases stopped the cut tile
+SPEF on the annotation check (``u_tile_sw: 549 drivers without complete
+parasitics``) and failed hold at SS under the 1 ns hold uncertainty at all
+four tiles, as its target requires::
+
+    flat_timing: FAIL func_ss hold: u_tile_ne port budget -930.1 ps, 757 failing endpoints
+    flat_timing: FAIL func_ss hold: u_tile_nw port budget -964.4 ps, 757 failing endpoints
+    flat_timing: FAIL func_ss hold: u_tile_se port budget -929.9 ps, 757 failing endpoints
+    flat_timing: FAIL func_ss hold: u_tile_sw port budget -931.9 ps, 757 failing endpoints
+
 Own checks
 ----------
 
@@ -156,6 +170,13 @@ simulation, tile utilization (52.5%), channels (10.000 um), SLVT share
 (tile 22.2%, top 19.8%), gather round trip (7 cycles), VDDA drop (0.33%),
 the PHY view check and the hand-off read-back (``handoff-check: 9 passed,
 0 failed``) pass.
+
+The hand-off MANIFEST reads ``generators 3928eaf with local changes``. The
+record run (``--record --only slack,power``) was started at 06:01, while
+``make signoff`` was still in its own checks, and had rewritten
+``runs/signoff.csv`` in the clone by the time the hand-off step ran at
+06:08. No generator of the views reads that file, but the views were not
+built from a clean tree.
 
 Not done
 --------
