@@ -212,9 +212,10 @@ control logic at the top, and 30 of 30 and 17 of 20 in the tile. By the
 top's bench alone, which is what binds at a release, the tile has 29 of 30
 and 16 of 20. At the top the tool set one mutant of each draw aside and
 proved one more in control logic equivalent, and in the tile it proved one
-of each draw equivalent. The bench covers 98.8% of the lines and 97.1% of
-the branches of the whole RTL, and all of the tile's, by the top's bench
-alone.
+of each draw equivalent. Run 75 (``3928eaf``) gave the top the same
+figures and survivors. The bench covers 98.8% of the lines and 97.2% of
+the branches of the whole RTL in run 75, and all of the tile's, by the
+top's bench alone.
 
 The tile bench catches two mutants that the top's bench cannot see, both in
 run ``gap``:
@@ -287,6 +288,24 @@ open. By the RTL, the three mutants about reset could change a port only
 after a tile reset of a few cycles (our runs with 1 to 6 cycles showed
 nothing), and the tile's reset is the top's copy of ``rst_n``, which lasts
 at least 24 cycles.
+
+The default draw puts only three mutants into the lock qualification and
+the PHY bridge, and the bench catches all three. Of 21 further mutants made
+by hand in that logic, 16 are caught by ``lock_dip``, ``phy_reset_core`` and
+``phy_reset_link``. We found no input that the interface allows for which
+the other five change a top port, and they have no test:
+
+* the front end ignores ``lock_lost``: the FIFO clear holds the front end
+  through a lock loss anyway;
+* a link reset no longer clears, or no longer sets, the lock counter: the
+  PHY holds ``rx_locked`` low through its own reset;
+* ``phy_start`` without ``core_reset_n``: the interface does not say what
+  happens to a PHY frame decoded in the core reset's first cycle, and the
+  access would be cut by that reset anyway;
+* a PHY reset sends the bridge straight to idle: a link reset lasts at
+  least 4 ``rx_clk`` cycles, so the synchronized acknowledge is low by then;
+* ``phy_read_valid`` not cleared by the core reset: the probe logic enters
+  reset one cycle later and ignores the word.
 
 The two compiler tests of ``tests/test_model.py`` that fail (the
 full-capacity circuit and a 1,024-node radial network) are kept as expected

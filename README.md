@@ -7,51 +7,46 @@ insertion method. Four hardened tiles (`lim_tile`, 12 SRAMs each) hold the
 lanes and banks, and the top (`lim_top`) holds the gather crossbar, the link
 receive layer, the step sequencer and the probe stream.
 
-![routed top of run 72, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
+![routed top of run 75, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. The last full run is run 72: one
-uninterrupted `make signoff` from a clean checkout of `31a2eb1` with an
-empty HOME (record `runs/28-gates-dummies.rst`). It took both levels to
-GDS and through `signoff run` in both modes, ran flat timing and every own
-check on the final databases, and built the hand-off views from them
-(`handoff-check: 9 passed, 0 failed`):
+The block is **not signed off**. The last full run is run 75 (record
+`runs/29-lock-bridge.rst`): `make signoff` at `3928eaf` with an empty HOME,
+in a clone whose tile stages had been built at `73b0c17` and top stages at
+`64e3526`, the commit of the last RTL change; no file that either flow
+reads changed between those commits and `3928eaf`. It ran `signoff run` at
+both levels in both modes, flat timing and every own check on the final
+databases, and built the hand-off views from them (`handoff-check: 9
+passed, 0 failed`):
 
 * the tile: `SIGNOFF PASS lim_tile: 28 passed` (setup +41.1 ps, hold
-  +11.1 ps), the same tile as in runs 33 to 72; under `signoff run
-  --release` on run 72's databases, `SIGNOFF PASS lim_tile: 28 passed`;
+  +11.1 ps), the same tile as in runs 33 to 72;
 * the top: `SIGNOFF FAIL lim_top (not signed off): 21 passed; failed:
-  slack, record; open: routing, ir, drc, lvs, clocks, electrical`. Slack
-  failed only because output hold now passes under its pending row, which
-  is removed since, and record because hold moved from run 66's recorded
-  figure; `signoff run --record --only slack,power` on run 72's databases
-  wrote the figures again;
-* against run 66 (`a28a0c2`), the two changes of this run are in the clock
-  tree stage: a late clock gate is resized until its gated clock's slew is
-  within 60 ps (`82849c6`; the link core's frame and staged gates were the
-  RTL's `ICGx1`, driving their subtrees at up to 241 ps of slew), and the
-  tree builder's dummy loads go beside their drivers when the leaf buffers
-  move (`31a2eb1`; 173 of 236 had stood more than 10 um away, up to
-  90.5 um). Hold at SS went from -116.1 to -78.0 ps, the `clk` port skew
-  from 92.8 to 62.9 ps, the router's markers after ten passes from 208 to
-  103, LVS shorts from 26 to 10 and DRC markers from 13 to 3. Setup did
-  not move (-276.4 ps: the link core into the east tiles' `gate_data` and
-  `cfg_data`, and crossbar responses into `gather_data`), and the slew
-  class grew to 3,420 pins. Run 59 remains the better top on setup and on
-  hold at FF; run 72 on every layout class, the worst port skew over the corners
-  (65.3 against 72.3 ps) and clock slew;
+  clocks, record; open: routing, ir, drc, lvs, slack, electrical`. Clocks
+  failed only because clock slew now passes under its pending row, which
+  is removed since, and record because the slacks moved from run 72's
+  figures; `signoff run --record` on run 75's databases wrote them again;
+* the RTL change of this run (`64e3526`): a lock loss counts only when
+  `rx_locked` is seen low at 4 `rx_clk` edges in a row, decided by one
+  register that both domains take, and the PHY register bridge keeps its
+  request up through a core reset until the acknowledge. The bench runs
+  `lock_dip`, `phy_reset_core` and `phy_reset_link` fail on the RTL before
+  it and pass now. Flat timing checks hold at SS as well (`44a00b0`);
+* against run 72 the synthesized top has 28 more cells, and placement,
+  tree and route differ: hold at SS -21.5 ps (from -78.0), at FF -56.2 ps
+  (from -67.0), `clk` port skew 49.3 to 52.4 ps (from 62.9 to 65.3), clock
+  slew met, setup -304.6 ps (from -276.4, 100 of 108 endpoints in the
+  crossbar), 103 router markers (103), DRC 4 (3), LVS shorts 22 (10);
 * own checks: scan shift through every chain of both levels, four-state
   simulation, utilization, channels, SLVT share, gather round trip (7
   cycles), VDDA (0.33%), the PHY view check and the hand-off read-back
-  pass. Flat timing fails in 3 of 4 sessions (pending).
+  pass. Flat timing fails in 4 of 4 sessions (pending); hold at SS meets
+  every tile port budget.
 
-Release 1.0 is not made: the top is not signed off. `signoff run
---release` on run 72's top gives `SIGNOFF FAIL lim_top (not signed off): 22
-passed; failed: routing, ir, drc, lvs, slack, clocks, electrical`. Since `31a2eb1`
-only records and documents have changed.
+Release 1.0 is not made: the top is not signed off. RELEASE_LINE
 
-![markers of run 72's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+![markers of run 75's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
-![static VDD drop of run 72 in 2 um bins, from sign-off's voltage file (make top-ir-map): green 0 mV, yellow at the top's 10.5 mV, red at 30 mV; the squares are the tiles' and the PHY's supply points](doc/images/lim_top_ir_vdd.png)
+![static VDD drop of run 75 in 2 um bins, from sign-off's voltage file (make top-ir-map): green 0 mV, yellow at the top's 10.5 mV, red at 30 mV; the squares are the tiles' and the PHY's supply points](doc/images/lim_top_ir_vdd.png)
 
 ![routed tile of run 33](doc/images/lim_tile.png)
 
@@ -68,41 +63,42 @@ was reverted (`83d56d3`) once it had added half again to the crossbar's
 wire at placement (run 20). A reset register for each crossbar station
 (`b181ede`, from run 59's setup report, where the core reset into the
 stations missed by up to 130.9 ps on 75 endpoints) makes a station leave
-reset one cycle after the rest of the core domain.
+reset one cycle after the rest of the core domain. The lock qualification
+and the PHY bridge's handshake across a core reset (`64e3526`) mend two
+faults that bench runs written from the interface showed.
 
 ## Targets
 
-Figures of run 72, the `make signoff` run from a clean checkout of
-`31a2eb1`, unless the row names another source (run numbers as in
+Figures of run 75, `make signoff` at `3928eaf`, unless the row names another source (run numbers as in
 `runs/README.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 72 |
-| hold, tile | >= 0 | +11.1 ps | run 72 |
-| core clock at SS, top | 888.8 ps, setup slack >= 0 | -276.4 ps on 177 endpoints: the link core into the east tiles' `gate_data` (84, from the frame buffers) and `cfg_data` (14), crossbar responses into `gather_data` (58), `scan_in_stage` (19), extracted on a route with 103 markers; shift met (run 59: -130.9 ps on 126) | run 72 |
-| hold, top | >= 0 | func -78.0 ps (SS), -67.0 ps (FF); shift the same at SS and FF, 107 of the 121 misses at SS into the link core's frame buffers behind their late gated clock branches; output hold met (run 66: -116.1 and -75.7 ps; run 59: -20.8 and -38.2 ps; +7.7 ps at worst after the hold ECO on run 55's route, run 60) | run 72 |
-| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 62.9 ps at SS, 64.1 ps at TT, 65.3 ps at FF, 33 to 57 of 103 registers over (run 66: 92.8 to 70.6 ps) | run 72 |
-| top layout | no routing, DRC or LVS error | 103 router markers, 3 DRC markers in two rules on the windows drawn, at the router's markers, 10 shorts (run 66: 208, 13 and 26; run 59: 68, 6 and 120) | run 72 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' nodes, where sign-off draws each tile's current over its 0.12 um M5 supply pins (run 53: 8.54%) | run 72 |
-| full-capacity step | <= 320 cycles | 315, from the trigger edge to the edge that samples `status_busy` low (block plan, Step sequence) | bench `workload`, run 72 |
-| capture to first probe | <= 360 cycles | 306, from the capture edge to the edge that samples the first word | bench `workload`, run 72 |
-| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 72 |
-| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 72 |
-| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 72 |
-| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 72 |
-| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 72 |
-| SLVT share | <= 35% of cells | tile 22.2%, top 19.8% | `make check-slvt-tile check-slvt-top`, run 72 |
-| PHY VDDA drop | within the top's 1.5% | 0.33% at 15 mA | `make check-vdda`, run 72 |
-| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 72, CI |
+| core clock at SS, tile | 888.8 ps, setup slack >= 0 | +41.1 ps (extracted) | run 75 |
+| hold, tile | >= 0 | +11.1 ps | run 75 |
+| core clock at SS, top | 888.8 ps, setup slack >= 0 | -304.6 ps on 108 endpoints: crossbar responses into `gather_data` (100), the link core into the east tiles' `gate_data` (4, from the frame buffers) and `cfg_data` (4), extracted on a route with 103 markers; shift met (run 72: -276.4 ps on 177) | run 75 |
+| hold, top | >= 0 | func -21.5 ps (SS), -38.1 ps (TT), -56.2 ps (FF); shift the same; at SS 20 of the 21 misses are the link core's frame buffers behind their late gated clock branches, at FF the crossbar's responses from the north-west tile add 80; output hold met (run 72: -78.0 and -67.0 ps; run 59: -20.8 and -38.2 ps; +7.7 ps at worst after the hold ECO on run 55's route, run 60) | run 75 |
+| `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 49.3 ps at SS, 50.2 ps at TT, 52.4 ps at FF, 6 to 22 of 104 registers over (run 72: 62.9 to 65.3 ps) | run 75 |
+| top layout | no routing, DRC or LVS error | 103 router markers, 4 DRC markers in three rules on the windows drawn, at the router's markers, 22 shorts (run 72: 103, 3 and 10; run 66: 208, 13 and 26) | run 75 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' nodes, where sign-off draws each tile's current over its 0.12 um M5 supply pins (run 53: 8.54%) | run 75 |
+| full-capacity step | <= 320 cycles | 315, from the trigger edge to the edge that samples `status_busy` low (block plan, Step sequence) | bench `workload`, run 75 |
+| capture to first probe | <= 360 cycles | 306, from the capture edge to the edge that samples the first word | bench `workload`, run 75 |
+| capture to probe, spread | 0 | 0 over 130 steps | bench `workload`, run 75 |
+| gather round trip | <= 12 cycles | 7 in all 512 gathers | `make check-gather`, run 75 |
+| tile utilization | 53% | 52.5% (routed) | `make check-tile-utilization`, run 75 |
+| channel and spine between tiles | <= 10 um | channel 9.816 um, spine 10.000 um | `make check-tile-channels`, run 75 |
+| outline | tile <= 14,150 um2, top <= 76,000 um2 | tile 14,132 um2, top 75,686 um2 | run 75 |
+| SLVT share | <= 35% of cells | tile 22.2%, top 19.8% | `make check-slvt-tile check-slvt-top`, run 75 |
+| PHY VDDA drop | within the top's 1.5% | 0.33% at 15 mA | `make check-vdda`, run 75 |
+| PHY views | the sheet | `make phy-check` passes (and fails on a late-launch view) | run 75, CI |
 | tile cells | 22,000 planned (24,000 since the first synthesis), 44,000 ceiling | 23,522 | run 33 |
-| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,199 after synthesis | run 72 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant check at commit `92a15c7` |
+| top cells | 17,000 planned (24,000 since the first synthesis), 34,000 ceiling | 23,315 after synthesis | run 75 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run 75 |
 | mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (29 of 30, 16 of 20 by the top's bench alone, which binds at a release) | mutant check at commit `92a15c7` |
-| coverage, top | 90% lines and branches | 98.8%, 97.1% | run 33, and CI |
+| coverage, top | 90% lines and branches | 98.8%, 97.2% | run 75, and CI |
 | coverage, tile | 90% lines and branches | 100%, 100% | run 33, and CI |
-| tile port budgets, flat timing | hold and setup in all four placements | fails in 3 of 4 sessions: func SS -298.8 ps (tile port budgets NE -228.6, NW -95.0, SE -298.8, SW -95.3 ps), func FF -67.0 ps, shift FF -24.4 ps; shift SS passes (run 59: func SS -130.9 ps) | `make flat-timing`, run 72 |
-| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 72 |
+| tile port budgets, flat timing | hold and setup in all four placements | setup at SS misses in func: -304.6 ps (tile port budgets NE -177.1, NW -79.4, SE -133.8, SW -77.9 ps); hold at SS meets every tile's budgets, the top's own frame buffers miss by 21.5 ps (func) and 0.6 ps (shift); hold at FF -56.2 ps (func, NW -13.7, SE -6.1 ps) and -30.6 ps (shift, NW -13.7 ps); shift SS setup passes | `make flat-timing`, run 75 |
+| scan shift, every chain | shifts end to end | tile 8 of 8, top 16 of 16 | `make scan-check`, `scan-check-top`, run 75 |
 
 ## Use
 
@@ -134,7 +130,7 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
 | `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, setup and hold at SS, hold at FF |
 | `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
-| `make top-eco` | timing ECO on the routed top (extracted parasitics, tile trunk re-balance, setup and hold repair, reroute) in the flow variant `eco`; not part of `make signoff`: on run 33's route its setup repair crashed (run 39), on run 40's it stopped with EST-0104 on the global route's parasitics (run 45), and a trial on run 43's route inside the router's incremental bracket ran but moved cells up to 61 um (run 51); `eco.tcl` has not taken that bracket |
+| `make top-eco` | hold ECO on the routed top (parasitics extracted from the routed wires, hold repair one mode a session, reroute of the changed nets) in the flow variant `eco`; not part of `make signoff` and not run on run 75's layout. Its scripts last changed at `e2ede29`, and run 60 ran them on run 55's route (hold met, 509 router markers left) |
 | `make handoff` | the chip team's views of both levels and the PHY (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes) and the flat timing reports, into `build/handoff/` from the build folder that `make signoff` leaves |
 | `make handoff-check`, `handoff-check-damaged` | each hand-off view read back once by a tool that uses it, and damaged copies that must fail |
 | `make tile-budget-timing`, `tile-budgets` | flat timing with figures by tile port group, and `doc/tile_budgets.rst` written from it |
@@ -162,17 +158,19 @@ and is never committed.
 
 ## Status
 
-Figures from run 72 (`make signoff` at `31a2eb1`) unless named otherwise.
+Figures from run 75 (`make signoff` at `3928eaf`) unless named otherwise.
 
 Closed:
 
 * specification, interface and review table (`doc/`), reference model,
   schedule compiler and the twelve-run self-checking bench, passing at both
   levels, with mutants and coverage above their bars in CI and in runs 38,
-  43, 50, 53, 59, 66 and 72;
-* RTL freeze at `52e1a77`, with the changes since then listed above;
+  43, 50, 53, 59, 66, 72 and 75;
+* RTL freeze at `52e1a77`, with the changes since then listed above, the
+  last of them the lock qualification and the PHY bridge across a core
+  reset (`64e3526`), each with a bench run that fails without it;
 * the tile placed, routed and signed off, `SIGNOFF PASS lim_tile` in runs
-  33, 38, 43, 50, 53, 59, 66 and 72, and under `signoff run --release` on the databases of
+  33, 38, 43, 50, 53, 59, 66, 72 and 75, and under `signoff run --release` on the databases of
   runs 33, 38, 53, 59, 66 and 72, with the spine band (M5 meant for the top within 20 um of
   the spine edge, which the tile's own blockage leaves partly open; see
   Open) and the clock column (`a3c106e`), which mended run 32's
@@ -180,9 +178,10 @@ Closed:
 * one uninterrupted `make signoff` from a clean checkout (run 72, as runs
   33, 38, 43, 50, 53, 59 and 66 before it) that took both levels to GDS and through
   `signoff run`, with flat timing, every own check and the hand-off views
-  built on its final databases;
+  built on its final databases; run 75 ran the same steps at `3928eaf` on
+  stages built at the two earlier commits named above;
 * `rtl` on the routed top: every register and macro input pairs with the
-  RTL in runs 38, 43, 50, 53, 59, 66 and 72. The synthesis hook
+  RTL in runs 38, 43, 50, 53, 59, 66, 72 and 75. The synthesis hook
   (`flow/lim_top/synth_keep.tcl`, run by `make signoff`) maps each crossbar
   station's `served_select` to a register a word and keeps the four tile
   reset registers apart (`c573518`);
@@ -201,7 +200,7 @@ Closed:
   8.54% on VDD (runs 50 and 53). The halo is two rows beside the tiles
   since (run 56), which took away the 12 M5.AUX.3 markers of run 53, and
   the mesh is 2 um M8 and M9 straps at 6 um with the PHY's straps in the
-  core's columns (run 58): 3.29% on VDD in runs 59, 66 and 72;
+  core's columns (run 58): 3.29% on VDD in runs 59, 66, 72 and 75;
 * lockup latches where a chain leaves rising-edge link flops for its tail
   of clk flops (`5df8857`): shift hold went from -123.4 ps (run 53) to
   -38.2 ps (run 59);
@@ -209,8 +208,8 @@ Closed:
   own (`b181ede`): no failing setup path starts at the reset synchronizer
   since run 66 (75 endpoints, -130.9 ps, in run 59);
 * the clock tree's leaf buffers stand at their sinks (`8590623`): clock
-  slew over 60 ps on one clock pin in run 66 (109.2 ps), against 648 pins
-  up to 240.1 ps in run 59; and the builder's dummy loads beside their
+  slew over 60 ps on one clock pin in runs 66 and 72 (109.2 and 105.8 ps)
+  and on none in run 75, against 648 pins up to 240.1 ps in run 59; and the builder's dummy loads beside their
   drivers (`31a2eb1`), with the late clock gates resized (`82849c6`):
   hold at SS from -116.1 to -78.0 ps, the `clk` port skew from 92.8 to
   62.9 ps, router markers from 208 to 103 and LVS shorts from 26 to 10
@@ -227,11 +226,11 @@ Closed:
 Open:
 
 * the top's detailed route: capped at ten passes in `make signoff` and kept
-  with 103 markers in run 72 (run 66: 208, run 59: 68), 58 of them on M5 at
-  the west tiles' pins by the channel crossing (x 142 to 155 um) and 29 on
-  M2 to M4 in the spine, where 537 tile pins per tile stand on M5 at down
-  to 0.096 um pitch and the crossbar's nets climb to M6 and M7. The global
-  route's overflow is 1,381 (run 59: 753, before the tiles' band wires
+  with 103 markers in run 75 (run 72: 103, run 66: 208, run 59: 68), 89 of
+  them at the west tiles' pins by the channel crossing (x 130 to 150 um, y
+  110 to 130 um) on M5 to M7, where 537 tile pins per tile stand on M5 at
+  down to 0.096 um pitch and the crossbar's nets climb to M6 and M7. The
+  global route's overflow is 1,231 (run 59: 753, before the tiles' band wires
   became obstructions: the climbs had used that M5). Run 43's route
   uncapped held between 17 and 24 markers from pass 22 to pass 43 (run
   44), so more passes alone do not end it. Earlier attempts: the spine
@@ -245,11 +244,11 @@ Open:
   (run 64) and 272 at 12 um (run 69), so the tile keeps its route and the
   top works round its wires;
 * what follows from the unfinished route and the crossbar's long wires:
-  drc (3 markers at the router's markers in run 72), lvs (10 shorts),
-  setup -276.4 ps at SS, of which 58 endpoints are crossbar responses whose
-  routed nets carry 2.5 to 3.5 times the placement's capacitance estimate,
-  electrical (slew up to 1.175 ns on 3,420 pins, capacitance up to 81.8 fF
-  on crossbar response registers). Repair with 50% slew and capacitance
+  drc (4 markers at the router's markers in run 75), lvs (22 shorts),
+  setup -304.6 ps at SS, of which 100 endpoints are crossbar responses,
+  whose routed nets carried 2.5 to 3.5 times the placement's capacitance
+  estimate in run 72, electrical (slew up to 1.14 ns on 2,959 pins,
+  capacitance up to 86.0 fF on crossbar response registers). Repair with 50% slew and capacitance
   margins at placement put 1,363 buffers on the crossbar's nets and took
   the global route's overflow from 1,456 to 3,192 (run 70); repair on the
   global route's parasitics without its hold step took slew to 1,024 pins
@@ -257,19 +256,20 @@ Open:
   (run 57); neither is taken;
 * the link core's gated frame branches still come late: on run 72's
   global route 105 to 205 ps after the mean of clk's registers (run 71,
-  the same tree), and on extraction they give 107 of the 121 hold misses
-  at SS and the 84 setup misses of the frame buffers into the east tiles'
-  `gate_data`. The
+  the same tree), and on run 75's extraction they give 20 of the 21 hold
+  misses at SS and the 4 setup misses of the frame buffers into the east
+  tiles' `gate_data` (84 in run 72). The
   resized gates took 30 to 40 ps off; below each gate the subtree's root
   drives 16 leaves over the link core. Letting the gates move up the tree
   against their enables' repair (run 74) took two of the four branches
   about 100 ps earlier on the global route, not yet in a full run;
-* hold on extracted parasitics in run 72: -78.0 ps (SS) to -67.0 ps (FF)
-  in both modes; the repair sessions after the tree run on the
-  placement's estimate only;
-* the `clk` port skew: 62.9 ps at SS to 65.3 ps at FF against 44.4 ps in
-  run 72 (run 66: 92.8 to 70.6 ps), worst under the staged clock gate;
-* IR drop: VDD 3.29% and VSS 3.49% against 1.5% in runs 59, 66 and 72
+* hold on extracted parasitics in run 75: -21.5 ps (SS), -38.1 ps (TT)
+  and -56.2 ps (FF) in both modes (run 72: -78.0 to -67.0 ps); the repair
+  sessions after the tree run on the placement's estimate only;
+* the `clk` port skew: 49.3 ps at SS to 52.4 ps at FF against 44.4 ps in
+  run 75 (run 72: 62.9 to 65.3 ps), worst at `u_probe/probe_data[7]`,
+  early against the mean;
+* IR drop: VDD 3.29% and VSS 3.49% against 1.5% in runs 59, 66, 72 and 75
   (8.54% in run 53). The worst nodes are the tiles', where sign-off draws
   each tile's 136 mA over its 0.12 um M5 supply pins through the top's M6
   straps and V5 vias. On copies of run 66's top with the grid rebuilt (run
@@ -299,9 +299,12 @@ Open:
   pads tile inputs that sign-off passes. On the flow's own global route the
   trunk's estimate is close to extraction (run 62, 93.5 ps against
   78.8 ps), so the trunk's route has to be kept through the repair first;
-* flat timing misses in three of four sessions: func SS -298.8 ps (tile
-  port budgets NE -228.6, NW -95.0, SE -298.8, SW -95.3 ps), func FF
-  -67.0 ps, shift FF -24.4 ps (`doc/tile_budgets.rst`, from run 72);
+* flat timing misses in all four sessions: func SS setup -304.6 ps (tile
+  port budgets NE -177.1, NW -79.4, SE -133.8, SW -77.9 ps), hold at SS
+  -21.5 ps (func) and -0.6 ps (shift) on the top's own frame buffer paths
+  with every tile port budget met, hold at FF -56.2 ps (func) and -30.6 ps
+  (shift), where the north-west tile's budgets miss by 13.7 ps
+  (`doc/tile_budgets.rst`, from run 75);
 * release 1.0 is not made: the top is not signed off, and `signoff run
   --release` on run 72's top fails on the open classes above;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
