@@ -297,7 +297,7 @@ the other five change a top port, and they have no test:
 
 * the front end ignores ``lock_lost``: the FIFO clear holds the front end
   through a lock loss anyway;
-* a link reset no longer clears, or no longer sets, the lock counter: the
+* a link reset no longer resets the lock counter: the
   PHY holds ``rx_locked`` low through its own reset;
 * ``phy_start`` without ``core_reset_n``: the interface does not say what
   happens to a PHY frame decoded in the core reset's first cycle, and the
