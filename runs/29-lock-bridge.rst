@@ -73,7 +73,7 @@ figures again, and the pending rows were brought to run 75. With the new
 rows, ``signoff run --only
 slack,clocks,electrical,lvs,routing,ir,record,exceptions`` on run 75's
 databases gave each failing group OPEN, every failing item under its row,
-and record and exceptions PASS.
+and record and exceptions PASS; ``--only drc`` gave drc OPEN.
 
 The RTL change added 28 cells to the synthesized top (23,287 to 23,315), so
 placement, tree and route all differ from run 72. The changes in the table
