@@ -73,7 +73,11 @@ figures again, and the pending rows were brought to run 75. With the new
 rows, ``signoff run --only
 slack,clocks,electrical,lvs,routing,ir,record,exceptions`` on run 75's
 databases gave each failing group OPEN, every failing item under its row,
-and record and exceptions PASS; ``--only drc`` gave drc OPEN.
+and record and exceptions PASS; ``--only drc`` gave drc OPEN. Under
+``signoff run --release`` on run 75's databases::
+
+    SIGNOFF PASS lim_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The RTL change added 28 cells to the synthesized top (23,287 to 23,315), so
 placement, tree and route all differ from run 72. The changes in the table

@@ -16,7 +16,8 @@ in a clone whose tile stages had been built at `73b0c17` and top stages at
 reads changed between those commits and `3928eaf`. It ran `signoff run` at
 both levels in both modes, flat timing and every own check on the final
 databases, and built the hand-off views from them (`handoff-check: 9
-passed, 0 failed`):
+passed, 0 failed`; the tree then held a record run's rewritten
+`runs/signoff.csv`, so the manifest says "with local changes"):
 
 * the tile: `SIGNOFF PASS lim_tile: 28 passed` (setup +41.1 ps, hold
   +11.1 ps), the same tile as in runs 33 to 72;
@@ -42,7 +43,11 @@ passed, 0 failed`):
   pass. Flat timing fails in 4 of 4 sessions (pending); hold at SS meets
   every tile port budget.
 
-Release 1.0 is not made: the top is not signed off. RELEASE_LINE
+Release 1.0 is not made: the top is not signed off. `signoff run
+--release` on run 75's databases gives `SIGNOFF PASS lim_tile: 28 passed`
+and `SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir,
+drc, lvs, slack, clocks, electrical`. Since `3928eaf` only records and
+documents have changed.
 
 ![markers of run 75's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
 
@@ -306,7 +311,7 @@ Open:
   (shift), where the north-west tile's budgets miss by 13.7 ps
   (`doc/tile_budgets.rst`, from run 75);
 * release 1.0 is not made: the top is not signed off, and `signoff run
-  --release` on run 72's top fails on the open classes above;
+  --release` on run 75's top fails on the open classes above;
 * the zero-delay shift simulation cannot see a hold race in a chain: it
   also passes run 19's netlist, whose lockup latch opened at the falling
   edge that the link input register captures on. Only sign-off's shift
