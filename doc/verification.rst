@@ -76,6 +76,11 @@ code     command             action
                              (watchdog-bounded)
 8'h11    PHY register check  PHY register data [23:16] holds data [15:0] and has been
                              written data [63:32] times through the port
+8'h12    wait from request   wait until data [31:0] ``clk`` edges after the edge that
+                             raised the PHY's latest request
+8'h13    expect read held    a read acknowledged at least 6 edges ago, with ``reg_ack``
+                             still high, has not come out, and the running step has
+                             sent 1 to 5 pair words
 =======  ==================  =========================================================
 
 Runs
@@ -133,7 +138,11 @@ phy_reset_core      a 24-cycle core reset while a read of register 0x11 or a wri
                     next read (of 0x22, sent as ``status_link_up`` rises) has been decoded.
                     That read returns 0x22's data, or in the last case is dropped with
                     ``status_dropped_write``. 0x11's word never reaches the probe stream,
-                    and each cut write is applied exactly once
+                    and each cut write is applied exactly once. Last, a read of 0x11
+                    answered while a step sends its pair words is held behind them and
+                    follows pair 7, and a core reset after pair 2 discards it. In the first
+                    cycle after that reset a read is dropped and a trigger ignored, and the
+                    next read is answered
 phy_reset_link      a link reset while a read or a write waits for ``reg_ack``: the access
                     is lost without a status and the next access is answered. A lock loss
                     does not reset the PHY, so a read that it meets completes and its word

@@ -23,6 +23,8 @@ package lim_phy_pkg;
   int unsigned     register_writes [256];
   longint unsigned register_accesses = 0;
   longint unsigned requests_seen = 0;
+  longint unsigned reads_answered = 0;  // reads whose acknowledge has risen
+  logic            ack_high = 1'b0;     // reg_ack as the PHY drives it
   longint unsigned accesses_lost = 0;   // ended by the PHY reset
   realtime         ack_rise_delay = 0.0; // in ns for every later access, 0 for the model's list
   realtime         ack_fall_delay = 0.0;

@@ -138,6 +138,19 @@ module lim_tb;
   longint unsigned probe_words_checked = 0;
   bit              no_probe_window = 1'b0;
 
+  // PHY READS
+  longint unsigned request_edge = 0;           // edge that raised the PHY's latest request
+  longint unsigned answer_edge = 0;            // edge count when the latest read was acknowledged
+  longint unsigned phy_words = 0;              // PHY read words received
+  longint unsigned phy_words_at_answer = 0;
+
+  always @(requests_seen) request_edge = edge_number;
+
+  always @(reads_answered) begin
+    answer_edge = edge_number;
+    phy_words_at_answer = phy_words;
+  end
+
   // STEP BOOKKEEPING
   bit              step_active = 1'b0;
   bit              step_cut = 1'b0;            // a core reset met the step
@@ -264,6 +277,7 @@ module lim_tb;
           step_words++;
           step_last_word = sampled;
         end else if (tag == 4'h2) begin
+          phy_words++;
           if (probe_data[51:16] != '0)
             fail($sformatf("PHY read word %016h has bits [51:16] set", probe_data));
         end else begin
@@ -501,6 +515,36 @@ module lim_tb;
     end
   endtask
 
+  // Counting from the request keeps what follows at a fixed distance from
+  // the PHY's acknowledge, whatever the link words in between took.
+  task automatic wait_from_request(input int unsigned edges);
+    if (edge_number >= request_edge + edges)
+      fail($sformatf("edge %0d after the PHY request had passed before the wait", edges));
+    while (edge_number < request_edge + edges)
+      @(negedge clk);
+    aligned = 1'b1;
+  endtask
+
+  // An idle stream carries a read word by the fifth edge after reg_ack rises
+  // (two synchronizer edges, the capture, the buffer and the output
+  // register), and the monitor sees it one edge later. With at least three
+  // pair words still due, a core reset starting now reaches the probe logic
+  // before the word could leave.
+  task automatic expect_read_held();
+    string reason;
+    reason = "";
+    if (reads_answered == 0 || ack_high !== 1'b1)
+      reason = "no read acknowledge is high";
+    else if (edge_number < answer_edge + 6)
+      reason = $sformatf("the read was acknowledged only %0d edges ago", edge_number - answer_edge);
+    else if (phy_words != phy_words_at_answer)
+      reason = "its word has already come out";
+    else if (!step_active || step_cut || step_words == 0 || step_words > 5)
+      reason = $sformatf("the step has sent %0d pair words", step_words);
+    if (reason != "")
+      fail({"no PHY read word is held behind pair words: ", reason});
+  endtask
+
   task automatic expect_phy_register(input logic [7:0] address, input logic [15:0] value,
                                      input int unsigned writes);
     if (registers[address] !== value || register_writes[address] != writes)
@@ -654,6 +698,7 @@ module lim_tb;
         8'h0b: budget_ns += period_ns * (800 + data[31:0]);
         8'h0c: budget_ns += 3.2 * 3;
         8'h10: budget_ns += period_ns * 2000;
+        8'h12: budget_ns += period_ns * data[31:0];
         default: ;
       endcase
     end
@@ -756,6 +801,8 @@ module lim_tb;
           8'h0f: set_ack_delays(data[63:32], data[31:0]);
           8'h10: wait_phy_request();
           8'h11: expect_phy_register(data[23:16], data[15:0], data[63:32]);
+          8'h12: wait_from_request(data[31:0]);
+          8'h13: expect_read_held();
           PAST_END: fail($sformatf("%s has no end command", script_path));
           default: fail($sformatf("unknown command %02h at entry %0d", command, command_index));
         endcase

@@ -161,7 +161,10 @@ module serdes_rx_phy (
         end
         #0.05;
         reg_ack = 1'b1;
+        ack_high = 1'b1;
         register_accesses++;
+        if (!request_write)
+          reads_answered++;
 
         fork
           begin
@@ -172,6 +175,7 @@ module serdes_rx_phy (
         join_any
         disable fork;
         reg_ack = 1'b0;
+        ack_high = 1'b0;
         reg_rdata = 16'($urandom);
       end else begin
         accesses_lost++;

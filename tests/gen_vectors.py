@@ -29,6 +29,8 @@ LINK_UP_KEPT = 0x0E
 ACK_DELAYS = 0x0F
 WAIT_REQUEST = 0x10
 EXPECT_REGISTER = 0x11
+FROM_REQUEST = 0x12
+EXPECT_HELD = 0x13
 POWER_ON = 4
 LINK_PS = 3200
 
@@ -816,7 +818,8 @@ def lock_dip():
 def phy_reset_core():
     # A core reset lands while a PHY access waits for its acknowledge. The
     # acknowledge delays put it inside the reset, after the reset and before
-    # status_link_up, or after the next access has been decoded.
+    # status_link_up, or after the next access has been decoded. Last, the
+    # reset lands while a read word waits in the probe logic behind pair words.
     script = lh.Script("phy_reset_core")
     values = {0x11: 0xA511, 0x22: 0x5A22, 0x33: 0x0033}
     for address, value in values.items():
@@ -866,6 +869,61 @@ def phy_reset_core():
         script.expect_probe(lm.phy_read_word(0x33, data))
         script.wait(200)
         script.add(EXPECT_REGISTER, 0, writes << 32 | 0x33 << 16 | data)
+    script.expect_status(0)
+
+    # A read of 0x11 is answered while a step with no slots sends its pair
+    # words. Counted from the edge that raises reg_req, the trigger is sampled
+    # at edge 81, pair 0 loads at edge 131 and reg_ack rises in the cycle
+    # before edge 128, so the word is due at edge 132 and held to edge 139.
+    # reg_ack stays high for 20 ns after the request falls, so the access is
+    # still open when the reset below starts.
+    start = 80
+    first_pair = start + 1 + 1 + 49  # trigger, capture C, first probe word after C + NB + NN + 49
+    answer = first_pair - 3
+    cut = first_pair + 3
+
+    def held_read():
+        script.control(False, 0, 0)
+        script.settle()
+        ack_delays(script, (answer - 0.5) * lh.CORE_NS, 20.0)
+        script.phy_access(False, 0x11)
+        script.add(WAIT_REQUEST)
+        ack_delays(script, 3.1, 2.2)
+        script.control(True, 0, 0)
+        script.add(FROM_REQUEST, 0, start)
+        words = script.solver.step()
+        script.trigger()
+        script.wait(cut - start - 2)
+        script.add(EXPECT_HELD)
+        return words
+
+    # without a reset the word follows pair 7
+    words = held_read()
+    for word in words:
+        script.expect_probe(word)
+    script.expect_probe(lm.phy_read_word(0x11, values[0x11]))
+    script.wait_idle(lh.step_cycles(0, 0))
+    script.wait(100)
+    script.expect_status(0)
+
+    # rst_n falls before edge 134, and pairs 0 to 5 leave before the probe
+    # logic enters reset. In the first cycle after the reset a read of 0x22
+    # is dropped whole, since its header reaches the front end before the
+    # front end sees the reset end, and a trigger is ignored. The read sent
+    # as status_link_up rises is answered, and 0x11's word never comes out.
+    words = held_read()
+    script.reset(lh.CORE_RESET, 0, 24)
+    script.wait(24)
+    for word in words[:6]:
+        script.expect_probe(word)
+    script.expect_no_probe()
+    script.phy_access(False, 0x22)
+    script.trigger()
+    script.solver.core_reset()
+    script.add(WAIT_LINK_UP, 0, 0)
+    script.phy_access(False, 0x22)
+    script.expect_probe(lm.phy_read_word(0x22, values[0x22]))
+    script.wait(200)
     script.expect_status(0)
     ack_delays(script, 0, 0)
     return script
