@@ -141,3 +141,8 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/sim/fakeram7_256x32.sv"]
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/faults/probe_phy_pending_reset.patch"
+fails = "bench"

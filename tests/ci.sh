@@ -43,7 +43,7 @@ step model python3 -m pytest -q tests/test_model.py
 step vectors make vectors-check
 
 # FUNCTION
-step function_top signoff_step "$out/function_top" signoff/lim_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_top
+step function_top signoff_step "$out/function_top" signoff/lim_top.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/ci_function_top
 step function_tile signoff_step "$out/function_tile" signoff/lim_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_tile
 
 # VIEWS AND FLOW
