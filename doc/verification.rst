@@ -316,6 +316,13 @@ the other five change a top port, and they have no test:
 * ``phy_read_valid`` not cleared by the core reset: the probe logic enters
   reset one cycle later and ignores the word.
 
+The sign-off configuration also plants one fault of its own (``[[fault]]``
+in ``signoff/lim_top.toml``): the probe's PHY read buffer keeping its word
+through a core reset (``tests/cases/faults/probe_phy_pending_reset.patch``).
+The default draw leaves that line alone, and no run caught the fault
+until ``phy_reset_core`` held a read word behind pair words across a core
+reset. The faults check runs in CI with the bench and in ``make signoff``.
+
 The two compiler tests of ``tests/test_model.py`` that fail (the
 full-capacity circuit and a 1,024-node radial network) are kept as expected
 failures: the general compiler cannot place them yet, and the workload's
@@ -348,6 +355,24 @@ gather round trip           ``make check-gather``, all 512 gathers, 12 cycles  t
 VDDA drop                   ``make check-vdda``, 15 mA over the VDDA straps,   ten times the current, and a strap removed
                             against the top's 1.5%
 PHY views                   ``make phy-check``, against the sheet              a view launching 120 ps after its clock
+full-die DRC                ``make check-drc-full-tile check-drc-full-top``,   ``make drc-full-cases``: six planted faults
+                            the flow's deck from M2 up over the whole layout,  (an M2 end 20 nm from a side, M3 sides 14 nm
+                            and the M2 and M3 spacing table by edge length     apart, M3 ends 20 nm apart, M6 and M7 ends
+                                                                               30 nm apart, an M6 jog), and the same layout
+                                                                               drawn clean, which must pass
 ==========================  =================================================  ===============================================
 
 ``make own-checks-fail`` runs the bad cases of the target checks.
+
+The sign-off command runs the flow's DRC deck on windows of 10 um, 36 of
+them or a fifth of the die, so most of a large die goes unread. The
+full-die check runs the same deck, from its M2 section on, over the whole
+layout in tiles of 25 um. The sections from the wells to M1 judge the
+kit's cells and are left to sign-off's windows, since on the tile alone
+they ran for over half an hour. The deck also drops every M2 and M3 spacing
+marker that touches an edge of 36 nm or less, which every wire end is, so
+``flow/checks/drc_gaps.drc`` measures the spacing table of those layers
+again by the lengths of the two facing edges and keeps every marker. A rule
+that the flow's stock ``gcd`` example breaks too is a class of error that
+stock blocks have and is not counted (``--stock``, built by the same
+target). A marker where two 25 um tiles meet can be counted twice.

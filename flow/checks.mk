@@ -4,12 +4,14 @@ CHECKS_CASES   := $(CHECKS_ROOT)/tests/cases
 CHECKS_BUILD   := $(CHECKS_ROOT)/build/checks
 CHECK_TILE_ODB ?= $(CHECKS_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.odb
 CHECK_TOP_ODB  ?= $(CHECKS_ROOT)/build/lim_top/results/asap7/lim_top/base/6_final.odb
+CHECK_TILE_GDS ?= $(CHECKS_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.gds
+CHECK_TOP_GDS  ?= $(CHECKS_ROOT)/build/lim_top/results/asap7/lim_top/base/6_final.gds
 CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECK_ODB_PYTHON = openroad -python -exit
 
 OWN_CHECKS = check-tile-utilization check-tile-channels check-slvt-tile check-slvt-top check-gather check-vdda
 
-.PHONY: own-checks own-checks-fail $(OWN_CHECKS)
+.PHONY: own-checks own-checks-fail drc-full-cases check-drc-full-tile check-drc-full-top $(OWN_CHECKS)
 
 # OWN CHECKS
 check-tile-utilization:
@@ -29,6 +31,24 @@ check-gather:
 
 check-vdda:
 	$(CHECK_ODB_PYTHON) $(CHECKS_SCRIPTS)/vdda_drop.py --platform $(CHECK_PLATFORM) $(CHECK_TOP_ODB)
+
+# FULL-DIE DRC
+# Sign-off draws its DRC windows from the die, so these run the flow's deck
+# on the whole layout, with the M2 and M3 spacing that the deck leaves out.
+# A rule that the flow's own gcd example breaks as well is not counted.
+DRC_FULL = python3 $(CHECKS_SCRIPTS)/drc_full.py --threads 8
+DRC_STOCK_HOME = $(CHECKS_ROOT)/build/drc_stock
+DRC_STOCK_GDS = $(DRC_STOCK_HOME)/results/asap7/gcd/base/6_final.gds
+
+$(DRC_STOCK_GDS):
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(DRC_STOCK_HOME) NUM_CORES=4
+
+check-drc-full-tile: $(DRC_STOCK_GDS)
+	$(DRC_FULL) --name drc_full_tile --stock $(DRC_STOCK_GDS) --out $(CHECKS_BUILD)/drc_full_tile $(CHECK_TILE_GDS)
+
+check-drc-full-top: $(DRC_STOCK_GDS)
+	$(DRC_FULL) --name drc_full_top --stock $(DRC_STOCK_GDS) --out $(CHECKS_BUILD)/drc_full_top $(CHECK_TOP_GDS)
 
 # Every check runs whatever the others gave. One that ends without its
 # verdict line has failed.
@@ -85,3 +105,18 @@ own-checks-fail:
 	$(CHECK_ODB_PYTHON) $(CHECKS_CASES)/vdda_drop/missing_strap.py $(CHECK_TOP_ODB) $(MISSING_STRAP) \
 	  > $(CHECK_CASES_BUILD)/missing_strap.log 2>&1
 	$(call expect_failure,vdda_drop_strap,$(BAD_VDDA_STRAP),CHECK vdda_drop [0-9.]+ % \(limit 1.5 %\) FAIL: no VDDA strap between .*)
+
+# The clean layout passes, and the bad one fails on each planted fault.
+DRC_CASES_BUILD := $(CHECK_CASES_BUILD)/drc_full
+DRC_CASE_RULES = deck/M6.AUX.3 deck/M6.S.2 deck/M7.S.2 gaps/M2.S.2 gaps/M3.S.1 gaps/M3.S.4-5
+
+drc-full-cases:
+	@mkdir -p $(DRC_CASES_BUILD)
+	klayout -b -r $(CHECKS_CASES)/drc_full/make_layouts.py -rd out=$(DRC_CASES_BUILD)
+	$(DRC_FULL) --name drc_case_clean --out $(DRC_CASES_BUILD)/clean $(DRC_CASES_BUILD)/clean.gds
+	$(call expect_failure,drc_case_bad,$(DRC_FULL) --name drc_case_bad --out $(DRC_CASES_BUILD)/bad \
+	  $(DRC_CASES_BUILD)/bad.gds,CHECK drc_case_bad [0-9]+ markers \(limit 0 markers\) FAIL: [0-9]+ rules)
+	@for rule in $(DRC_CASE_RULES); do \
+	  grep -q "^  $$rule [0-9]" $(CHECK_CASES_BUILD)/drc_case_bad.log || { echo "FAIL drc_case_bad: no $$rule marker"; exit 1; }; \
+	done
+	@echo "PASS drc_case_bad names $(words $(DRC_CASE_RULES)) planted rules"

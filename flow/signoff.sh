@@ -77,6 +77,8 @@ step top_signoff signoff_level lim_top
 
 # OWN CHECKS
 own flat_timing make flat-timing
+own drc_full_tile make check-drc-full-tile
+own drc_full_top make check-drc-full-top
 own scan_tile make scan-check NETLIST="$PWD/build/lim_tile/results/asap7/lim_tile/base/6_final.v"
 own scan_top make scan-check-top
 own fourstate sh tests/fourstate/run.sh

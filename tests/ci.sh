@@ -48,6 +48,7 @@ step function_tile signoff_step "$out/function_tile" signoff/lim_tile.toml --onl
 
 # VIEWS AND FLOW
 step phy_views make phy-check
+step drc_cases make drc-full-cases
 step tile_place make tile-place
 step tile_gate make tile-gate
 step tile_floorplan_check make tile-check

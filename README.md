@@ -115,7 +115,9 @@ It runs the unit tests, the four-state simulation of the top, the model's
 tests, a check that the committed bench scripts equal a fresh run of their
 generator, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the PHY view check, the tile flow through placement with its gate,
-the floorplan check and a scan shift through the placed tile's chains,
+the floorplan check and a scan shift through the placed tile's chains, the
+full-die DRC check's clean and faulty layouts, the faults that sign-off
+plants,
 `signoff run --early` at both levels and the top's synthesis. It takes about
 20 minutes and closes with a line `ci: N passed, M failed`. Other targets:
 
@@ -135,6 +137,8 @@ the floorplan check and a scan shift through the placed tile's chains,
 | `make scan-check-top`, `scan-damaged-top` | scan shift through the top's 16 chains and the tiles, and its damaged cases |
 | `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, setup and hold at SS, hold at FF |
 | `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
+| `make check-drc-full-tile`, `check-drc-full-top` | the flow's DRC deck from M2 up over the whole layout, and the M2 and M3 spacing by edge length that the deck leaves out; rules that the flow's stock `gcd` example breaks too are not counted (`doc/verification.rst`, Checks of our own) |
+| `make drc-full-cases` | the full-die DRC check on a clean layout, which must pass, and on one with six planted faults, which must fail on each |
 | `make top-eco` | hold ECO on the routed top (parasitics extracted from the routed wires, hold repair one mode a session, reroute of the changed nets) in the flow variant `eco`; not part of `make signoff` and not run on run 75's layout. Its scripts last changed at `e2ede29`, and run 60 ran them on run 55's route (hold met, 509 router markers left) |
 | `make handoff` | the chip team's views of both levels and the PHY (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes) and the flat timing reports, into `build/handoff/` from the build folder that `make signoff` leaves |
 | `make handoff-check`, `handoff-check-damaged` | each hand-off view read back once by a tool that uses it, and damaged copies that must fail |
