@@ -372,7 +372,9 @@ kit's cells and are left to sign-off's windows, since on the tile alone
 they ran for over half an hour. The deck also drops every M2 and M3 spacing
 marker that touches an edge of 36 nm or less, which every wire end is, so
 ``flow/checks/drc_gaps.drc`` measures the spacing table of those layers
-again by the lengths of the two facing edges and keeps every marker. A rule
+again by the lengths of the two facing edges and keeps every marker. A gap
+under 18 nm is reported apart from its class, since it breaks the table
+whatever the edges. A rule
 that the flow's stock ``gcd`` example breaks too is a class of error that
 stock blocks have and is not counted (``--stock``, built by the same
 target). A marker where two 25 um tiles meet can be counted twice.

@@ -108,7 +108,7 @@ own-checks-fail:
 
 # The clean layout passes, and the bad one fails on each planted fault.
 DRC_CASES_BUILD := $(CHECK_CASES_BUILD)/drc_full
-DRC_CASE_RULES = deck/M6.AUX.3 deck/M6.S.2 deck/M7.S.2 gaps/M2.S.2 gaps/M3.S.1 gaps/M3.S.4-5
+DRC_CASE_RULES = deck/M6.AUX.3 deck/M6.S.2 deck/M7.S.2 gaps/M2.S.2 gaps/M3.S.min gaps/M3.S.4-5
 
 drc-full-cases:
 	@mkdir -p $(DRC_CASES_BUILD)

@@ -19,10 +19,12 @@ threads(($threads || "8").to_i)
   middle = edges.with_length(24.nm, 36.nm + 1.dbu)
   short = edges.with_length(0, 24.nm + 1.dbu)
 
-  long.space(18.nm, projection).output("#{name}.S.1", "#{name}.S.1: both edges over 36 nm, 18 nm")
-  long.separation(middle + short, 25.nm, projection).output("#{name}.S.2", "#{name}.S.2: one edge over 36 nm, 25 nm")
-  middle.space(27.nm, projection).output("#{name}.S.3", "#{name}.S.3: both edges from 24 to 36 nm, 27 nm")
-  short.space(31.nm, projection).output("#{name}.S.4-5", "#{name}.S.4-5: both edges 24 nm or less, 31 nm")
-  middle.separation(short, 18.nm, projection).output("#{name}.S.min", "#{name}: a 24 to 36 nm edge and a shorter one, which no rule pairs, closer than 18 nm")
+  # Below 18 nm every pair of edges breaks the table. Above it each class
+  # keeps its own markers, so a rule that stock blocks break in its upper
+  # range does not hide a gap under 18 nm.
+  edges.space(18.nm, projection).output("#{name}.S.min", "#{name}: two edges closer than 18 nm, the least spacing of any two edges")
+  long.separation(middle + short, 25.nm, projection).with_distance(18.nm, nil).output("#{name}.S.2", "#{name}.S.2: one edge over 36 nm, 25 nm")
+  middle.space(27.nm, projection).with_distance(18.nm, nil).output("#{name}.S.3", "#{name}.S.3: both edges from 24 to 36 nm, 27 nm")
+  short.space(31.nm, projection).with_distance(18.nm, nil).output("#{name}.S.4-5", "#{name}.S.4-5: both edges 24 nm or less, 31 nm")
   metal.space(20.nm, euclidian, projecting == 0).output("#{name}.S.6", "#{name}.S.6: corner to corner, 20 nm")
 end
