@@ -11,7 +11,7 @@ CHECK_ODB_PYTHON = openroad -python -exit
 
 OWN_CHECKS = check-tile-utilization check-tile-channels check-slvt-tile check-slvt-top check-gather check-vdda
 
-.PHONY: own-checks own-checks-fail drc-full-cases check-drc-full-tile check-drc-full-top $(OWN_CHECKS)
+.PHONY: own-checks own-checks-fail drc-full-cases check-drc-full-tile check-drc-full-top top-drc-map $(OWN_CHECKS)
 
 # OWN CHECKS
 check-tile-utilization:
@@ -49,6 +49,18 @@ check-drc-full-tile: $(DRC_STOCK_GDS)
 
 check-drc-full-top: $(DRC_STOCK_GDS)
 	$(DRC_FULL) --name drc_full_top --stock $(DRC_STOCK_GDS) --out $(CHECKS_BUILD)/drc_full_top $(CHECK_TOP_GDS)
+
+# The counted markers over the die, after check-drc-full-top
+CHECK_TOP_DEF ?= $(CHECKS_ROOT)/build/lim_top/results/asap7/lim_top/base/6_final.def
+CHECK_TILE_DEF ?= $(CHECKS_ROOT)/build/lim_tile/results/asap7/lim_tile/base/6_final.def
+
+top-drc-map:
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(CHECK_TOP_DEF)); \
+	tile=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(CHECK_TILE_DEF)); \
+	boxes=$$(awk -v size="$$tile" 'BEGIN {split(size, s, " ")} /^UNITS DISTANCE MICRONS/ {unit = $$4} \
+	  / lim_tile \+ (FIXED|PLACED) / {x = $$7 / unit; y = $$8 / unit; print x, y, x + s[1], y + s[2]}' $(CHECK_TOP_DEF)); \
+	[ $$(echo $$boxes | wc -w) -eq 16 ] || { echo "top-drc-map: no four tiles in $(CHECK_TOP_DEF)"; exit 1; }; \
+	python3 $(CHECKS_SCRIPTS)/drc_map.py $(CHECKS_BUILD)/drc_full_top $(CHECKS_BUILD)/lim_top_drc_full.png $$die $$boxes
 
 # Every check runs whatever the others gave. One that ends without its
 # verdict line has failed.
