@@ -340,7 +340,9 @@ What is estimated
   the power that the project's Liberty view gives it.
 * Some checks are partial. The kit has no LVS deck, so LVS traces the GDS's
   metal and vias to the cells' pins and extracts no device. The top's DRC ran
-  on 155 of the die's 775 windows (run 75). Equivalence is checked with
+  on 155 of the die's 775 windows (run 75). The project's full-die check
+  runs the flow's deck from M2 up and its own M2 and M3 spacing over the
+  whole layout, but not the deck's rules from the wells to M1 (run 76). Equivalence is checked with
   ``scan_en`` at 0, and 32 of 15,519 compare points (the link CRC among them)
   rest on 20,000 random cycles (run 75).
 
@@ -359,10 +361,18 @@ these:
 * 22 shorts in LVS, two of which join a supply to signal nets (``VDD`` to
   ``u_xbar/_10066_``, ``u_xbar/net5557`` and ``u_xbar/net5798``, ``VSS`` to
   ``net5403`` and ``u_xbar/net6243``).
-* 4 DRC markers in three rules, two of M5.AUX.3 at (151.56, 127.86) and
-  (151.56, 127.89) um, one of V4.S.1-2-3 at (138.28, 124.00) um and one of
-  V6.S.1-2-3 at (149.01, 117.87) um, each in the spine or within 0.2 um
-  of it.
+* 4 DRC markers in three rules on sign-off's windows, two of M5.AUX.3 at
+  (151.56, 127.86) and (151.56, 127.89) um, one of V4.S.1-2-3 at (138.28,
+  124.00) um and one of V6.S.1-2-3 at (149.01, 117.87) um, each in the
+  spine or within 0.2 um of it. Over the whole die (run 76, the same
+  layout) the full-die check counts 500,406 markers in 14 rules: 21 at
+  the router's markers by the channel crossing (among them an M3 gap of
+  9 nm at (128.00, 123.66) um, an M6 jog at (144.13, 128.39) um and M6 and
+  M7 end-to-end gaps near (141, 118) um), 438 of M5.S.2 where the south
+  tiles' M5 ends face the top's M5 at y 117.8 um, and the rest in six rules
+  over the die that the flow's ``gcd`` example does not break and sign-off
+  counts as broken by stock blocks. The tile's 1,340 markers are all in
+  three of those rules (``runs/30-full-die-drc.rst``).
 * The top's static IR drop in the table above, taken on the unfinished route.
 * The ``clk`` port skew in the clock table above.
 * Signal slew up to 1.14 ns against 0.32 ns on 2,959 pins at SS, and

@@ -833,3 +833,13 @@ this file.
      - 4 markers, 22 LVS shorts, 103 router markers
      - 75,686 um2 die
      - ``29-lock-bridge.rst``
+   * - 76
+     - both
+     - ``make signoff`` at ``a509030`` from a fresh clone with an empty HOME, run 75's figures in every check; tile ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` (open: routing, ir, drc, lvs, slack, clocks, electrical); then the full-die DRC check on its layouts
+     - -304.6 (extracted)
+     - -10,330 (extracted)
+     - -56.2 at FF, -21.5 at SS (extracted)
+     - 1,231
+     - 4 markers on sign-off's windows; full die 500,406 markers in 14 rules (tile 1,340 in 3); 22 LVS shorts, 103 router markers
+     - 75,686 um2 die
+     - ``30-full-die-drc.rst``

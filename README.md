@@ -9,8 +9,22 @@ receive layer, the step sequencer and the probe stream.
 
 ![routed top of run 75, M1 to M7: the PHY and the link logic in the west, four tiles (the west ones mirrored), the spine and the channel](doc/images/lim_top_6_final.png)
 
-The block is **not signed off**. The last full run is run 75 (record
-`runs/29-lock-bridge.rst`): `make signoff` at `3928eaf` with an empty HOME,
+The block is **not signed off**. The last full run is run 76 (record
+`runs/30-full-die-drc.rst`): one uninterrupted `make signoff` at `a509030`
+from a fresh clone with an empty HOME. It gave run 75's figures in every
+check (`SIGNOFF PASS lim_tile: 28 passed`, `SIGNOFF OPEN lim_top (not
+signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
+electrical`), so the figures below are quoted from run 75. The full-die DRC
+check, newer than `a509030`, ran on run 76's layouts and fails at both
+levels (pending): the top has 500,406 markers in 14 rules, among them a
+9 nm M3 gap, an M6 jog and M6 and M7 end-to-end gaps at the channel
+crossing, and 438 M5.S.2 markers along the south tiles' north edges, none
+of which sign-off's DRC windows judged; the tile has 1,340 in three M4
+rules that sign-off treats as broken by stock blocks. A bench case added
+since catches a probe fault that no test caught before (a PHY read word
+kept through a core reset), and sign-off now plants that fault.
+
+Run 75 (record `runs/29-lock-bridge.rst`) was `make signoff` at `3928eaf` with an empty HOME,
 in a clone whose tile stages had been built at `73b0c17` and top stages at
 `64e3526`, the commit of the last RTL change; no file that either flow
 reads changed between those commits and `3928eaf`. It ran `signoff run` at
@@ -46,10 +60,14 @@ passed, 0 failed`; the tree then held a record run's rewritten
 Release 1.0 is not made: the top is not signed off. `signoff run
 --release` on run 75's databases gives `SIGNOFF PASS lim_tile: 28 passed`
 and `SIGNOFF FAIL lim_top (not signed off): 22 passed; failed: routing, ir,
-drc, lvs, slack, clocks, electrical`. Since `3928eaf` only records and
-documents have changed.
+drc, lvs, slack, clocks, electrical`. Since `3928eaf` the RTL, the
+constraints and the flow's stages to GDS have not changed; the bench, the
+own checks and their place in `make signoff`, the sign-off configuration's
+faults, records and documents have.
 
 ![markers of run 75's detailed route after ten passes over the die (tiles grey): M2 to M4 blue, M5 green, M6 orange, M7 and V6 red](doc/images/lim_top_markers.png)
+
+![markers of the full-die DRC check on run 76's top (make top-drc-map), tiles grey: red the rules with up to 50 markers, at the channel crossing; orange M5.S.2 along the south tiles' north edges; blue the other rules, among them the via arrays of the M7 and M8 straps](doc/images/lim_top_drc_full.png)
 
 ![static VDD drop of run 75 in 2 um bins, from sign-off's voltage file (make top-ir-map): green 0 mV, yellow at the top's 10.5 mV, red at 30 mV; the squares are the tiles' and the PHY's supply points](doc/images/lim_top_ir_vdd.png)
 
@@ -85,6 +103,7 @@ Figures of run 75, `make signoff` at `3928eaf`, unless the row names another sou
 | hold, top | >= 0 | func -21.5 ps (SS), -38.1 ps (TT), -56.2 ps (FF); shift the same; at SS 20 of the 21 misses are the link core's frame buffers behind their late gated clock branches, at FF the crossbar's responses from the north-west tile add 80; output hold met (run 72: -78.0 and -67.0 ps; run 59: -20.8 and -38.2 ps; +7.7 ps at worst after the hold ECO on run 55's route, run 60) | run 75 |
 | `clk` port skew, top | within 5% of the period (44.4 ps) of the mean | 49.3 ps at SS, 50.2 ps at TT, 52.4 ps at FF, 6 to 22 of 104 registers over (run 72: 62.9 to 65.3 ps) | run 75 |
 | top layout | no routing, DRC or LVS error | 103 router markers, 4 DRC markers in three rules on the windows drawn, at the router's markers, 22 shorts (run 72: 103, 3 and 10; run 66: 208, 13 and 26) | run 75 |
+| DRC over the whole die | no class of error beyond a stock block's | top 500,406 markers in 14 rules, tile 1,340 in 3 rules, not counting the rules that the flow's `gcd` example breaks (`runs/30-full-die-drc.rst`) | `make check-drc-full-top check-drc-full-tile` on run 76's layouts |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.33%; top 3.29% VDD, 3.49% VSS, worst at the tiles' nodes, where sign-off draws each tile's current over its 0.12 um M5 supply pins (run 53: 8.54%) | run 75 |
 | full-capacity step | <= 320 cycles | 315, from the trigger edge to the edge that samples `status_busy` low (block plan, Step sequence) | bench `workload`, run 75 |
 | capture to first probe | <= 360 cycles | 306, from the capture edge to the edge that samples the first word | bench `workload`, run 75 |
@@ -138,6 +157,7 @@ plants,
 | `make flat-timing`, `flat-timing-damaged` | flat timing of both levels, four tiles, func and shift, setup and hold at SS, hold at FF |
 | `make own-checks`, `own-checks-fail` | utilization, channels, SLVT share, gather round trip, VDDA drop, and their bad cases |
 | `make check-drc-full-tile`, `check-drc-full-top` | the flow's DRC deck from M2 up over the whole layout, and the M2 and M3 spacing by edge length that the deck leaves out; rules that the flow's stock `gcd` example breaks too are not counted (`doc/verification.rst`, Checks of our own) |
+| `make top-drc-map` | the full-die check's counted markers on the top drawn over the die, into `build/checks/lim_top_drc_full.png` |
 | `make drc-full-cases` | the full-die DRC check on a clean layout, which must pass, and on one with six planted faults, which must fail on each |
 | `make top-eco` | hold ECO on the routed top (parasitics extracted from the routed wires, hold repair one mode a session, reroute of the changed nets) in the flow variant `eco`; not part of `make signoff` and not run on run 75's layout. Its scripts last changed at `e2ede29`, and run 60 ran them on run 55's route (hold met, 509 router markers left) |
 | `make handoff` | the chip team's views of both levels and the PHY (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes) and the flat timing reports, into `build/handoff/` from the build folder that `make signoff` leaves |
@@ -167,7 +187,8 @@ and is never committed.
 
 ## Status
 
-Figures from run 75 (`make signoff` at `3928eaf`) unless named otherwise.
+Figures from run 75 (`make signoff` at `3928eaf`), which run 76 (`make
+signoff` at `a509030`) gave again, unless named otherwise.
 
 Closed:
 
@@ -188,7 +209,8 @@ Closed:
   33, 38, 43, 50, 53, 59 and 66 before it) that took both levels to GDS and through
   `signoff run`, with flat timing, every own check and the hand-off views
   built on its final databases; run 75 ran the same steps at `3928eaf` on
-  stages built at the two earlier commits named above;
+  stages built at the two earlier commits named above, and run 76 ran them
+  uninterrupted at `a509030`;
 * `rtl` on the routed top: every register and macro input pairs with the
   RTL in runs 38, 43, 50, 53, 59, 66, 72 and 75. The synthesis hook
   (`flow/lim_top/synth_keep.tcl`, run by `make signoff`) maps each crossbar
@@ -225,15 +247,33 @@ Closed:
   (runs 66 and 72);
 * the tile's abstract names the tile's own M5 wires in the spine band
   (`2801157`), so the top's router keeps off them: LVS shorts went from 120
-  to 26, and the M5.S.2 markers at the tiles' band wires are gone (run 66);
+  to 26, and the M5.S.2 markers at the tiles' band wires are gone from
+  sign-off's DRC windows (run 66); over the whole die 438 remain along the
+  south tiles' north edges (run 76, see Open);
 * the project's own checks, each seen to fail on its bad case: scan shift
   through every chain of both levels, four-state simulation, tile
   utilization, channel widths, SLVT share, gather round trip, VDDA drop,
   the PHY views and the hand-off read-back (9 passed) pass; flat timing
-  runs and fails (pending).
+  and the full-die DRC check run and fail (pending);
+* a faults check in sign-off (`[[fault]]`): the probe's PHY read buffer
+  kept through a core reset must fail the bench, and does since
+  `phy_reset_core` holds a read word behind pair words across a core reset.
 
 Open:
 
+* DRC over the whole die (run 76's layouts, `make check-drc-full-top
+  check-drc-full-tile`): sign-off's drc judges the deck's markers on 155 of
+  the top's 775 windows of 10 um, and the flow's deck drops each M2 and M3
+  spacing marker at an edge of 36 nm or less, so the project's own
+  full-die check stands in (a `tool:` row in `signoff/pending`). The top
+  has 500,406 markers in 14 rules: the router's unfinished places at the
+  channel crossing (an M3 gap of 9 nm, M5 and M6 bends, M6 and M7
+  end-to-end gaps, V4 and V6 spacing, 21 markers), 438 M5.S.2 markers where the south
+  tiles' M5 ends face the top's M5 in the spine, and six rules over the
+  die (M4.S.3, M4.S.4, M4.S.5, M5.S.5, V6.M7.AUX.2, V7.M8.AUX.2) that the
+  flow's `gcd` example does not break but sign-off treats as broken by
+  stock blocks. The tile has 1,340 markers, all in three of those M4
+  rules. The check leaves the wells to M1 to sign-off's windows;
 * the top's detailed route: capped at ten passes in `make signoff` and kept
   with 103 markers in run 75 (run 72: 103, run 66: 208, run 59: 68), 89 of
   them at the west tiles' pins by the channel crossing (x 130 to 150 um, y
@@ -253,7 +293,9 @@ Open:
   (run 64) and 272 at 12 um (run 69), so the tile keeps its route and the
   top works round its wires;
 * what follows from the unfinished route and the crossbar's long wires:
-  drc (4 markers at the router's markers in run 75), lvs (22 shorts),
+  drc (4 markers at the router's markers in run 75 on sign-off's windows,
+  and over the whole die the full-die check's markers at the channel
+  crossing in run 76), lvs (22 shorts),
   setup -304.6 ps at SS, of which 100 endpoints are crossbar responses,
   whose routed nets carried 2.5 to 3.5 times the placement's capacitance
   estimate in run 72, electrical (slew up to 1.14 ns on 2,959 pins,
